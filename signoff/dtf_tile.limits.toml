@@ -1,0 +1,24 @@
+# Disappearing-track finder fitter tile
+kind = "block"
+kit = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+
+[[timing.clock]]
+name = "clk"
+period_ns = 1.25
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.010, 0.035]
