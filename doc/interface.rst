@@ -113,17 +113,17 @@ slot ``i``). Valid slots are packed from slot 0.
 
 Seed beats on ``seed_data`` (11 beats for each seed, in order):
 
-======  ==================================================================================
-beat    content
-======  ==================================================================================
-0       header: ``[35]`` = 1, ``[34]`` crossing parity, ``[33:30]`` inner mask,
-        ``[29:26]`` outer mask, ``[25:19]`` layer-1 hit index, ``[18:12]`` layer-2 hit
-        index, ``[11:5]`` list position of the middle doublet, ``[4:0]`` zero
-1 to 4  inner slots 0 to 3 (layer 0)
-5       middle doublet's layer-1 hit
-6       middle doublet's layer-2 hit
-7 to 10 outer slots 0 to 3 (layer 3)
-======  ==================================================================================
+=======  ==================================================================================
+beat     content
+=======  ==================================================================================
+0        header: ``[35]`` = 1, ``[34]`` crossing parity, ``[33:30]`` inner mask,
+         ``[29:26]`` outer mask, ``[25:19]`` layer-1 hit index, ``[18:12]`` layer-2 hit
+         index, ``[11:5]`` list position of the middle doublet, ``[4:0]`` zero
+1 to 4   inner slots 0 to 3 (layer 0)
+5        middle doublet's layer-1 hit
+6        middle doublet's layer-2 hit
+7 to 10  outer slots 0 to 3 (layer 3)
+=======  ==================================================================================
 
 A hit beat has ``[35]`` = 0, ``[34]`` = 1 for a valid slot, ``[33:16]`` = ``z`` and
 ``[15:0]`` = ``phi`` of the hit. An empty slot is sent as all zeros. Beats of one seed
@@ -302,19 +302,19 @@ Timing rules
 Memories
 --------
 
-=====  =========================  =====================  ============================
-ID     instance                   macro                  content
-=====  =========================  =====================  ============================
-0, 1   ``u_hit_table_L0a``, ``b``  ``fakeram7_128x64``   layer-0 hits, banks a and b
-2, 3   ``u_hit_table_L1a``, ``b``  ``fakeram7_128x64``   layer-1 hits
-4, 5   ``u_hit_table_L2a``, ``b``  ``fakeram7_128x64``   layer-2 hits
-6, 7   ``u_hit_table_L3a``, ``b``  ``fakeram7_128x64``   layer-3 hits
-8      ``u_doublet_list_01``       ``fakeram_256x64``    layer-0/1 doublets
-9      ``u_doublet_list_12``       ``fakeram_256x64``    middle doublets
-10     ``u_doublet_list_23``       ``fakeram_256x64``    layer-2/3 doublets
-11     ``u_neighbor_list_in``      ``fakeram7_256x32``   inner neighbor words
-12     ``u_neighbor_list_out``     ``fakeram7_256x32``   outer neighbor words
-=====  =========================  =====================  ============================
+=====  ==========================  =====================  ============================
+ID     instance                    macro                  content
+=====  ==========================  =====================  ============================
+0, 1   ``u_hit_table_L0a``, ``b``  ``fakeram7_128x64``    layer-0 hits, banks a and b
+2, 3   ``u_hit_table_L1a``, ``b``  ``fakeram7_128x64``    layer-1 hits
+4, 5   ``u_hit_table_L2a``, ``b``  ``fakeram7_128x64``    layer-2 hits
+6, 7   ``u_hit_table_L3a``, ``b``  ``fakeram7_128x64``    layer-3 hits
+8      ``u_doublet_list_01``       ``fakeram_256x64``     layer-0/1 doublets
+9      ``u_doublet_list_12``       ``fakeram_256x64``     middle doublets
+10     ``u_doublet_list_23``       ``fakeram_256x64``     layer-2/3 doublets
+11     ``u_neighbor_list_in``      ``fakeram7_256x32``    inner neighbor words
+12     ``u_neighbor_list_out``     ``fakeram7_256x32``    outer neighbor words
+=====  ==========================  =====================  ============================
 
 Registers
 ---------
@@ -331,7 +331,8 @@ offset   name             type  reset          content
 0x004    ``CTRL``         RW    0              [0] ``ENABLE``: streams are taken when 1
 0x008    ``STATUS``       RO    --             [0] ENABLE, [1] crossing partly loaded,
                                                [2] bank a busy, [3] bank b busy,
-                                               [4] BIST running, [5] candidates pending
+                                               [4] BIST running, [5] results or
+                                               candidates of a crossing pending
 0x00C    ``CROSSINGS``    RO    0              [14:0] number of the next crossing
 0x010    ``PHI_WIN01``    RW    1024           [15:0] phi window of pair 01
 0x014    ``PHI_WIN12``    RW    1024           [15:0] pair 12
@@ -355,10 +356,11 @@ offset   name             type  reset          content
 0x06C    ``QUAD_DROP``    RC    0              quadruplets cut by the deadline
 0x070    ``CAND_DROP``    RC    0              candidates beyond eight in a crossing
 0x074    ``FITS``         RC    0              results received from the tiles
-0x080    ``BIST_CTRL``    WO    --             [0] 1 starts the BIST
+0x080    ``BIST_CTRL``    WO    --             [0] 1 starts the BIST, reads zero
 0x084    ``BIST_STATUS``  RO    0              layout in Memory BIST
 0x100    ``TILE_CFG``     WO    --             0x100 + 4r writes tile register ``r``
-                                               (0 to 62) in the tiles of ``TILE_TARGET``
+                                               (0 to 62) in the tiles of ``TILE_TARGET``,
+                                               reads zero
 =======  ===============  ====  =============  ===========================================
 
 An access to any register waits (``ahb_hreadyout`` low) while it crosses into the
@@ -458,4 +460,5 @@ reset                   effect
                         cleared, and a pending BIST request is withdrawn.
 ======================  ===========================================================================
 
-No port takes a transfer while the logic behind it is in reset.
+A ``rst_n`` pulse of one ``clk`` cycle is enough to give the full core reset. No port
+takes a transfer while the logic behind it is in reset.

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was read against the requirements by engineers who had no part in it, working
+concrete cases through it step by step and recomputing its budgets. Findings 1 to 13 come
+from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
+plan. The fixes below are in Engine specification and Engine interface. A finding is
+closed when the run or test named under "covered by" passes, and none has passed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 16 8
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 1
+     - Dense back-to-back crossings with 128-word loads. Build, link and a full dispatch
+       ran one after another and held a bank for 600 to 628 cycles against the 592 left
+       after its load, so ``hitN_ready`` fell every crossing.
+     - high
+     - The linker trails the build in the same pass, the dispatch follows the linker, and
+       the dispatch ends at ``DEADLINE`` and counts what it did not send.
+     - workload
+     - open
+   * - 2
+     - 128 middle doublets with one neighbor on each side. List 12 took 128 builder
+       writes, 128 linker reads and 128 dispatcher reads, 384 accesses on one port in a
+       360-cycle slot.
+     - high
+     - The linker takes middle doublets from the builder's output through a queue and
+       reads only lists 01 and 23, so no list sees more than 256 accesses a slot.
+     - single_quads
+     - open
+   * - 3
+     - A 4x4 seed whose hits were all read at its start and then sent one a beat. The
+       last hit reached the tile about ten cycles after its read, against five.
+     - high
+     - Each hit is read in the cycle its beat is due and the tiles start four cycles
+       apart, which gives four cycles from read to tile.
+     - read-to-tile assertion in the RTL, flat timing
+     - open
+   * - 4
+     - The last results of crossing N reached the check after crossing N+2 had started
+       loading the same bitmap buffer, and results of N and N+1 carried no crossing tag.
+     - high
+     - The seed and the result carry the crossing parity, the check and isolation select
+       by it, and a bitmap buffer is freed only after its crossing's last result.
+     - bitmaps
+     - open
+   * - 5
+     - ``rst_n`` asserted during an AHB write's data phase. ``ahb_hreadyout`` stayed low
+       through the reset, and afterwards the stale write landed with OKAY. A pending TAP
+       BIST start fired just after the reset.
+     - high
+     - The core's reset state is synchronized into ``hclk`` and ``tck``. The front end
+       answers ERROR and withdraws, and the core acts on a request only after seeing it
+       low.
+     - resets
+     - open
+   * - 6
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word and drives X
+       while disabled. March C- fails on memories 8 to 10, and crossing N+2's doublets
+       merge into N's.
+     - high
+     - The project writes its own models of all three macros, which overwrite, hold a
+       defined output while disabled and accept an injected fault.
+     - gate-level BIST simulation, bist_ahb
+     - open
+   * - 7
+     - A tile under its estimate at M = 12 would have moved M to 16. The dispatcher and
+       the result ports stop at four fits a cycle, so the extra multipliers add cells and
+       no fits.
+     - medium
+     - M is 12, or 8 if the tile is far over its estimate. A small tile corrects the
+       planned size.
+     - trial synthesis run record
+     - open
+   * - 8
+     - ``cand_ready`` held low for 100 cycles during a dense crossing. Results kept
+       arriving at four a cycle and a small buffer overflowed without a trace.
+     - medium
+     - Each crossing has an eight-entry candidate buffer, the excess is counted in
+       ``CAND_DROP``, the result path never stalls and an offered candidate is held.
+     - cand_stall
+     - open
+   * - 9
+     - A one-cycle ``rst_n`` pulse reset the top one edge before the tile. A credit sent
+       in between left the top counting three buffers in a tile that has two.
+     - medium
+     - The synchronized core reset lasts at least eight cycles.
+     - resets
+     - open
+   * - 10
+     - A layer with no hits had no word to carry ``last`` and fell a crossing behind. A
+       layer with more than 128 hits had no rule.
+     - medium
+     - A word with the marker bit carries no hit. Hits beyond 128 are dropped and counted.
+     - empty_overfull
+     - open
+   * - 11
+     - At a 50 um bump pitch the SRAM block alone came to 1.9% or more through the top's
+       grid before any logic, against the top's first share of 1.6%. A hardened tile's own
+       drop is a few tenths of a percent.
+     - medium
+     - The 2.4% at the workload's power is split as 1.9% to the top and 0.5% to the tile.
+     - ir check at both levels
+     - open
+   * - 12
+     - Top-level M6 straps over a tile run parallel to the tile's M6 supply straps and
+       wires, and short wherever they miss a tile strap.
+     - medium
+     - Over the tiles the top's grid starts at M7 and drops onto the tiles' M6 straps
+       with V6 vias.
+     - grid, routing and lvs checks of the top
+     - open
+   * - 13
+     - The channel count left out 102 west-edge nets (AHB 88, TAP 6, top scan 8). The
+       south channel then carried 364 nets, 83% of its M4 and M6 tracks.
+     - medium
+     - The four tiles of a side share one config bus with tied ``tile_id`` pins, and the
+       west-edge nets are split, about 265 south and 250 north.
+     - channel congestion at global route
+     - open
+   * - R2-1
+     - A crossing whose strip words arrive after its hits. Its dispatch could start with
+       the bitmap half loaded, so early results were checked against missing bits.
+     - high
+     - Dispatch starts only after ``strip_last``, and ``DEADLINE`` stands still while it
+       waits.
+     - bitmaps
+     - open
+   * - R2-2
+     - The sweep and the dispatch of one crossing address the same hit table, and builder
+       writes meet linker reads on lists 01 and 23, with no rule for who waits.
+     - medium
+     - The sweep goes first on a hit table, a builder write before a linker read, and a
+       linker write before a dispatcher read. Results do not depend on it.
+     - single_quads, random
+     - open
+   * - R2-3
+     - A core reset in mid-crossing leaves each source part-way through a crossing, and
+       from then on the engine pairs words of different crossings.
+     - high
+     - A specification rule: after a core reset the sources restart all five streams at
+       the first word of one crossing.
+     - resets
+     - open
+   * - R2-4
+     - ``cand_ready`` held low across crossings. Crossing N+2 could start its dispatch
+       while N's candidates still sat in the same buffer and grid, and the sums mixed.
+     - high
+     - Dispatch waits until its parity's candidate buffer and grid are free, and
+       ``DEADLINE`` stands still during the wait.
+     - cand_stall
+     - open
+   * - R2-5
+     - An eight-cycle core reset (10 ns) is half a ``tck`` period, so the TAP could miss
+       it and keep a pending BIST request.
+     - medium
+     - The reset flag sent to ``tck`` is held until the core has seen the TAP request
+       low, through synchronizer flops that the core reset does not clear.
+     - resets, bist_tap
+     - open
+   * - R2-6
+     - A BIST start while a crossing was partly loaded would overwrite its hit table, and
+       the streams could go on handing over words during the run.
+     - medium
+     - A partly loaded crossing counts as busy, so the start is refused. Every hit and
+       strip ``ready`` stays low from an accepted start until BIST ends.
+     - bist_ahb, bist_tap
+     - open

@@ -1,0 +1,163 @@
+Integration notes
+=================
+
+The engine is delivered as one hardened top level (``dtf_top``, about 680 by 113 um)
+that contains eight placed copies of the hardened fitter tile (``dtf_tile``) and 13
+SRAMs. It
+is meant to sit as a 6:1 strip between the front-end formatter on its south edge and the
+trigger-decision block on its north edge, with configuration and test reached from the
+west. Engine interface gives the ports, registers and behaviour, and Engine specification
+gives the floorplan, clocking and test structures that these notes refer to.
+
+Views
+-----
+
+================  ==================  ===========================================================
+view              levels              content
+================  ==================  ===========================================================
+GDS               tile, top           final layout, the top with the tile merged in
+LEF               tile, top           abstracts with pins, obstructions and M9 (top) or M6
+                                      (tile) supply straps
+Liberty           tile, top           timing views at the slow and the fast corner
+netlist           tile, top           final Verilog netlists with scan, lockup latches and
+                                      clock tree
+SPEF              tile, top           parasitics at the slow corner (maximum RC) and the fast
+                                      corner (minimum RC)
+SDC               top, tile           one file for each mode (``func``, ``bist``, ``jtag``,
+                                      ``shift``)
+chain definition  top                 the 36 chains in shift order, with their ports, lengths
+                                      and lockup latches
+TAP instructions  top                 the table in Engine interface (TAP)
+================  ==================  ===========================================================
+
+The project's Makefile builds all of these views from a clean checkout. The kit has no
+layout for its fakeram macros, only LEF and Liberty, so the top's GDS holds no layout of
+the SRAMs. A chip that uses real memories must put in layouts of the same footprint and
+pins.
+
+Clocks
+------
+
+========  ============  =========  ===============================================================
+clock     port          frequency  source
+========  ============  =========  ===============================================================
+core      ``clk``       800 MHz    the clock of the formatter's and the trigger block's stream ports
+fabric    ``hclk``      400 MHz    the AHB-Lite fabric clock
+TAP       ``jtag_tck``  50 MHz     the chip's test clock
+========  ============  =========  ===============================================================
+
+The three clocks are asynchronous to each other, and the engine synchronizes its
+crossings itself. The hit, strip and candidate streams are on ``clk`` itself, so their
+partners must launch and capture on the same clock as it arrives at the engine's ``clk``
+pin, with the engine's insertion delay (given in its Liberty view) balanced in the chip's
+tree. In scan shift ``clk`` and ``hclk`` must come from one 100 MHz source, in phase.
+
+Resets
+------
+
+``rst_n``, ``hresetn`` and ``jtag_trst_n`` are active low and may be asserted at any time.
+Release is synchronized inside the engine. A ``rst_n`` pulse of one ``clk`` cycle is
+enough, because the engine stretches it to at least eight cycles. Engine interface
+(Resets) lists what each reset does alone. For the chip the rules that matter are these:
+
+* After a core reset the sources must restart all five streams (four hit layers and the
+  strip stream) at the first word of one crossing. A source that resumes mid-crossing
+  leaves all later crossings mismatched across the layers.
+* During a core reset all stream ``ready`` outputs and ``cand_valid`` are low, and AHB
+  accesses end with an ERROR response.
+* A fabric reset alone leaves the engine processing with its configuration.
+* A TAP reset clears ``test_mode``, so ``jtag_trst_n`` must stay high throughout a scan
+  test.
+
+Ports
+-----
+
+Budgets are the external delay at the port, as maximum input and output delay with a
+minimum of 0, in the modes ``func``, ``bist`` and ``jtag`` unless the table says
+otherwise. The constraints drive each input with ``BUFx4_ASAP7_75t_R`` and load each
+output with 10 fF.
+
+================  ===================================  =====  ==========  ========  ========
+interface         ports                                edge   clock       in        out
+================  ===================================  =====  ==========  ========  ========
+hit streams       ``hit{0..3}_valid``, ``_ready``,     south  ``clk``     560 ps    500 ps
+                  ``_data[63:0]``, ``_last``
+strip stream      ``strip_valid``, ``_ready``,         south  ``clk``     560 ps    500 ps
+                  ``_data[31:0]``, ``_last``
+candidates        ``cand_valid``, ``cand_ready``,      north  ``clk``     560 ps    500 ps
+                  ``cand_data[127:0]``
+clock and reset   ``clk``, ``rst_n``                   south  none        async     none
+AHB-Lite          ``hclk``, ``hresetn``, ``ahb_*``     west   ``hclk``    1,100 ps  1,000 ps
+TAP               ``jtag_*``                           west   ``tck``     8 ns      8 ns
+scan              ``scan_en``, ``scan_in[35:0]``,      west   ``clk`` in  4 ns      4 ns
+                  ``scan_out[35:0]``                          shift
+================  ===================================  =====  ==========  ========  ========
+
+The stream and clock pins sit in the middle of their edges, over the centre region.
+``jtag_tdo`` and ``jtag_tdo_en`` are launched on the falling edge of ``tck``. The east
+edge has no pins. Pin counts and the floorplan are in Engine specification (Floorplan).
+
+Power and bumps
+---------------
+
+The engine has one supply pair, VDD and VSS, with no power domains. The top brings them
+out as M9 straps for bumps on a 50 um grid over the outline, VDD and VSS offset by 25 um
+from each other (about 28 VDD and 26 VSS bumps, positions in Engine specification,
+Layers and power). The IR-drop budget of the block runs from the bumps to the cells and
+assumes a bump on each grid point. Drop before the bumps is the chip's.
+
+The 13 SRAMs count at 20.4 mW together. The engine's total power at the sustained
+workload, and so the current per bump, is open until the power analysis of the final
+layout on the workload run's activity.
+
+Scan test
+---------
+
+A scan test runs as follows:
+
+1. Reset the TAP, select ``SCAN_MODE`` (instruction 1000) and write 1 through Update-DR
+   to set ``test_mode``.
+2. Hold ``jtag_trst_n``, ``rst_n`` and ``hresetn`` high and stop ``tck``. The TAP's flops
+   are not scanned and keep ``test_mode`` set.
+3. Drive ``clk`` and ``hclk`` in phase at up to 100 MHz, with ``scan_en`` high to shift
+   and low to capture.
+4. Shift the 36 chains as the chain definition gives them. Chains 0 to 3 are the top's,
+   and chains 4k+4 to 4k+7 run through tile k.
+
+The reset synchronizer flops clear asynchronously, which is why the core and fabric
+resets must stay high through the test. Capture is timed only where a mode covers it.
+Paths inside one clock are covered by ``func``, but paths between ``clk`` and ``hclk``
+flops are asynchronous crossings in the functional modes and are not timed with the two
+clocks in phase. Pattern generation should therefore treat the first flop of each
+synchronizer as unknown after capture.
+
+Memory BIST
+-----------
+
+BIST starts from the ``BIST_CTRL`` register or from the TAP's ``BIST_CTRL`` instruction,
+runs for 6,400 core cycles (8.0 us at 800 MHz) and reports in ``BIST_STATUS`` (Engine
+interface, Memory BIST). A start is refused while any crossing is loaded, partly loaded
+or in flight, or a candidate is pending. Clearing ``CTRL.ENABLE`` in mid-crossing leaves
+the crossing partly loaded and the start refused. To run BIST in a working system, stop
+the sources after a complete crossing and wait until ``STATUS`` bits 1 to 5 read 0, or
+apply a core reset first. Stream ``ready`` outputs stay low for the whole run, and the
+memories hold the test's data afterwards, which the next crossing overwrites.
+
+TAP
+---
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register,
+so EXTEST and SAMPLE/PRELOAD select BYPASS. The chip's boundary scan must come from its
+own TAP or pad ring. IDCODE reads 0x10471001 with the manufacturer field zero in the
+delivered views. Changing that field is a change to the RTL, which means a new hardened
+top.
+
+Estimates
+---------
+
+The kit's SRAM views are typical-only (0.7 V, 25 C). Figures that rest on them are
+estimates: timing through an SRAM at the slow and fast corners, the top's Liberty
+where an arc passes an SRAM, the SRAMs' power (taken at the fixed figures of 2.0, 1.5 and
+1.2 mW), and the top's IR drop. The figures for timing, power, IR drop, cell counts,
+chain lengths and clock insertion delay are all open until the final layout of each level
+exists.

@@ -1,0 +1,539 @@
+Engine specification
+====================
+
+The disappearing-track finder engine (``dtf_top``) looks in each bunch crossing for
+pixel-only tracklets that end before the strip tracker. The accelerator carries 108
+engines, 18 for each of six sector groups, and its input spreads the 40 MHz crossings
+over 18 time slots. At 800 MHz an engine therefore gets one crossing every
+800 / 40 x 18 = 360 cycles, and everything below is sized to finish a crossing in that
+slot.
+
+Four pixel layers stream hits in on the south edge. We pair hits on adjacent layers into
+doublets, link doublets that share a hit into quadruplets with a cellular automaton, fit
+each quadruplet in one of eight fitter tiles (``dtf_tile``), and check the fitted track
+against a strip-occupancy bitmap at four strip layers. An isolated track with few enough
+strip hits leaves as a 128-bit candidate on the north edge. Configuration comes over
+AHB-Lite on a 400 MHz fabric clock. Production test is full scan, a March C- BIST on all
+13 SRAMs and an IEEE 1149.1 TAP.
+
+Everything seen at the ports and registers, with the word formats and the processing
+rules that decide the outputs, is in Engine interface. This document says how the engine
+is built and why its sizes are what they are.
+
+Levels
+------
+
+=============  ============  ======  ================  ============
+level          module        copies  cells (estimate)  memories
+=============  ============  ======  ================  ============
+top            ``dtf_top``   1       17,000            all 13 SRAMs
+fitter tile    ``dtf_tile``  8       24,000 each       none
+=============  ============  ======  ================  ============
+
+The tile is hardened once and placed eight times. That makes 17,000 + 24,000 = 41,000
+unique cells and 17,000 + 8 x 24,000 = 209,000 placed ones. The estimates are open until
+the trial synthesis run record gives the real counts. The parameter that moves size most
+is ``FIT_MULTIPLIERS`` (M), the number of 18x18 signed multipliers in a tile. The
+architecture allows 8 to 16 and we build 12 (see Throughput). If the tile at M = 12
+comes in under its estimate, the planned size is corrected and nothing is added. If it
+comes in far above, M drops to 8.
+
+Pipeline
+--------
+
+A crossing passes through the stages below. Stages of consecutive crossings overlap, and
+the memory each stage owns is split by crossing parity. Even crossings use bank ``a`` of
+the hit tables, list addresses 0 to 127 and bitmap buffer 0, and odd crossings use bank
+``b``, addresses 128 to 255 and buffer 1.
+
+===============  ======================================  ==================================  ==============================
+stage            unit                                    reads                               writes
+===============  ======================================  ==================================  ==============================
+load             ``hit_loader`` x4, ``strip_loader``     hit and strip streams               hit-table bank, bitmap buffer
+sweep and build  ``phi_sweep``, ``doublet_builder`` x3   hit-table bank                      doublet lists 01, 12 and 23
+link             ``ca_linker``                           lists 01 and 23, builder output     neighbor lists
+dispatch         ``seed_dispatch``                       neighbor lists, list 12, hit table  seed buses of the eight tiles
+fit              ``dtf_tile`` x8                         seed bus                            result bus
+check            ``strip_check``, ``isolation``,         result buses, bitmap buffer         candidate stream
+                 ``cand_out``
+===============  ======================================  ==================================  ==============================
+
+Load
+   Each layer's loader writes hit ``i`` of the crossing at address ``i`` of its bank, one
+   word a cycle, and a full layer of 128 hits takes 128 cycles. A word with the marker bit
+   carries no hit, which lets an empty layer still end its crossing with ``last``. Hits
+   past the 128th are counted and dropped. The strip loader fills the 1,024-bit bitmap
+   buffer of the crossing's parity from 32 words.
+
+Sweep and build
+   Once all four layers have delivered ``last``, the sweep reads the four tables of the
+   bank in phi order, at most one hit a layer a cycle. Each of the three builders keeps
+   the last eight hits of its window layer in registers and compares each trigger hit
+   against them. Matches inside the programmed phi and z windows become doublets (inner
+   and outer hit index, phi slope and z slope) in the list of that layer pair.
+
+Link
+   The linker runs in the same pass, about 20 hits behind the builders. It takes each
+   middle (layer-1/2) doublet from the builder's output through a short queue and does
+   not read list 12. It reads lists 01 and 23 once each, in order, into register
+   windows. For every middle doublet it finds the inner and outer doublets that share its
+   hits and agree in phi slope within ``SLOPE_TOL``. The state update (a 12-bit slope
+   compare and a 3-bit state advance) completes in one cycle. Up to four inner and four
+   outer hit indices go into the two neighbor lists at the middle doublet's position.
+
+Dispatch
+   A seed is one state-3 middle doublet with its inner hits on layer 0 and outer hits on
+   layer 3. It carries up to 16 quadruplets. It leaves on a tile's 36-bit seed bus
+   as 11 beats, a header and then one hit a beat. The dispatcher reads each hit in the
+   cycle that its beat is due. The eight tiles start their seeds four cycles apart. With
+   4x4 seeds the layer-0 and layer-3 tables then each serve one tile a cycle. A tile
+   has two seed buffers and returns a credit pulse when one frees. The dispatcher keeps
+   two credits for each tile.
+
+Fit
+   Each tile fits every quadruplet of its seed and extrapolates it to the four strip
+   layers (Fitter tile below). A result returns as two 48-bit beats on consecutive cycles,
+   tagged with the parity from the seed header.
+
+Check
+   The check takes the bitmap of the result's parity and marks each strip layer whose
+   predicted bin or either neighbor is set. Isolation adds each good result's momentum
+   weight into the parity's 8 x 4 phi-eta grid. Candidates wait in the parity's
+   eight-entry buffer until the crossing's last result, then take their grid sum and
+   leave in crossing order. The result path never stalls. Excess candidates are counted
+   and dropped, and an offered candidate is held until ``cand_ready`` takes it.
+
+Dispatch start and port priorities
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dispatch of a crossing starts only when its bitmap is complete (``strip_last`` taken)
+and when the previous crossing of the same parity has released its candidate buffer and
+grid. While it waits for either, the crossing's ``DEADLINE`` count stands still. A seed
+is sent only after the linker has written its neighbor words.
+
+The SRAMs are single-port, and where two units want one in the same cycle the order is
+fixed:
+
+* On a hit table, the sweep goes before the dispatcher.
+* On lists 01 and 23, a builder's write goes before the linker's read.
+* On the neighbor lists, the linker's write goes before the dispatcher's read.
+
+The loser waits a cycle. None of this changes a result, only when it appears.
+
+Memories
+--------
+
+=====  ===========================  =====================  ============  =====  ========================================
+ID     instance                     macro                  size (um)     mW     accesses for one crossing
+=====  ===========================  =====================  ============  =====  ========================================
+0, 1   ``u_hit_table_L0a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 360 r
+2, 3   ``u_hit_table_L1a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 90 r
+4, 5   ``u_hit_table_L2a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 90 r
+6, 7   ``u_hit_table_L3a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 360 r
+8      ``u_doublet_list_01``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, linker 128 r
+9      ``u_doublet_list_12``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, dispatcher 128 r
+10     ``u_doublet_list_23``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, linker 128 r
+11     ``u_neighbor_list_in``       ``fakeram7_256x32``    8.36 x 42.0   1.2    linker 128 w, dispatcher 128 r
+12     ``u_neighbor_list_out``      ``fakeram7_256x32``    8.36 x 42.0   1.2    linker 128 w, dispatcher 128 r
+=====  ===========================  =====================  ============  =====  ========================================
+
+The dispatch figures are for 90 seeds of 4x4. A hit-table bank serves one crossing every
+720 cycles and sees at most 128 + 128 + 360 = 616 accesses in that time. A list SRAM
+serves both parities, one crossing every 360 cycles, and sees at most 256 accesses in
+360 cycles. The dispatcher reads list 12 once for each middle doublet, because it needs
+the two middle hit indices for the seed header.
+
+Each SRAM sits in a wrapper (``sram_*``) with the BIST multiplexer and the chip-enable
+gating for scan shift. The kit's fakeram views are typical-only (0.7 V, 25 C), and any
+timing, power or IR figure that rests on them is an estimate. The kit's behavioural
+models do not serve either. Those of ``fakeram7_128x64`` and ``fakeram7_256x32`` are
+empty, and that of ``fakeram_256x64`` ORs a write into the old word and drives X while
+``ce_in`` is low, so no march test can pass on it. We write our own models of all three
+macros, which overwrite on a write, hold their output while disabled and carry a
+fault-injection control for the BIST simulation.
+
+Bank budget
+~~~~~~~~~~~
+
+A bank is loaded every 720 cycles. A crossing must therefore leave its bank within 720
+cycles of its first hit word. For a full crossing (128 hits a layer, 90 seeds of 4x4),
+counted from that word:
+
+=======================  =============  ==================================================
+step                     cycles         reason
+=======================  =============  ==================================================
+load                     0 to 128       one word a cycle on each layer
+sweep and build          128 to 256     one step a cycle
+link                     148 to 404     20 behind the sweep, and lists 01 and 23 take
+                                        128 builder writes and 128 linker reads each
+                                        through one port, so the pass takes about
+                                        128 + 128 + 20 = 276 cycles
+dispatch                 276 to 636     up to 360, starting once the sweep has released
+                                        the hit tables and the first neighbor words exist
+bank free                636            84 cycles before the next load at 720
+=======================  =============  ==================================================
+
+The dispatch overlaps the second half of the link. It cannot catch up with the linker,
+which finishes a middle doublet about every 2.2 cycles (128 in 276) while the dispatch
+takes one seed every four. ``DEADLINE`` resets to 704, which leaves 16 cycles before the
+next load for the 11 beats of a seed started just before it. While a dispatch waits for
+its bitmap or its candidate buffer the deadline stands still, and the bank can be held
+past 720 cycles. The loader then holds ``hitN_ready`` low for the next crossing,
+which is the intended back-pressure.
+
+Fitter tile
+-----------
+
+The tile registers its inputs and outputs at its pins, ``rst_n`` included. It holds two
+seed buffers of 11 beats, and one seed loads while the other is fitted. It fits inner slot
+``i`` with outer slot ``o`` for every valid pair, ``i`` before ``o``, and starts a fit
+every two cycles. A fit and its four extrapolations take 24 multiplications, and at
+M = 12 the schedule below keeps all 12 multipliers busy.
+
+======  ===========================================  ===========================  ======
+cycle   products of fit n                            products of an earlier fit   in use
+======  ===========================================  ===========================  ======
+first   ``A0..A3 * phi``, ``B0..B3 * phi``,          ``kink * kink``              11 + 1
+        ``E0..E2 * dphi``
+second  ``C0..C3 * z``, ``D0..D3 * z``               ``kappa * R0..R3``           8 + 4
+======  ===========================================  ===========================  ======
+
+The 19 first-level products of a fit depend only on its hits and the tile's registers,
+and they take 19 of the 24 slots of its own two cycles. The five second-level products
+need ``kink`` and ``kappa`` summed, shifted and clamped first and take the remaining
+slots of a later fit. A fit always enters in the first cycle of the pair, which puts each
+of its values at a fixed offset from its start. With M = 8 the same 24 products
+are spread over three cycles of eight. After the last product of a fit, the result is
+formed and sent as two beats. A seed buffer frees, and a credit pulse leaves, once the
+last fit of its seed has taken its hits.
+
+Configuration reaches the tiles over one bus for each side of the centre. A
+``TILE_CFG`` write becomes two bus cycles, a target cycle and a data cycle, and a tile
+takes the data only when the target names its ``tile_id`` or all tiles. The tile ID is
+tied at the top.
+
+Throughput
+----------
+
+Three limits set the fit rate, and all three give four fits a cycle at M = 12:
+
+* The tiles give 8 x 1/2 = 4 fits a cycle, one fit every 24/M = 2 cycles each.
+* The eight result ports carry one two-beat result every two cycles each.
+* The dispatcher reads one layer-0 and one layer-3 hit a cycle, and a 4x4 seed needs four
+  of each for 16 fits, so it supplies 16 / 4 = 4 fits a cycle.
+
+Over a 360-cycle dispatch that is 4 x 360 = 1,440 fits, which is 90 seeds of 4x4
+(90 x 16 = 1,440). Each tile gets a seed every 32 cycles and fits its 16 quadruplets in
+those 32 cycles. A seed of ``i`` inner and ``o`` outer hits gives at most min(i, o)
+fits a cycle, and crossings of smaller seeds fit fewer.
+
+The bank budget above keeps the tiles busy from one crossing to the next. Crossing N
+dispatches in cycles 276 to 636 of its own slot and crossing N+1, which starts 360 cycles
+later on the other bank, dispatches in 636 to 996. The dispatch of N+1 therefore starts
+as that of N ends.
+
+With M = 16 the tiles could fit every 1.5 cycles, but the dispatcher and the result
+ports still stop at four fits a cycle. The extra multipliers would add cells and power
+and no fits. With M = 8 a tile fits every three cycles, and a crossing gets
+8 x 360 / 3 = 960 fits.
+
+The sustained workload run measures this as ``fits_per_crossing``, which must reach
+1,440 with no hit-stream back-pressure in steady state. That figure is open until the
+run exists.
+
+Read-to-tile latency
+~~~~~~~~~~~~~~~~~~~~
+
+A hit word read by the dispatcher must reach the tile's input register within five
+cycles of its table read. We use four:
+
+=====  ===========================================================
+cycle  where the hit is
+=====  ===========================================================
+1      SRAM read (address registered, data out of the macro)
+2      hit register in the centre
+3      seed register at the centre's edge, launched into the channel
+4      flight in the channel, captured by the tile's input register
+=====  ===========================================================
+
+The longest flight is to T0 and T7, whose far edges lie 264 um from the centre's edge
+in the first cut (see Floorplan), so about 300 um from the seed registers. That is one
+buffered cycle on M4 and M6. An assertion in the RTL holds the five-cycle bound, and the
+flat timing run holds the path at the slow corner. Both are open.
+
+Floorplan
+---------
+
+::
+
+   west                                 north: cand_*                                    east
+   +-------------------------------------+------------+-------------------------------------+ 113
+   | N channel: res_*, credits, scan_out |            | N channel: res_*, credits, scan_out |
+   +-------------------------------------+            +-------------------------------------+ 101
+   |   [ T0 ]  [ T1 ]  [ T2 ]  [ T3 ]    |   centre   |    [ T4 ]  [ T5 ]  [ T6 ]  [ T7 ]   |
+   +-------------------------------------+            +-------------------------------------+ 12
+   | S channel: seed_*, cfg_*, scan_in   |            | S channel: seed_*, cfg_*, scan_in   |
+   +-------------------------------------+------------+-------------------------------------+ 0
+   0                                    270          402                                   672
+   AHB, TAP, scan on the west edge       south: hit*, strip*, clk, rst_n          (um)
+
+The drawing and the table below are the first cut, from the estimated cell counts.
+
+====  ===========  ====  ===========
+tile  x (um)       tile  x (um)
+====  ===========  ====  ===========
+T0    6 to 66      T4    408 to 468
+T1    72 to 132    T5    474 to 534
+T2    138 to 198   T6    540 to 600
+T3    204 to 264   T7    606 to 666
+====  ===========  ====  ===========
+
+The tiles span y = 12 to 101 um, between the two channels.
+
+Tile
+   24,000 cells at 0.13 um2 are 3,120 um2 of cells. At 58% utilization that needs
+   3,120 / 0.58 = 5,380 um2. The tile is 89.1 um (330 rows of 0.27 um) high, which
+   makes it about 60 um wide, and we call it 60 by 89 um. Seed, config, clock, reset, scan-enable,
+   tile ID and scan-in pins are on the tile's south edge, and result, credit and scan-out
+   pins on its north edge.
+
+Die
+   The tiles stand in one row in orientation R0, four on each side of the centre. One
+   side is 4 x 60 um of tiles and five 6 um gaps (at the die edge, between tiles and at
+   the centre), 270 um. Two sides and the 132 um centre give 672 um, which the plan
+   rounds up to a first cut of about 680 um. The height is 89 + 2 x 12 = 113 um, and
+   680 / 113 = 6.0 gives the 6:1 strip. The floorplan script derives the final outline
+   from the hardened tile and the synthesized cell area, rounds the height down to whole
+   rows so that no channel exceeds 12 um, and prints it. The final outline is open.
+
+Centre
+   The centre (132 by 113 um, 14,916 um2) holds all 13 SRAMs and all top-level cells
+   but the channel buffers. The SRAMs take 8 x 361.2 + 3 x 702.2 + 2 x 351.1 = 5,698 um2
+   and the 17,000 top cells 2,210 um2, which is (5,698 + 2,210) / 14,916 = 53% of the
+   centre. The floorplan script applies the 53% to the cells alone, in the area that the
+   SRAM block leaves with its pin channels and halos. Its centre width therefore follows
+   the synthesized cell count.
+
+The hit tables lie in two rows of four along the south side of the centre, next to the
+hit ports, and the doublet and neighbor lists form one row north of them. Each row is
+about 67 um wide (4 x 16.72 um, or 3 x 16.72 + 2 x 8.36 um), and the three rows are
+21.6 + 21.6 + 42.0 = 85.2 um high. The macros' pins are all on their west edge on M4, so
+they keep orientation R0 or MY, and the hit tables pair as MY and R0 with their pins
+facing a shared channel. The check, isolation and candidate logic lies along the north
+edge of the centre, under the candidate ports. The rest of the centre holds the
+dispatcher, the configuration registers, the AHB front end, the TAP and the BIST
+controller.
+
+Channels
+~~~~~~~~
+
+The channels hold only buffers. Their busiest point is next to the centre on the west
+side. There the south channel carries about 265 nets (four seed buses of 37 nets, the
+shared config bus of 23, the clock trunk, reset and scan enable, scan-in nets, and part
+of the west-edge AHB and TAP nets). The north channel carries about 250 (four result
+buses of 49 nets and their credits, scan-out nets and the rest of the west-edge nets).
+
+A 12 um channel has 12 / 0.048 = 250 tracks on M4 and 12 / 0.064 = 187 on M6, 437 in
+all. The south channel uses 265 / 437 = 61% of them and the north 250 / 437 = 57%. We
+aim to keep M4 and M6 below 65%.
+
+The power grid's M6 straps also run along the channels. A VDD and VSS pair at the
+platform's strap width (two 0.288 um straps, 0.096 um apart) takes about 12 M6 tracks,
+and at a 5.4 um pitch a channel holds two pairs. That leaves 413 tracks and puts the
+south channel at 265 / 413 = 64%, just inside the aim. The floorplan script rounds the
+die height down to whole rows, which leaves channels of about 11.9 um and the south
+channel at 65%. The south channel therefore has no margin left against the aim.
+
+M2 has 12 / 0.036 = 333 tracks at its pitch, but the kit's track pattern gives seven in
+each 0.27 um row and the rail covers one, so about 266 are usable. We count M2 as spare
+and leave it out of the aim. The congestion report of the top's global route gives the
+real figures, which are open.
+
+Pins
+~~~~
+
+=====================  ==========================================  =====
+edge                   ports                                       pins
+=====================  ==========================================  =====
+south, centre          ``hit{0..3}_*``, ``strip_*``, ``clk``,      305
+                       ``rst_n``
+north, centre          ``cand_*``                                  130
+west                   AHB-Lite (88), TAP (6), scan (73)           167
+east                   none                                        0
+=====================  ==========================================  =====
+
+The core clock enters at the south centre. A balanced trunk in the south channels feeds
+the eight tile clock pins and the centre's own tree with equal arrival.
+
+Clocking
+--------
+
+=========  ============  =====================  =========================================
+clock      port          period                 domain
+=========  ============  =====================  =========================================
+``clk``    ``clk``       1.25 ns (10 ns shift)  core: pipeline, tiles, registers, BIST
+``hclk``   ``hclk``      2.5 ns (10 ns shift)   fabric: AHB-Lite front end only
+``tck``    ``jtag_tck``  20 ns                  TAP
+=========  ============  =====================  =========================================
+
+The three clocks are asynchronous to each other in all modes but shift, where ``clk``
+and ``hclk`` are driven in phase at 100 MHz. Setup uncertainty is 35 ps and hold
+uncertainty 10 ps on all three. The TAP launches ``jtag_tdo`` on the falling edge of
+``tck``.
+
+Crossings
+~~~~~~~~~
+
+=====================================  ==========  ===========  =================================
+signal                                 from        to           scheme
+=====================================  ==========  ===========  =================================
+register request, address, write data  ``hclk``    ``clk``      request through two flops,
+                                                                payload held while it is high
+acknowledge, read data, response       ``clk``     ``hclk``     the same, in return
+BIST start request from the TAP        ``tck``     ``clk``      request through two flops,
+                                                                acknowledge back through two
+BIST status to the TAP                 ``clk``     ``tck``      a second handshake that repeats
+                                                                without end and refreshes the
+                                                                TAP's copy, which Capture-DR
+                                                                loads
+core reset flag                        ``clk``     ``hclk``,    two flops in each domain that the
+                                                   ``tck``      core reset does not clear
+``test_mode``                          ``tck``     all          static in all modes
+=====================================  ==========  ===========  =================================
+
+The core reset flag needs care. A core reset lasts eight ``clk`` cycles (10 ns), which is
+half a ``tck`` period, and a synchronizer in the ``tck`` domain could miss it entirely. We
+therefore set the flag with the core reset and hold it until the core, out of reset, has
+seen the TAP request low. The two flops that bring the flag into ``tck`` are cleared only
+by the TAP reset. While the TAP sees the flag, it withdraws its request. The fabric side
+uses the same scheme, and while it sees the flag the front end ends every access with
+ERROR.
+
+Resets
+~~~~~~
+
+``rst_n`` (core), ``hresetn`` (fabric) and ``jtag_trst_n`` (TAP) are asserted
+asynchronously. Core and fabric logic use synchronous resets behind a two-flop reset
+synchronizer, which lets all flops outside the TAP be scan flops. The synchronized core
+reset is stretched to at least eight cycles, and the tile registers it once at its pin.
+Credits, seeds and results in flight are then all lost inside the reset.
+
+Engine interface (Resets) gives what each reset does alone. Two rules bind the sources
+around it:
+
+* After a core reset the sources must restart all five streams (four hit layers and
+  the strip stream) at the first word of one crossing, because the engine counts
+  crossings from 0 again and pairs the k-th crossing of every stream.
+* After a core reset the core acts on an AHB or TAP request only once it has seen that
+  request low. A request left over from before the reset does not fire.
+
+No port takes a transfer while the logic behind it is in reset.
+
+Modes
+~~~~~
+
+=========  ====================================================  ================================
+mode       case analysis                                         covers
+=========  ====================================================  ================================
+``func``   ``scan_en`` = 0, ``test_mode`` = 0,                   normal operation
+           SRAM multiplexers functional
+``bist``   ``scan_en`` = 0, ``test_mode`` = 0,                   at-speed march on all 13 SRAMs
+           SRAM multiplexers on BIST
+``jtag``   ``scan_en`` = 0, TAP outputs not set                  TAP access, BIST through the TAP
+``shift``  ``scan_en`` = 1, ``test_mode`` = 1,                   scan load and unload at 100 MHz
+           ``clk`` and ``hclk`` at 10 ns in phase
+=========  ====================================================  ================================
+
+Each mode is closed at the slow corner (SS, 0.63 V, 100 C) and for hold also at the fast
+corner. Clock gates take ``scan_en`` qualified by ``test_mode`` on their test enable, so
+they pass the clock throughout shift.
+
+Production test
+---------------
+
+Scan
+~~~~
+
+==============  ==========================  =============  ========================================
+chains          ports                       level          lockup latch
+==============  ==========================  =============  ========================================
+0 to 3          ``scan_in[3:0]``,           top (centre)   where a chain passes from ``clk`` to
+                ``scan_out[3:0]``                          ``hclk`` flops
+4k+4 to 4k+7    ``scan_in[4k+7:4k+4]``,     tile ``k``     at the end of each chain, before the
+                ``scan_out[4k+7:4k+4]``                    tile's ``scan_out``
+==============  ==========================  =============  ========================================
+
+That gives 4 + 8 x 4 = 36 chains. Flops are swapped to scan flops after the floorplan
+and stitched in placement order after the first global placement. At each level each
+chain is within 5% of the longest, and no flop-to-flop hop is over 40 um. The 40 um rule
+is why all scanned top-level flops sit in the centre and the channels hold only
+buffers. The lockup latch is the negative-level ``DLLx1_ASAP7_75t_R``. The TAP's own
+flops are not scanned, because they hold ``test_mode``. Chain lengths, and so the shift
+time at 100 MHz, are open until the first stitched placement.
+
+Memory BIST
+~~~~~~~~~~~
+
+The BIST controller (``mbist``) runs March C- (10 operations an address) at 800 MHz, the
+eight hit tables together, then the three doublet lists, then the two neighbor lists:
+
+   10 x 128 + 10 x 256 + 10 x 256 = 6,400 cycles, or 6,400 x 1.25 ns = 8.0 us.
+
+It starts from the ``BIST_CTRL`` register or from the TAP, and reports done, pass, a
+13-bit fail mask and the ID, address and march element of the first failure (Engine
+interface, Memory BIST). A start is refused while a crossing is loaded, partly loaded or
+in flight, while a candidate is pending, or while BIST runs. A partly loaded crossing
+counts as busy, because the run would overwrite its hit table. From an accepted start
+until the run ends, all hit and strip ``ready`` outputs are held low.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It carries IDCODE
+(selected after reset), BYPASS and the user instructions ``SCAN_MODE``, ``BIST_CTRL`` and
+``BIST_STATUS``. The block has no boundary register, so EXTEST and SAMPLE/PRELOAD select
+BYPASS. The instruction table is in Engine interface (TAP). A TAP reset returns it to
+Test-Logic-Reset and clears ``test_mode``.
+
+Layers and power
+----------------
+
+=====  ======================  =========================================================
+level  signal layers           supply
+=====  ======================  =========================================================
+tile   M1 to M6                M1/M2 rails, supplies brought out as M6 straps
+top    M1 to M7                M1/M2 rails, M5 and M6 straps in the centre and channels,
+                               denser M5 straps over the SRAMs (whose supply pins are M4
+                               straps), M7, M8 and M9 straps over the whole die
+=====  ======================  =========================================================
+
+The top's M5 and M6 straps stop at the tiles, and over a tile the top's grid starts at
+M7. Its straps cross the tiles' M6 supply straps at right angles and join them by V6
+vias. Top-level M6 there would run alongside the tiles' own M6 and short against them.
+M8 and M9 carry power only.
+
+VDD and VSS bumps each lie on a 50 um grid over the outline, offset from each other by
+25 um in x and y, and feed the M9 straps. With VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um, the first-cut outline of 680 by 113 um takes 14 x 2 = 28 VDD
+bumps and 13 x 2 = 26 VSS bumps. The final count follows the final outline.
+
+IR drop
+~~~~~~~
+
+The limit is 3% static drop per rail at 1.25 times the sustained workload's power. Static
+drop scales with current, and at the workload's power the limit is 3 / 1.25 = 2.4%.
+The drops of the two levels add, and we share the 2.4% as 1.9% to the top and 0.5% to
+the tile.
+
+The top gets the larger share because of the SRAMs. They count at 2.0 mW (256x64),
+1.5 mW (128x64) and 1.2 mW (256x32), and the 13 of them take
+3 x 2.0 + 8 x 1.5 + 2 x 1.2 = 20.4 mW in 5,698 um2 of macro, about 3.6 W/mm2, all fed
+through the top's grid. A hardened tile's own drop is a few tenths of a percent. We
+check the top's drop first over the tiles and over the SRAM block. The logic's power
+comes from the workload run's activity and is open, as are both levels' drops.
+
+Cells
+~~~~~
+
+SLVT cells are at most 32% of the cells at each level. In the constraints each input
+port is driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF.

@@ -1,0 +1,196 @@
+Verification plan
+=================
+
+We verify the engine against Engine interface. A bit-exact reference model turns each
+test case into stimulus and expected results, a self-checking testbench drives the
+design with them and compares, and assertions in the RTL watch the timing rules that the
+outputs alone do not show. The same bench runs on the RTL and on the netlists. Scan, BIST
+and reset behaviour get their own short simulations of the final netlists. None of the
+runs below exists yet, and all items are open.
+
+Reference model
+---------------
+
+The model is written from Engine interface alone. It takes a case (register and tile
+settings, and a list of crossings with their hit and strip words) and applies the
+processing rules: phi sweep, doublets, linking, seeds and fits, strip check, isolation
+and candidates. It writes the stimulus and the expected candidates and counter values of
+each crossing into ``tests/cases/``, and the bench reads them from there. The cases are
+committed together with the model that generates them.
+
+Some outcomes depend on timing, and the model gives the bench what it needs to judge
+them:
+
+* Candidates within one crossing may leave in any order, so the bench compares each
+  crossing's candidates as a set, and crossings in order.
+* When more than eight candidates enter a crossing, the eight kept depend on result
+  arrival. The model lists all candidates, and the bench checks that the ones received
+  are among them and that ``CAND_DROP`` counts the rest.
+* ``QUAD_DROP`` depends on the deadline. Cases other than those that aim at the deadline
+  are built to finish well inside it, and there the bench requires ``QUAD_DROP`` to be 0.
+
+Testbench
+---------
+
+The bench is written from Engine interface, not from the RTL, and not by the RTL's
+author. It drives the five input streams with programmable gaps, takes candidates with a
+programmable ``cand_ready`` pattern, and has an AHB-Lite master and a TAP driver. It
+checks each output word and register read against the model's files, checks the
+valid/ready rules on all streams in both directions, and stops a run that hangs with a
+watchdog. Each run ends with a single pass or fail line. The design's SRAMs run on
+the project's own models. A run injects a stuck-at bit into one of them with a plusarg
+that names the memory, address and bit, so the bench never reaches inside the design.
+
+The bench has eleven runs. Together they must stay under 40 seconds, because the
+netlist and mutant checks repeat them many times.
+
+==============  =================================================  ===================================================
+run             stimulus                                           checks
+==============  =================================================  ===================================================
+workload        Back-to-back crossings of 90 seeds of 4x4, with    Prints ``FIGURE fits_per_crossing N``, the mean of
+                no source gaps and ``cand_ready`` high.            the fits completed in every crossing but the first
+                                                                   two and the last, which must reach 1,440. No hit
+                                                                   stream is back-pressured in steady state, and the
+                                                                   candidates equal the model's. The run gives the
+                                                                   activity for power.
+single_quads    Back-to-back crossings of 128 seeds with one       No hit stream is back-pressured in steady state,
+                quadruplet each.                                   and the shared list ports leave every result as
+                                                                   the model has it.
+empty_overfull  A crossing with one layer empty (``last`` on a     ``HIT_DROPn`` and ``STRIP_DROP`` count the excess,
+                marker word), one with more than 128 hits on a     and later crossings stay in step on every layer.
+                layer and one with more than 32 strip words.
+bitmaps         Back-to-back crossings with different bitmaps,     Each crossing's vetoes and isolation sums match,
+                the strip stream running late against the hits.    and no seed leaves before its ``strip_last``.
+cand_stall      Dense crossings with ``cand_ready`` low for        ``CAND_DROP`` counts the excess and an offered
+                hundreds of cycles across crossings.               candidate never changes or disappears. Dispatch
+                                                                   waits for its parity's buffer and grid, and
+                                                                   ``DEADLINE`` stands still meanwhile.
+random          Random gaps on every stream, random                Every candidate and counter matches the model.
+                ``cand_ready``, random windows, tolerances and
+                thresholds.
+resets          Each reset alone in mid-traffic, a one-cycle       Each reset does what Engine interface (Resets)
+                ``rst_n`` pulse, an access in the first cycle      says. Streams restart at a crossing's first word,
+                after each reset ends, and a short ``rst_n``       AHB accesses during a core reset end with ERROR,
+                while a TAP BIST request is pending.               and the TAP request is withdrawn and not acted on.
+bist_ahb        BIST from the register while idle, while a         The status word shows done and pass.
+                crossing is partly loaded, and with a fault        A busy start sets ``refused`` and changes nothing
+                injected into one memory.                          else. A fault gives the right mask, first ID,
+                                                                   address and element. Every ``ready`` stays low
+                                                                   from the accepted start to the end.
+bist_tap        BIST from the TAP, alone, in the same cycle as a   The status reads correctly through the TAP, two
+                register start, and while busy.                    starts give one run, and a busy start is refused.
+tap_regs        TAP reset, IDCODE, BYPASS, every instruction       IDCODE reads 0x10471001 and IR capture 0001.
+                code and ``SCAN_MODE``. Every register's reset     ``test_mode`` writes and reads back. Reset values,
+                value, write and read, a non-word ``ahb_hsize``    access types, ERROR on a non-word size, counters
+                and unmapped offsets.                              clearing on write and unmapped offsets reading 0.
+tilecfg         ``TILE_CFG`` to one tile and to all tiles, with    Each tile's fits match the model with that tile's
+                different coefficients per tile, and writes        registers. Writes for other tiles and other
+                while tiles are fitting.                           registers are ignored. A fit in flight during a
+                                                                   write may use either value.
+==============  =================================================  ===================================================
+
+Assertions
+----------
+
+The RTL carries these assertions, and all bench runs evaluate them.
+
+=====================  ==================================================================
+assertion              holds that
+=====================  ==================================================================
+read to tile           every hit word that the dispatcher reads reaches the tile's input
+                       register within five cycles of its table read
+SRAM port              each SRAM grants at most one access a cycle, in the stated
+                       priority order
+credits                no tile has more than two seeds outstanding
+dispatch start         no seed of a crossing leaves before its ``strip_last`` and before
+                       its parity's candidate buffer and grid are free
+bank ownership         no hit word is written into a bank before the dispatch of its
+                       previous crossing has ended
+linker state           a middle doublet's state only moves from 1 to 2 to 3
+candidate hold         an offered candidate stays unchanged until ``cand_ready`` takes it
+BIST hold              no hit or strip ``ready`` is high from an accepted BIST start until
+                       the run ends
+reset length           the synchronized core reset is low for at least eight cycles
+ports in reset         no stream ``ready`` and no ``cand_valid`` is high during a core
+                       reset
+=====================  ==================================================================
+
+The constraints place exceptions only on crossings between clocks and on the
+asynchronous reset inputs. A multicycle or false path inside one clock would need a
+proof or an assertion in this table. Each assertion and each bench check must be seen
+to fail once, on a fault planted in a copy of the design through the fault table of the
+sign-off configuration. For example, an extra register on the seed path must trip the
+read-to-tile assertion.
+
+Netlist simulations
+-------------------
+
+The sign-off run repeats the bench runs on the synthesized and the final netlists, from
+random start states. Three short simulations of our own cover what the bench cannot:
+
+==================  ==================================================================
+simulation          passes when
+==================  ==================================================================
+scan shift          on the final netlist of each level in shift mode, a pattern
+                    shifted through each of the 36 chains comes out after exactly
+                    the length that the chain definition gives, through all lockup
+                    latches
+BIST                on the final top netlist with the project's SRAM models, one run
+                    passes all 13 memories, and a second run, with a fault injected
+                    into one memory, reports that memory alone in the fail mask with
+                    its ID, the failing address and march element
+four-state          on the final netlists, from an unknown start, no control output
+                    is unknown once its own reset has been applied
+                    (``hit{0..3}_ready``, ``strip_ready``, ``cand_valid``,
+                    ``ahb_hreadyout``, ``ahb_hresp`` and ``jtag_tdo_en`` at the
+                    top, ``seed_credit`` and ``res_valid`` at the tile)
+==================  ==================================================================
+
+Each of these is seen to fail once, on a broken chain, on a memory fault that the run
+does not expect, and on an output left without reset.
+
+Coverage and mutants
+--------------------
+
+All runs together must reach 90% of the RTL's lines and of its branches. Anything left
+uncovered is either reached by a better test or excluded with a written reason. The
+sign-off run also plants mutants in the RTL, and the bench must catch the share that its
+limits ask for. A surviving mutant gets a better test. The design is never changed to
+remove one.
+
+Equivalence and timing
+----------------------
+
+In CI the equivalence checker proves the last netlist of the flow equal to the RTL, with
+the scan enable held at 0. The sign-off run proves the final netlists against the
+synthesized ones and the RTL. A flat timing run of our own reads the final netlists and
+parasitics of both levels and times the whole design in all four modes at the slow and
+fast corners. It reports the read-to-tile path from the hit-table SRAM through the seed
+registers to each tile's input register, and the result paths back to the centre.
+
+Targets that the sign-off run does not measure have short scripts of their own: the
+floorplan and scan targets in CI (utilization, keep-outs, pin sides, macro orientation,
+chain balance within 5%, hops of at most 40 um, lockup latches, routing layers), the
+SLVT share of at most 32% at each level, and the channel use of M4 and M6 against 65%
+from the top's global route.
+
+Status
+------
+
+=========================================  ======
+item                                       status
+=========================================  ======
+reference model and cases                  open
+testbench, eleven runs on the RTL          open
+assertions in the RTL                      open
+bench on synthesized and final netlists    open
+scan shift simulation                      open
+BIST simulation                            open
+four-state simulation                      open
+coverage                                   open
+mutants                                    open
+equivalence in CI                          open
+flat timing                                open
+floorplan, scan and SLVT scripts           open
+channel use at global route                open
+=========================================  ======
