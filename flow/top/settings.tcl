@@ -1,0 +1,35 @@
+# Engine top settings, by stage
+
+set_thread_count 4
+
+# Views of the hardened tile, written by the tile flow
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
+
+# Floorplan
+# Channels of 12 um run north and south of the tile row, and 6 um gaps lie between the tiles, between
+# a tile and the centre and at the east and west edges.
+set channel 12.0
+set tile_gap 6.0
+set core_margin 1.08
+set centre_utilization 0.53
+set macro_halo 1.0
+
+# SRAM block in the centre
+# A pin channel lies between the two macros of a mirrored pair, whose pins face each other.
+set hit_pin_channel 10.0
+set list_pin_channel 8.0
+set sram_gap 6.0
+set sram_row_gap 2.16
+set sram_south_margin 8.1
+
+# Pins
+set edge_pin_pitch 0.384
+set side_pin_pitch 0.288
+
+# Placement
+# Chains are stitched with hops of 30 um at most, so that legalization and repair leave them below
+# the 40 um limit.
+set place_density 0.62
+set chain_count 4
+set stitch_hop 30.0
+set max_hop 40.0

@@ -1,0 +1,72 @@
+# Engine top: synthesis with the hardened tile, floorplan, placement, reports
+# Included by the project Makefile, which gives the tool commands, THREADS and content_stamp.
+
+TOP := build/top
+TOP_RTL := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export TILE_VIEWS ?= build/tile/views
+TOP_MODES := func shift bist jtag
+
+TOP_SDC := $(addprefix constraints/top/,$(addsuffix .sdc,$(TOP_MODES)) clocks.sdc ports.sdc crossings.sdc)
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib,$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,$(TILE_VIEWS)/dtf_tile_slow.lib
+TOP_VIEWS := $(TILE_VIEWS)/dtf_tile.lef $(TILE_VIEWS)/dtf_tile_slow.lib $(TILE_VIEWS)/dtf_tile_fast.lib
+TOP_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/top/settings.tcl flow/top/views.tcl
+
+.PHONY: top top-synth top-floorplan top-place top-report top-picture top-bumps clean-top
+
+# Synthesis
+# The tile is a black box with its slow view, and the SRAMs are macros.
+$(TOP)/synth/inputs.sha: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_VIEWS)/dtf_tile_slow.lib design.json FORCE
+	$(content_stamp)
+
+$(TOP)/synth/dtf_top.v: $(TOP)/synth/inputs.sha
+	$(SYNTHESIZE) top=dtf_top out=$(@D) sdc=constraints/top/func.sdc macro_libs=$(TOP_MACRO_LIBS) blackboxes=dtf_tile \
+	  -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
+
+# Floorplan: outline, tiles, SRAMs, pins, taps, scan flops, power grid
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/dtf_top.v $(TOP_FLOW) $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_swap.tcl \
+	flow/top/floorplan.tcl flow/top/macros.tcl flow/top/pins.tcl flow/top/pdn.tcl FORCE
+	$(content_stamp)
+
+$(TOP)/floorplan/dtf_top.def $(TOP)/floorplan/dtf_top.odb &: $(TOP)/floorplan/inputs.sha
+	$(LAYOUT) flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	grep -E '^(outline|scan|macros|supplies):' $(@D)/floorplan.log
+
+# Placement: global placement, scan chains, port buffers, repair, legal placement
+$(TOP)/place/inputs.sha: $(TOP)/floorplan/dtf_top.odb $(TOP_FLOW) $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_stitch.tcl \
+	flow/top/scan_chains.tcl flow/top/place.tcl FORCE
+	$(content_stamp)
+
+$(TOP)/place/dtf_top.def $(TOP)/place/dtf_top.odb $(TOP)/place/dtf_top.v $(TOP)/place/dtf_top.chains.json &: \
+	$(TOP)/place/inputs.sha
+	$(LAYOUT) flow/top/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	grep -E '^(scan|chain [0-9]|fence|macros|supplies|constraints):' $(@D)/place.log
+
+# Placed timing in every mode, scan hops and channel congestion
+$(TOP)/report/%.log: $(TOP)/place/dtf_top.odb $(TOP_FLOW) $(TOP_SDC) flow/top/scan_chains.tcl flow/top/report.tcl
+	@mkdir -p $(@D)
+	MODE=$* $(LAYOUT) flow/top/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(timing|cells|scan|channel|global route)' $@
+
+# Bump feed points for sign-off, a committed file that follows the outline
+signoff/dtf_top.bumps.toml: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl
+	$(LAYOUT) flow/top/bumps.tcl > $(TOP)/floorplan/bumps.log 2>&1 || { tail -20 $(TOP)/floorplan/bumps.log; exit 1; }
+	grep -E '^bumps:' $(TOP)/floorplan/bumps.log
+
+$(TOP)/place/dtf_top.png: $(TOP)/place/dtf_top.def $(TOP_VIEWS) flow/top/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/top/picture.tcl > $(@D)/picture.log 2>&1
+
+top-synth: $(TOP)/synth/dtf_top.v
+top-floorplan: $(TOP)/floorplan/dtf_top.def
+top-place: $(TOP)/place/dtf_top.def
+top-report: $(addprefix $(TOP)/report/,$(addsuffix .log,$(TOP_MODES)))
+top-picture: $(TOP)/place/dtf_top.png
+top-bumps: signoff/dtf_top.bumps.toml
+top: top-place top-report
+
+# The top's sign-off reads the constraints on the placed DEF before routing
+TOP_EARLY_INPUT := $(TOP)/place/dtf_top.def
+
+clean-top:
+	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/place $(TOP)/report

@@ -1,0 +1,316 @@
+# Bump feed points of the top, written by flow/top/bumps.tcl from the floorplan (803.952 x 112.860 um)
+[power]
+sources.VDD = [
+  ["M9", 25.0, 17.0],
+  ["M9", 25.0, 21.0],
+  ["M9", 25.0, 25.0],
+  ["M9", 25.0, 29.0],
+  ["M9", 25.0, 33.0],
+  ["M9", 25.0, 67.0],
+  ["M9", 25.0, 71.0],
+  ["M9", 25.0, 75.0],
+  ["M9", 25.0, 79.0],
+  ["M9", 25.0, 83.0],
+  ["M9", 75.0, 17.0],
+  ["M9", 75.0, 21.0],
+  ["M9", 75.0, 25.0],
+  ["M9", 75.0, 29.0],
+  ["M9", 75.0, 33.0],
+  ["M9", 75.0, 67.0],
+  ["M9", 75.0, 71.0],
+  ["M9", 75.0, 75.0],
+  ["M9", 75.0, 79.0],
+  ["M9", 75.0, 83.0],
+  ["M9", 125.0, 17.0],
+  ["M9", 125.0, 21.0],
+  ["M9", 125.0, 25.0],
+  ["M9", 125.0, 29.0],
+  ["M9", 125.0, 33.0],
+  ["M9", 125.0, 67.0],
+  ["M9", 125.0, 71.0],
+  ["M9", 125.0, 75.0],
+  ["M9", 125.0, 79.0],
+  ["M9", 125.0, 83.0],
+  ["M9", 175.0, 17.0],
+  ["M9", 175.0, 21.0],
+  ["M9", 175.0, 25.0],
+  ["M9", 175.0, 29.0],
+  ["M9", 175.0, 33.0],
+  ["M9", 175.0, 67.0],
+  ["M9", 175.0, 71.0],
+  ["M9", 175.0, 75.0],
+  ["M9", 175.0, 79.0],
+  ["M9", 175.0, 83.0],
+  ["M9", 225.0, 17.0],
+  ["M9", 225.0, 21.0],
+  ["M9", 225.0, 25.0],
+  ["M9", 225.0, 29.0],
+  ["M9", 225.0, 33.0],
+  ["M9", 225.0, 67.0],
+  ["M9", 225.0, 71.0],
+  ["M9", 225.0, 75.0],
+  ["M9", 225.0, 79.0],
+  ["M9", 225.0, 83.0],
+  ["M9", 275.0, 17.0],
+  ["M9", 275.0, 21.0],
+  ["M9", 275.0, 25.0],
+  ["M9", 275.0, 29.0],
+  ["M9", 275.0, 33.0],
+  ["M9", 275.0, 67.0],
+  ["M9", 275.0, 71.0],
+  ["M9", 275.0, 75.0],
+  ["M9", 275.0, 79.0],
+  ["M9", 275.0, 83.0],
+  ["M9", 325.0, 17.0],
+  ["M9", 325.0, 21.0],
+  ["M9", 325.0, 25.0],
+  ["M9", 325.0, 29.0],
+  ["M9", 325.0, 33.0],
+  ["M9", 325.0, 67.0],
+  ["M9", 325.0, 71.0],
+  ["M9", 325.0, 75.0],
+  ["M9", 325.0, 79.0],
+  ["M9", 325.0, 83.0],
+  ["M9", 375.0, 17.0],
+  ["M9", 375.0, 21.0],
+  ["M9", 375.0, 25.0],
+  ["M9", 375.0, 29.0],
+  ["M9", 375.0, 33.0],
+  ["M9", 375.0, 67.0],
+  ["M9", 375.0, 71.0],
+  ["M9", 375.0, 75.0],
+  ["M9", 375.0, 79.0],
+  ["M9", 375.0, 83.0],
+  ["M9", 425.0, 17.0],
+  ["M9", 425.0, 21.0],
+  ["M9", 425.0, 25.0],
+  ["M9", 425.0, 29.0],
+  ["M9", 425.0, 33.0],
+  ["M9", 425.0, 67.0],
+  ["M9", 425.0, 71.0],
+  ["M9", 425.0, 75.0],
+  ["M9", 425.0, 79.0],
+  ["M9", 425.0, 83.0],
+  ["M9", 475.0, 17.0],
+  ["M9", 475.0, 21.0],
+  ["M9", 475.0, 25.0],
+  ["M9", 475.0, 29.0],
+  ["M9", 475.0, 33.0],
+  ["M9", 475.0, 67.0],
+  ["M9", 475.0, 71.0],
+  ["M9", 475.0, 75.0],
+  ["M9", 475.0, 79.0],
+  ["M9", 475.0, 83.0],
+  ["M9", 525.0, 17.0],
+  ["M9", 525.0, 21.0],
+  ["M9", 525.0, 25.0],
+  ["M9", 525.0, 29.0],
+  ["M9", 525.0, 33.0],
+  ["M9", 525.0, 67.0],
+  ["M9", 525.0, 71.0],
+  ["M9", 525.0, 75.0],
+  ["M9", 525.0, 79.0],
+  ["M9", 525.0, 83.0],
+  ["M9", 575.0, 17.0],
+  ["M9", 575.0, 21.0],
+  ["M9", 575.0, 25.0],
+  ["M9", 575.0, 29.0],
+  ["M9", 575.0, 33.0],
+  ["M9", 575.0, 67.0],
+  ["M9", 575.0, 71.0],
+  ["M9", 575.0, 75.0],
+  ["M9", 575.0, 79.0],
+  ["M9", 575.0, 83.0],
+  ["M9", 625.0, 17.0],
+  ["M9", 625.0, 21.0],
+  ["M9", 625.0, 25.0],
+  ["M9", 625.0, 29.0],
+  ["M9", 625.0, 33.0],
+  ["M9", 625.0, 67.0],
+  ["M9", 625.0, 71.0],
+  ["M9", 625.0, 75.0],
+  ["M9", 625.0, 79.0],
+  ["M9", 625.0, 83.0],
+  ["M9", 675.0, 17.0],
+  ["M9", 675.0, 21.0],
+  ["M9", 675.0, 25.0],
+  ["M9", 675.0, 29.0],
+  ["M9", 675.0, 33.0],
+  ["M9", 675.0, 67.0],
+  ["M9", 675.0, 71.0],
+  ["M9", 675.0, 75.0],
+  ["M9", 675.0, 79.0],
+  ["M9", 675.0, 83.0],
+  ["M9", 725.0, 17.0],
+  ["M9", 725.0, 21.0],
+  ["M9", 725.0, 25.0],
+  ["M9", 725.0, 29.0],
+  ["M9", 725.0, 33.0],
+  ["M9", 725.0, 67.0],
+  ["M9", 725.0, 71.0],
+  ["M9", 725.0, 75.0],
+  ["M9", 725.0, 79.0],
+  ["M9", 725.0, 83.0],
+  ["M9", 775.0, 17.0],
+  ["M9", 775.0, 21.0],
+  ["M9", 775.0, 25.0],
+  ["M9", 775.0, 29.0],
+  ["M9", 775.0, 33.0],
+  ["M9", 775.0, 67.0],
+  ["M9", 775.0, 71.0],
+  ["M9", 775.0, 75.0],
+  ["M9", 775.0, 79.0],
+  ["M9", 775.0, 83.0]
+]
+sources.VSS = [
+  ["M9", 50.0, 42.0],
+  ["M9", 50.0, 46.0],
+  ["M9", 50.0, 50.0],
+  ["M9", 50.0, 54.0],
+  ["M9", 50.0, 58.0],
+  ["M9", 50.0, 92.0],
+  ["M9", 50.0, 96.0],
+  ["M9", 50.0, 100.0],
+  ["M9", 50.0, 104.0],
+  ["M9", 50.0, 108.0],
+  ["M9", 100.0, 42.0],
+  ["M9", 100.0, 46.0],
+  ["M9", 100.0, 50.0],
+  ["M9", 100.0, 54.0],
+  ["M9", 100.0, 58.0],
+  ["M9", 100.0, 92.0],
+  ["M9", 100.0, 96.0],
+  ["M9", 100.0, 100.0],
+  ["M9", 100.0, 104.0],
+  ["M9", 100.0, 108.0],
+  ["M9", 150.0, 42.0],
+  ["M9", 150.0, 46.0],
+  ["M9", 150.0, 50.0],
+  ["M9", 150.0, 54.0],
+  ["M9", 150.0, 58.0],
+  ["M9", 150.0, 92.0],
+  ["M9", 150.0, 96.0],
+  ["M9", 150.0, 100.0],
+  ["M9", 150.0, 104.0],
+  ["M9", 150.0, 108.0],
+  ["M9", 200.0, 42.0],
+  ["M9", 200.0, 46.0],
+  ["M9", 200.0, 50.0],
+  ["M9", 200.0, 54.0],
+  ["M9", 200.0, 58.0],
+  ["M9", 200.0, 92.0],
+  ["M9", 200.0, 96.0],
+  ["M9", 200.0, 100.0],
+  ["M9", 200.0, 104.0],
+  ["M9", 200.0, 108.0],
+  ["M9", 250.0, 42.0],
+  ["M9", 250.0, 46.0],
+  ["M9", 250.0, 50.0],
+  ["M9", 250.0, 54.0],
+  ["M9", 250.0, 58.0],
+  ["M9", 250.0, 92.0],
+  ["M9", 250.0, 96.0],
+  ["M9", 250.0, 100.0],
+  ["M9", 250.0, 104.0],
+  ["M9", 250.0, 108.0],
+  ["M9", 300.0, 42.0],
+  ["M9", 300.0, 46.0],
+  ["M9", 300.0, 50.0],
+  ["M9", 300.0, 54.0],
+  ["M9", 300.0, 58.0],
+  ["M9", 300.0, 92.0],
+  ["M9", 300.0, 96.0],
+  ["M9", 300.0, 100.0],
+  ["M9", 300.0, 104.0],
+  ["M9", 300.0, 108.0],
+  ["M9", 350.0, 42.0],
+  ["M9", 350.0, 46.0],
+  ["M9", 350.0, 50.0],
+  ["M9", 350.0, 54.0],
+  ["M9", 350.0, 58.0],
+  ["M9", 350.0, 92.0],
+  ["M9", 350.0, 96.0],
+  ["M9", 350.0, 100.0],
+  ["M9", 350.0, 104.0],
+  ["M9", 350.0, 108.0],
+  ["M9", 400.0, 42.0],
+  ["M9", 400.0, 46.0],
+  ["M9", 400.0, 50.0],
+  ["M9", 400.0, 54.0],
+  ["M9", 400.0, 58.0],
+  ["M9", 400.0, 92.0],
+  ["M9", 400.0, 96.0],
+  ["M9", 400.0, 100.0],
+  ["M9", 400.0, 104.0],
+  ["M9", 400.0, 108.0],
+  ["M9", 450.0, 42.0],
+  ["M9", 450.0, 46.0],
+  ["M9", 450.0, 50.0],
+  ["M9", 450.0, 54.0],
+  ["M9", 450.0, 58.0],
+  ["M9", 450.0, 92.0],
+  ["M9", 450.0, 96.0],
+  ["M9", 450.0, 100.0],
+  ["M9", 450.0, 104.0],
+  ["M9", 450.0, 108.0],
+  ["M9", 500.0, 42.0],
+  ["M9", 500.0, 46.0],
+  ["M9", 500.0, 50.0],
+  ["M9", 500.0, 54.0],
+  ["M9", 500.0, 58.0],
+  ["M9", 500.0, 92.0],
+  ["M9", 500.0, 96.0],
+  ["M9", 500.0, 100.0],
+  ["M9", 500.0, 104.0],
+  ["M9", 500.0, 108.0],
+  ["M9", 550.0, 42.0],
+  ["M9", 550.0, 46.0],
+  ["M9", 550.0, 50.0],
+  ["M9", 550.0, 54.0],
+  ["M9", 550.0, 58.0],
+  ["M9", 550.0, 92.0],
+  ["M9", 550.0, 96.0],
+  ["M9", 550.0, 100.0],
+  ["M9", 550.0, 104.0],
+  ["M9", 550.0, 108.0],
+  ["M9", 600.0, 42.0],
+  ["M9", 600.0, 46.0],
+  ["M9", 600.0, 50.0],
+  ["M9", 600.0, 54.0],
+  ["M9", 600.0, 58.0],
+  ["M9", 600.0, 92.0],
+  ["M9", 600.0, 96.0],
+  ["M9", 600.0, 100.0],
+  ["M9", 600.0, 104.0],
+  ["M9", 600.0, 108.0],
+  ["M9", 650.0, 42.0],
+  ["M9", 650.0, 46.0],
+  ["M9", 650.0, 50.0],
+  ["M9", 650.0, 54.0],
+  ["M9", 650.0, 58.0],
+  ["M9", 650.0, 92.0],
+  ["M9", 650.0, 96.0],
+  ["M9", 650.0, 100.0],
+  ["M9", 650.0, 104.0],
+  ["M9", 650.0, 108.0],
+  ["M9", 700.0, 42.0],
+  ["M9", 700.0, 46.0],
+  ["M9", 700.0, 50.0],
+  ["M9", 700.0, 54.0],
+  ["M9", 700.0, 58.0],
+  ["M9", 700.0, 92.0],
+  ["M9", 700.0, 96.0],
+  ["M9", 700.0, 100.0],
+  ["M9", 700.0, 104.0],
+  ["M9", 700.0, 108.0],
+  ["M9", 750.0, 42.0],
+  ["M9", 750.0, 46.0],
+  ["M9", 750.0, 50.0],
+  ["M9", 750.0, 54.0],
+  ["M9", 750.0, 58.0],
+  ["M9", 750.0, 92.0],
+  ["M9", 750.0, 96.0],
+  ["M9", 750.0, 100.0],
+  ["M9", 750.0, 104.0],
+  ["M9", 750.0, 108.0]
+]
