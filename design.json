@@ -18,6 +18,7 @@
     "rtl/core/dtf_core.sv",
     "rtl/core/hit_loader.sv",
     "rtl/core/isolation.sv",
+    "rtl/core/list_follower.sv",
     "rtl/core/phi_sweep.sv",
     "rtl/core/sat_counter.sv",
     "rtl/core/seed_dispatch.sv",

@@ -1,0 +1,117 @@
+# Goslarite-TF: disappearing-track finder engine, production test
+# Each stage reruns only when the content of its inputs changes: a stage's stamp holds the hashes of
+# its inputs and is rewritten only when they differ.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+TILE := build/tile
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
+TILE_PARAMS ?=
+
+.PHONY: all ci tools-check tile tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-picture tile-views \
+	bench tile-bench top-bench early tile-early top-early clean-tile FORCE
+
+all: tile
+
+# Stamp of a stage: hashes of its prerequisites and of STAMP_EXTRA
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Fitter tile
+COMMON_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+
+$(TILE)/synth/inputs.sha: STAMP_EXTRA = $(TILE_PARAMS)
+$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl constraints/tile/tile.sdc FORCE
+	$(content_stamp)
+
+$(TILE)/synth/dtf_tile.v: $(TILE)/synth/inputs.sha
+	$(SYNTHESIZE) top=dtf_tile out=$(@D) sdc=constraints/tile/tile.sdc params=$(TILE_PARAMS) -- $(TILE_RTL) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
+
+$(TILE)/floorplan/inputs.sha: $(TILE)/synth/dtf_tile.v $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/floorplan.tcl \
+	flow/tile/pins.tcl flow/tile/pdn.tcl constraints/tile/tile.sdc FORCE
+	$(content_stamp)
+
+$(TILE)/floorplan/dtf_tile.def $(TILE)/floorplan/dtf_tile.odb &: $(TILE)/floorplan/inputs.sha
+	$(LAYOUT) flow/tile/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
+	grep -E '^(outline|scan|macros|supplies):' $(@D)/floorplan.log
+
+$(TILE)/place/inputs.sha: $(TILE)/floorplan/dtf_tile.odb $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/place.tcl \
+	constraints/tile/tile.sdc FORCE
+	$(content_stamp)
+
+$(TILE)/place/dtf_tile.def $(TILE)/place/dtf_tile.odb $(TILE)/place/dtf_tile.v &: $(TILE)/place/inputs.sha
+	$(LAYOUT) flow/tile/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
+	grep -E '^(chain [0-9]|macros|supplies|constraints|worst slack|tns)' $(@D)/place.log
+
+$(TILE)/place/dtf_tile.png: $(TILE)/place/dtf_tile.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/picture.log 2>&1
+
+# Views for the top, from the placed tile until a routed one exists
+$(TILE)/views/inputs.sha: $(TILE)/place/dtf_tile.odb flow/common/libraries.tcl flow/tile/views.tcl \
+	constraints/tile/views.sdc FORCE
+	$(content_stamp)
+
+$(TILE)/views/dtf_tile_slow.lib $(TILE)/views/dtf_tile.lef &: $(TILE)/views/inputs.sha
+	VIEW_CORNER=slow $(LAYOUT) flow/tile/views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
+
+$(TILE)/views/dtf_tile_%.lib: $(TILE)/views/inputs.sha
+	VIEW_CORNER=$* $(LAYOUT) flow/tile/views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
+
+tile-synth: $(TILE)/synth/dtf_tile.v
+tile-floorplan: $(TILE)/floorplan/dtf_tile.def
+tile-place: $(TILE)/place/dtf_tile.def
+tile-picture: $(TILE)/place/dtf_tile.png
+tile-views: $(TILE)/views/dtf_tile.lef $(addprefix $(TILE)/views/dtf_tile_,slow.lib typical.lib fast.lib)
+tile: tile-place tile-checks
+
+tile-checks: $(TILE)/place/dtf_tile.def
+	scripts/check_floorplan $(TILE)
+
+tile-equiv: $(TILE)/place/dtf_tile.def
+	$(EQUIVALENCE) dtf_tile $(TILE)/place/dtf_tile.v $(TILE)/synth/stages $(TILE)/equiv $(TILE_RTL) \
+	  > $(TILE)/equiv.log 2>&1 || { tail -20 $(TILE)/equiv.log; exit 1; }
+	grep -E 'Verdict' $(TILE)/equiv.log
+
+clean-tile:
+	rm -rf $(TILE)
+
+# Engine top, built on the tile's views
+-include flow/top/top.mk
+
+# Sign-off: bench and design of every level, constraints of every level before routing
+tile-bench:
+	signoff run -j $(THREADS) signoff/dtf_tile.toml --only lock,design,bench --out build/signoff/dtf_tile.bench
+
+top-bench:
+	signoff run -j $(THREADS) signoff/dtf_top.toml --only lock,design,bench --out build/signoff/dtf_top.bench
+
+bench: tile-bench top-bench
+
+tile-early: $(TILE)/place/dtf_tile.def
+	signoff run -j $(THREADS) signoff/dtf_tile.toml --early $(TILE)/place/dtf_tile.def --out build/signoff/dtf_tile.early
+
+# The top's make include names its synthesized netlist or placed DEF as TOP_EARLY_INPUT, and its
+# sign-off reads the tile's views at every corner
+top-early: $(TOP_EARLY_INPUT) tile-views
+	@test -n "$(TOP_EARLY_INPUT)" || { echo "top-early: TOP_EARLY_INPUT is not set by flow/top/top.mk"; exit 1; }
+	signoff run -j $(THREADS) signoff/dtf_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/dtf_top.early
+
+early: tile-early top-early
+
+# Continuous integration
+tools-check:
+	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
+
+ci: bench tile tile-equiv early

@@ -1,0 +1,98 @@
+{
+  "top": "dtf_tile",
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/tile/period_delay.sv",
+    "rtl/tile/fit_multiplier.sv",
+    "rtl/tile/tile_config.sv",
+    "rtl/tile/seed_buffers.sv",
+    "rtl/tile/fit_engine.sv",
+    "rtl/tile/dtf_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "dtf_tb",
+    "files": [
+      "rtl/common/sync_2ff.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/common/reset_stretch.sv",
+      "rtl/core/bank_state.sv",
+      "rtl/core/ca_linker.sv",
+      "rtl/core/cand_out.sv",
+      "rtl/core/doublet_builder.sv",
+      "rtl/core/dtf_core.sv",
+      "rtl/core/hit_loader.sv",
+      "rtl/core/isolation.sv",
+      "rtl/core/list_follower.sv",
+      "rtl/core/phi_sweep.sv",
+      "rtl/core/sat_counter.sv",
+      "rtl/core/seed_dispatch.sv",
+      "rtl/core/seed_sender.sv",
+      "rtl/core/sram_port.sv",
+      "rtl/core/strip_check.sv",
+      "rtl/core/strip_loader.sv",
+      "rtl/top/ahb_slave.sv",
+      "rtl/top/core_regs.sv",
+      "rtl/top/dtf_top.sv",
+      "rtl/top/jtag_tap.sv",
+      "rtl/top/mbist.sv",
+      "rtl/top/sram_128x64.sv",
+      "rtl/top/sram_256x32.sv",
+      "rtl/top/sram_256x64.sv",
+      "tb/ahb_master.sv",
+      "tb/jtag_master.sv",
+      "tb/case_player.sv",
+      "tb/dtf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_tile0",
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=single_quads +case=single_quads",
+      "+test=empty_overfull +case=empty_overfull",
+      "+test=bitmaps +case=bitmaps",
+      "+test=cand_stall +case=cand_stall",
+      "+test=random +case=random",
+      "+test=tilecfg +case=tile_cfg",
+      "+test=resets +case=resets",
+      "+test=bist_ahb",
+      "+test=bist_tap",
+      "+test=tap_regs"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tile/settings.tcl",
+    "sdc": [
+      "constraints/tile/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,41 @@
+# Fitter tile floorplan: outline, pins, taps, scan flops, power grid
+source flow/tile/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/checks.tcl
+source flow/common/scan_swap.tcl
+
+read_verilog build/tile/synth/dtf_tile.v
+link_design dtf_tile
+read_constraints constraints/tile/tile.sdc
+source $platform/setRC.tcl
+
+# Outline
+# The height is fixed by the strip. The width gives the target utilization for the cells as they
+# will be once every flop is a scan flop, and is a whole number of 0.432 um steps, on the grid of
+# the sites and of the M3 and M5 tracks.
+set cell_area [area_with_scan]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set core_width [expr {$cell_area / $target_utilization / $core_height}]
+set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
+puts [format "outline: %.1f um2 of cells, die %.3f x %.3f um" $cell_area $die_width $die_height]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $routing_layers -clock $routing_layers
+
+source flow/tile/pins.tcl
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# Scan flops
+puts "scan: [swap_scan_flops scan_en] flops swapped to scan flops"
+
+source flow/tile/pdn.tcl
+
+check_macros {}
+check_supplies
+
+file mkdir build/tile/floorplan
+write_db build/tile/floorplan/dtf_tile.odb
+write_def build/tile/floorplan/dtf_tile.def

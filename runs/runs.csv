@@ -1,0 +1,9 @@
+run,date,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,cell area (um2),cells
+tile-synth-1,2026-12-22,dtf_tile,synthesis,-73.3,-3148.0,,,,2242.8,13758
+tile-place-1,2026-12-22,dtf_tile,placement,30.9,0.0,-1.2,0,,2550,14264
+tile-synth-2,2026-12-22,dtf_tile,synthesis,-86.7,-3179.8,,,,2382.7,14666
+tile-place-2,2026-12-22,dtf_tile,placement,25.1,0.0,-1.1,0,,2709,15095
+top-place-1,2026-12-22,dtf_top,scan stitching (failed),,,,,,,3249
+top-place-2,2026-12-22,dtf_top,placement,-1280.8,-432337.7,2.1,441,,15381,102098
+top-place-3,2026-12-22,dtf_top,placement,-534.2,-9654.9,2.0,15,,15381,102098
+top-place-4,2026-12-22,dtf_top,placement,-546.1,-9843.3,2.9,25,,15338,101506

@@ -1,0 +1,87 @@
+# Fitter tile, hardened once and placed eight times
+include = "signoff/dtf_tile.limits.toml"
+design = "designs/dtf_tile.json"
+
+[files]
+synth = "build/tile/synth/dtf_tile.v"
+def = "build/tile/final/dtf_tile.def"
+gds = "build/tile/final/dtf_tile.gds"
+
+# The top's SRAMs, which the tile's bench runs around it
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v", "models/sram_fault.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v", "models/sram_fault.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v", "models/sram_fault.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tile/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/tile/bist.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["constraints/tile/jtag.sdc"]
+
+# Port budgets of the tile, derived in its constraints from the top's floorplan
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "seed_valid", "seed_data*", "cfg_valid", "cfg_addr*", "cfg_data*", "tile_id*", "scan_in*", "seed_credit", "res_valid", "res_data*"]
+modes = ["func", "bist", "jtag"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist", "jtag"]
+output_ns = [0.0, 0.25]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.5]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["rst_n", "seed_valid", "seed_data*", "cfg_valid", "cfg_addr*", "cfg_data*", "tile_id*", "seed_credit", "res_valid", "res_data*"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are put in after the floorplan and the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a negative-level lockup latch ends each scan chain"
