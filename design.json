@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/clock_gate.sv",
     "rtl/common/sync_2ff.sv",
+    "rtl/common/sync_2ff_async.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/reset_stretch.sv",
     "rtl/tile/period_delay.sv",

@@ -26,6 +26,7 @@
     "top": "dtf_tb",
     "files": [
       "rtl/common/sync_2ff.sv",
+      "rtl/common/sync_2ff_async.sv",
       "rtl/common/reset_sync.sv",
       "rtl/common/reset_stretch.sv",
       "rtl/core/bank_state.sv",
