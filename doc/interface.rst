@@ -62,7 +62,9 @@ tile ``k``. ``test_mode`` is not a port. It is a register in the TAP, set by the
 Ports of the tile
 -----------------
 
-All tile inputs and outputs are registered at the tile's pins on ``clk``.
+All tile inputs and outputs but the scan ports are registered at the tile's pins on
+``clk``. ``scan_en`` goes straight to the clock gates' test enables and the scan flops.
+``res_data`` is zero while ``res_valid`` is low.
 
 =====================  =====  ===================================================
 port                   dir    function
@@ -363,8 +365,9 @@ offset   name             type  reset          content
                                                reads zero
 =======  ===============  ====  =============  ===========================================
 
-An access to any register waits (``ahb_hreadyout`` low) while it crosses into the
-core clock domain and back. A write to ``TILE_TARGET`` or ``TILE_CFG`` while tiles are
+Every access waits (``ahb_hreadyout`` low) while it crosses into the core clock domain
+and back. An access that a core reset catches in flight ends with ERROR after its wait
+states. A write to ``TILE_TARGET`` or ``TILE_CFG`` while tiles are
 fitting takes effect between fits; which fit sees it first is not defined.
 
 Tile configuration bus
@@ -388,7 +391,7 @@ strip radii of 405, 562, 762 and 1,000 mm):
 19 to 22  R0 to R3    25920, 35968, 48768, 64000 (unsigned)
 ========  ==========  ======================================
 
-Writes to other registers are ignored.
+Writes to other registers are ignored. After a reset no tile is selected.
 
 TAP
 ---
@@ -410,7 +413,10 @@ code         instruction        DR     action
 others       BYPASS             1      --
 ===========  =================  =====  =================================================
 
-The IDCODE manufacturer field is zero and is set at chip integration.
+The IDCODE manufacturer field is zero. Test-Logic-Reset, whether reached by TMS or by
+``jtag_trst_n``, clears ``test_mode`` and withdraws a pending BIST request. The
+BIST_STATUS register captures a copy of the status word that the core refreshes
+continuously, so it can be up to ten ``tck`` cycles old.
 
 Memory BIST
 -----------
@@ -421,7 +427,9 @@ hit tables run together, then the three doublet lists, then the two neighbor lis
 6,400 read or write cycles in all. A start is accepted only when no crossing is loaded,
 partly loaded or in flight, no candidate is pending and BIST is not running; otherwise
 the ``refused`` bit is set and nothing else changes. Starts from the register and from
-the TAP in the same cycle give one run. Stream ``ready`` outputs stay low from the
+the TAP in the same cycle give one run. A start is judged in the cycle it reaches the
+controller. When several memories first fail in the same cycle, the lowest ID is
+reported. Stream ``ready`` outputs stay low from the
 accepted start until the run ends.
 
 BIST status word (``BIST_STATUS`` and the TAP's BIST_STATUS register):
