@@ -280,18 +280,25 @@ Timing rules
 ~~~~~~~~~~~~
 
 * The sweep of a crossing starts once all four layers have delivered ``last`` for it.
-* The dispatch of a crossing starts after its bitmap is complete (``strip_last``
-  received) and after the previous crossing of the same parity has released its
-  candidate buffer and grid. It follows the linker: a seed is sent only after its
-  neighbor words are written.
+* The dispatch of a crossing starts after its sweep has read the whole bank, after its
+  bitmap is complete (``strip_last`` received) and after the previous crossing of the
+  same parity has released its candidate buffer and grid. It follows the linker: a seed
+  is sent only after its neighbor words are written. Seeds go to the tiles in turn,
+  starting after the tile used last, among tiles with a free seed buffer.
 * ``DEADLINE`` is counted in cycles from the crossing's first accepted hit word, and
-  stands still while the dispatch waits for the bitmap or for the candidate buffer. When
-  it is reached, the dispatch ends after the seeds already started, and the quadruplets
-  of seeds not sent are counted in ``QUAD_DROP``.
-* The hit tables and lists are single-port. The sweep has priority over the dispatch on
-  a hit table. A builder's list write has priority over the linker's list read, and the
-  linker's neighbor write over the dispatcher's neighbor read. None of this changes a
-  result, only its time.
+  stands still while it is the crossing's turn to dispatch and the dispatch waits for
+  the bitmap or for the candidate buffer. When it is reached, the dispatch ends after
+  the seeds already started, and the quadruplets of seeds not sent are counted in
+  ``QUAD_DROP`` once the link pass is done. The bank is released when the last started
+  seed has read its hits.
+* The hit tables and lists are single-port. A dispatch never shares a hit table with its
+  own sweep, since it starts after the sweep. On lists 01 and 23 a builder's write has
+  priority over the linker's read, and the linker takes an entry straight from the
+  write when it is keeping up. On list 12 the dispatcher's read has priority over the
+  builder's write, and on the neighbor lists the linker's write has priority over the
+  dispatcher's read. None of this changes a result, only its time.
+* A counter clear in the same cycle as a counted event wins, and that event is not
+  counted.
 * ``hitN_ready`` is low while the layer's next bank is busy (from the first word loaded
   into it until the dispatch of that crossing has ended), while BIST runs or has been
   accepted, while ``CTRL.ENABLE`` is 0, and during a core reset. ``strip_ready`` is low
@@ -331,11 +338,13 @@ offset   name             type  reset          content
 =======  ===============  ====  =============  ===========================================
 0x000    ``ID``           RO    0x44544631     block identifier
 0x004    ``CTRL``         RW    0              [0] ``ENABLE``: streams are taken when 1
-0x008    ``STATUS``       RO    --             [0] ENABLE, [1] crossing partly loaded,
+0x008    ``STATUS``       RO    --             [0] ENABLE, [1] crossing partly loaded
+                                               (a bank or the strip stream in mid-crossing),
                                                [2] bank a busy, [3] bank b busy,
                                                [4] BIST running, [5] results or
                                                candidates of a crossing pending
-0x00C    ``CROSSINGS``    RO    0              [14:0] number of the next crossing
+0x00C    ``CROSSINGS``    RO    0              [14:0] crossings fully loaded on all five
+                                               streams since the core reset
 0x010    ``PHI_WIN01``    RW    1024           [15:0] phi window of pair 01
 0x014    ``PHI_WIN12``    RW    1024           [15:0] pair 12
 0x018    ``PHI_WIN23``    RW    1024           [15:0] pair 23
