@@ -1,0 +1,127 @@
+# Gate-level simulations in poppy: scan shift, memory BIST and outputs from reset on
+# Included by the project Makefile after tools/tools.mk. Each run is pinned to THREADS threads.
+
+THREADS ?= 4
+GATESIM := build/gatesim
+GATESIM_RUN := THREADS=$(THREADS) tools/gatesim.sh
+
+# Netlists and chain definitions of the last stage that the flow writes
+GATESIM_TILE_NETLIST ?= build/tile/place/dtf_tile.v
+GATESIM_TILE_CHAINS ?= build/tile/place/dtf_tile.chains.json
+GATESIM_TOP_NETLIST ?= build/top/place/dtf_top.v
+GATESIM_TOP_CHAINS ?= build/top/place/dtf_top.chains.json
+
+# Cell models
+# The kit has models of its R cells only. The L and SL cells have the same functions, so their
+# models are renamed copies. The UDPs are guarded and defined once.
+GATESIM_KIT := $(PLATFORM_DIR)/verilog/stdcell
+GATESIM_GROUPS := AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020
+GATESIM_CELLS := $(foreach group,$(GATESIM_GROUPS),$(GATESIM_KIT)/asap7sc7p5t_$(group).v) \
+  $(foreach vt,L SL,$(foreach group,$(GATESIM_GROUPS),$(GATESIM)/cells/$(group)_$(vt).v)) $(GATESIM_KIT)/empty.v
+GATESIM_ICG := $(GATESIM_KIT)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(GATESIM_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+GATESIM_SRAMS := models/sram_fault.v models/fakeram7_128x64.v models/fakeram_256x64.v models/fakeram7_256x32.v
+
+$(GATESIM)/cells/%_L.v: $(GATESIM_KIT)/asap7sc7p5t_%.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(GATESIM)/cells/%_SL.v: $(GATESIM_KIT)/asap7sc7p5t_%.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# Sources of each level
+GATESIM_JSON = $(shell test -f $(1) && python3 -c 'import json; print(" ".join($(2)))' < $(1))
+GATESIM_TILE_RTL := $(call GATESIM_JSON,designs/dtf_tile.json,json.load(open(0))["files"])
+GATESIM_TOP_RTL := $(call GATESIM_JSON,design.json,json.load(open(0))["files"])
+GATESIM_BENCH := $(call GATESIM_JSON,design.json,f for f in json.load(open(0))["bench"]["files"] if f.startswith("tb/"))
+GATESIM_TILE := $(GATESIM_CELLS) $(GATESIM_TILE_NETLIST)
+GATESIM_TOP := $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_TOP_NETLIST)
+
+.PHONY: gatesim gatesim-tile gatesim-top gatesim-bist gatesim-selftest
+
+# Shift vectors from the chain definitions
+$(GATESIM)/tile_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) scripts/scan_patterns.py
+	scripts/scan_patterns.py --tile $< --out $(@D)
+
+$(GATESIM)/top_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TOP_CHAINS) scripts/scan_patterns.py
+	scripts/scan_patterns.py --tile $(GATESIM_TILE_CHAINS) --top $(GATESIM_TOP_CHAINS) --out $(@D)
+
+# Tile: shift through its four chains, outputs from reset on in the netlist and the RTL
+gatesim-tile: $(GATESIM_TILE) $(GATESIM_TILE_RTL) $(GATESIM)/tile_shift/vectors/in.mem
+	@$(GATESIM_RUN) pass $(GATESIM)/tile_shift/sim.log '^SHIFT PASS' -- --top tile_shift_tb $(GATESIM_TILE) \
+	  tests/gate/scan_shift_checker.sv tests/gate/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
+	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset/sim.log '^RESET X PASS' -- --top tile_reset_tb $(GATESIM_TILE) \
+	  tests/gate/unknown_monitor.sv tests/gate/tile_reset_tb.sv
+	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset_rtl/sim.log '^RESET X PASS' -- --top tile_reset_tb $(GATESIM_TILE_RTL) \
+	  $(GATESIM_ICG) tests/gate/unknown_monitor.sv tests/gate/tile_reset_tb.sv
+
+# Top with the tile's netlist in place: shift through all 36 chains, outputs from reset on
+gatesim-top: $(GATESIM_TOP) $(GATESIM_TOP_RTL) $(GATESIM)/top_shift/vectors/in.mem
+	@$(GATESIM_RUN) pass $(GATESIM)/top_shift/sim.log '^SHIFT PASS' -- --top top_shift_tb $(GATESIM_TOP) \
+	  tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv \
+	  +vectors=$(GATESIM)/top_shift/vectors
+	@$(GATESIM_RUN) pass $(GATESIM)/top_reset/sim.log '^RESET X PASS' -- --top top_reset_tb $(GATESIM_TOP) \
+	  tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
+	@$(GATESIM_RUN) pass $(GATESIM)/top_reset_rtl/sim.log '^RESET X PASS' -- --top top_reset_tb $(GATESIM_TOP_RTL) \
+	  $(GATESIM_ICG) $(GATESIM_SRAMS) tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
+
+# Memory BIST in the self-checking bench, unchanged: every memory passes from AHB, and one stuck bit
+# in each macro type is named from the TAP
+GATESIM_FAULTS := u_hit_table_L2b:77:5 u_doublet_list_12:200:63:0 u_neighbor_list_out:3:31
+
+gatesim-bist: $(GATESIM_TOP) $(GATESIM_BENCH)
+	@$(GATESIM_RUN) pass $(GATESIM)/bist_ahb/sim.log '^BENCH PASS' -- --top dtf_tb $(GATESIM_TOP) $(GATESIM_BENCH) \
+	  +test=bist_ahb
+	@for fault in $(GATESIM_FAULTS); do \
+	  $(GATESIM_RUN) pass $(GATESIM)/bist_tap_$${fault%%:*}/sim.log '^BENCH PASS' -- --top dtf_tb $(GATESIM_TOP) \
+	    $(GATESIM_BENCH) +test=bist_tap +sram_fault=$$fault || exit 1; \
+	done
+
+gatesim: gatesim-tile gatesim-top gatesim-bist
+
+# Bad inputs, on which each check must fail as listed
+GATESIM_BAD := $(GATESIM)/selftest
+
+$(GATESIM_BAD)/dtf_tile_broken.v: $(GATESIM_TILE_NETLIST) $(GATESIM_TILE_CHAINS) scripts/netlist_fault.py
+	scripts/netlist_fault.py $< $@ --break-scan $(GATESIM_TILE_CHAINS) 1 423
+
+$(GATESIM_BAD)/dtf_top_broken.v: $(GATESIM_TOP_NETLIST) $(GATESIM_TOP_CHAINS) scripts/netlist_fault.py
+	scripts/netlist_fault.py $< $@ --break-scan $(GATESIM_TOP_CHAINS) 2 2000
+
+$(GATESIM_BAD)/dtf_tile_x.v: $(GATESIM_TILE_NETLIST) scripts/netlist_fault.py
+	scripts/netlist_fault.py $< $@ --x-output res_valid
+
+$(GATESIM_BAD)/dtf_top_x.v: $(GATESIM_TOP_NETLIST) scripts/netlist_fault.py
+	scripts/netlist_fault.py $< $@ --x-output hit2_ready
+
+GATESIM_BAD_NETLISTS := $(addprefix $(GATESIM_BAD)/,dtf_tile_broken.v dtf_top_broken.v dtf_tile_x.v dtf_top_x.v)
+
+# A chain definition whose first chain claims the wrong inversion
+$(GATESIM_BAD)/dtf_tile_parity.chains.json: $(GATESIM_TILE_CHAINS)
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); chain = design["chains"][0]; \
+	  chain["inverting"] = not chain["inverting"]; json.dump(design, open(sys.argv[2], "w"), indent=1)' $< $@
+
+gatesim-selftest: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD_NETLISTS) $(GATESIM)/tile_shift/vectors/in.mem \
+	$(GATESIM)/top_shift/vectors/in.mem $(GATESIM_BAD)/dtf_tile_parity.chains.json
+	@if scripts/scan_patterns.py --tile $(GATESIM_BAD)/dtf_tile_parity.chains.json --out $(GATESIM_BAD)/parity \
+	  > $(GATESIM_BAD)/parity.log 2>&1; then echo "gatesim parity: FAIL, a wrong inversion was taken"; exit 1; fi
+	@grep -qE 'chain 0 with [0-9]+ flops is listed inverting=' $(GATESIM_BAD)/parity.log \
+	  && echo "gatesim parity: failed as expected" && sed 's/^/  /' $(GATESIM_BAD)/parity.log
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_shift_broken/sim.log '^SHIFT FAIL: chain 1:' 'dtf_tile, 1 failures' \
+	  -- --top tile_shift_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v tests/gate/scan_shift_checker.sv \
+	  tests/gate/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_shift_broken/sim.log '^SHIFT FAIL: chain 2:' 'eight dtf_tile, 1 failures' \
+	  -- --top top_shift_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_broken.v \
+	  tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv +vectors=$(GATESIM)/top_shift/vectors
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_shift_no_scan_mode/sim.log 'eight dtf_tile, 36 failures' -- --top top_shift_tb \
+	  $(GATESIM_TOP) tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv \
+	  +vectors=$(GATESIM)/top_shift/vectors +no_scan_mode
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/bist_ahb_fault/sim.log '^BENCH FAIL at .*all memories pass' -- --top dtf_tb \
+	  $(GATESIM_TOP) $(GATESIM_BENCH) +test=bist_ahb +sram_fault=u_neighbor_list_in:9:2
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_reset_x/sim.log 'RESET X FAIL: res_valid is x' 'dtf_tile, 1 failures' \
+	  -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v tests/gate/unknown_monitor.sv \
+	  tests/gate/tile_reset_tb.sv
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_reset_x/sim.log 'RESET X FAIL: hit2_ready is x' 'dtf_top, 1 failures' \
+	  -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_x.v \
+	  tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
