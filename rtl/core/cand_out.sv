@@ -2,7 +2,9 @@
 // is complete, that is when its dispatch has ended and every fit it issued has come
 // back through the check. Each candidate then gets its isolation sum over the 3x3
 // grid neighborhood, one cell a cycle, and leaves on the candidate stream if the sum
-// passes ISO_MAX. After the last one the crossing's grid, buffer and bitmap are released.
+// passes ISO_MAX. The buffers hold only the checked result, and the grid cell and
+// momentum weight are worked out again from it when it leaves. After the last one the
+// crossing's grid, buffer and bitmap are released.
 module cand_out (
   input  logic           clk,
   input  logic           rst_n,
@@ -19,8 +21,6 @@ module cand_out (
   input  logic [3:0]     in_valid,
   input  logic [3:0]     in_parity,
   input  logic [3:0]     in_candidate,
-  input  logic [19:0]    in_cell,
-  input  logic [11:0]    in_weight,
   input  logic [387:0]   in_entry,
 
   // grid reads
@@ -41,9 +41,13 @@ module cand_out (
 );
 
   typedef struct packed {
-    logic [96:0] fields;
-    logic [4:0]  grid_cell;
-    logic [2:0]  weight;
+    logic [3:0]  mask;
+    logic [15:0] phi0;
+    logic [13:0] kappa;
+    logic [11:0] z0;
+    logic [9:0]  tanl;
+    logic [8:0]  chi2;
+    logic [31:0] strip_bins;
   } entry_t;
 
   typedef enum logic [2:0] {
@@ -72,6 +76,11 @@ module cand_out (
   logic [14:0]           crossing;
   logic [2:0]            position;
   entry_t                current;
+  logic [13:0]           current_absolute;
+  logic [5:0]            unused_absolute;
+  logic [6:0]            current_high;
+  logic [4:0]            current_cell;
+  logic [2:0]            current_weight;
   logic [3:0]            step;
   logic                  address_valid;
   logic [21:0]           sum;
@@ -85,7 +94,7 @@ module cand_out (
   // results still out per parity
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      arriving[j] = '{in_entry[97*j +: 97], in_cell[5*j +: 5], in_weight[3*j +: 3]};
+      arriving[j] = in_entry[97*j +: 97];
     end
   end
 
@@ -244,16 +253,46 @@ module cand_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == LOAD) begin
-      current <= entries[turn][position];
-    end
+  logic current_clock;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (state == LOAD),
+    .test_enable (test_enable),
+    .clk_gated   (current_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    current <= entries[turn][position];
+  end
+
+  // grid cell and momentum weight, as in the check
+  assign current_absolute = current.kappa[13] ? -current.kappa : current.kappa;
+  assign current_high     = current_absolute[13] ? 7'h7F : current_absolute[12:6];
+  assign unused_absolute  = current_absolute[5:0];
+
+  always_comb begin
+    logic signed [9:0] tanl;
+    if (current_high[6]) current_weight = 3'd0;
+    else if (current_high[5]) current_weight = 3'd1;
+    else if (current_high[4]) current_weight = 3'd2;
+    else if (current_high[3]) current_weight = 3'd3;
+    else if (current_high[2]) current_weight = 3'd4;
+    else if (current_high[1]) current_weight = 3'd5;
+    else if (current_high[0]) current_weight = 3'd6;
+    else current_weight = 3'd7;
+    tanl = signed'(current.tanl);
+    current_cell[4:2] = current.phi0[15:13];
+    if (tanl < -10'sd128) current_cell[1:0] = 2'd0;
+    else if (tanl < 10'sd0) current_cell[1:0] = 2'd1;
+    else if (tanl < 10'sd128) current_cell[1:0] = 2'd2;
+    else current_cell[1:0] = 2'd3;
   end
 
   // neighbor cells, one a cycle, read a cycle after their address
   always_comb begin
-    neighbor_phi   = signed'({2'b0, current.grid_cell[4:2]}) + ((step >= 4'd6) ? 5'sd1 : (step >= 4'd3) ? 5'sd0 : -5'sd1);
-    neighbor_eta   = signed'({2'b0, current.grid_cell[1:0]})
+    neighbor_phi   = signed'({2'b0, current_cell[4:2]}) + ((step >= 4'd6) ? 5'sd1 : (step >= 4'd3) ? 5'sd0 : -5'sd1);
+    neighbor_eta   = signed'({2'b0, current_cell[1:0]})
                    + ((step == 4'd2 || step == 4'd5 || step == 4'd8) ? 4'sd1
                    : (step == 4'd1 || step == 4'd4 || step == 4'd7) ? 4'sd0 : -4'sd1);
     read_inside    = (neighbor_phi >= 5'sd0) && (neighbor_phi <= 5'sd7)
@@ -279,7 +318,7 @@ module cand_out (
 
   always_comb begin
     logic signed [22:0] less_own;
-    less_own = signed'({1'b0, sum}) - signed'(23'(9'd1 << current.weight));
+    less_own = signed'({1'b0, sum}) - signed'(23'(9'd1 << current_weight));
     if (less_own < 23'sd0) begin
       iso = '0;
     end else if (less_own > 23'sd65535) begin
@@ -293,7 +332,8 @@ module cand_out (
     if (!rst_n) begin
       cand_data <= '0;
     end else if (state == DECIDE) begin
-      cand_data <= {crossing, current.fields[96:93], iso, current.fields[92:0]};
+      cand_data <= {crossing, current.mask, iso, current.phi0, current.kappa, current.z0, current.tanl,
+                    current.chi2, current.strip_bins};
     end
   end
 

@@ -2,13 +2,16 @@
 // window takes the step's own hit before the compare, the first four matches from
 // oldest to newest form the group, and the group is written to the list half of the
 // crossing through an eight-entry queue. A queue without room for four holds the
-// sweep and all three builders, which move in lockstep.
+// sweep and all three builders, which move in lockstep. The window, the compare and
+// group registers and each queue entry sit behind clock gates instead of hold
+// multiplexers.
 module doublet_builder #(
   parameter bit TRIGGER_INNER = 1'b1,
   parameter bit LINKED        = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        start,
   input  logic        parity,
   input  logic [15:0] cfg_phi_win,
@@ -122,14 +125,30 @@ module doublet_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      if (window_valid) begin
-        window[7:1] <= window[6:0];
-        window[0]   <= '{window_index, window_phi, window_z};
-      end
-      trigger <= '{trigger_index, trigger_phi, trigger_z};
-    end
+  logic window_clock;
+  logic step_clock;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (!hold && window_valid),
+    .test_enable (test_enable),
+    .clk_gated   (window_clock)
+  );
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (!hold),
+    .test_enable (test_enable),
+    .clk_gated   (step_clock)
+  );
+
+  always_ff @(posedge window_clock) begin
+    window[7:1] <= window[6:0];
+    window[0]   <= '{window_index, window_phi, window_z};
+  end
+
+  always_ff @(posedge step_clock) begin
+    trigger <= '{trigger_index, trigger_phi, trigger_z};
   end
 
   // Compare. Each window bound is the sign of one three-term sum, which maps onto a
@@ -180,12 +199,10 @@ module doublet_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      group_trigger <= trigger.index;
-      group_match   <= match;
-      group_entry   <= compared;
-    end
+  always_ff @(posedge step_clock) begin
+    group_trigger <= trigger.index;
+    group_match   <= match;
+    group_entry   <= compared;
   end
 
   // first four matches, oldest first; each entry's rank is the count of older matches
@@ -259,28 +276,47 @@ module doublet_builder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      for (int s = 0; s < 4; s++) begin
-        if (3'(s) < kept) begin
-          queue[write_pointer + 3'(s)] <= group[s];
-        end
-      end
+  // each queue entry takes the group member that lands on it
+  logic [7:0]      entry_write;
+  logic [7:0][1:0] entry_member;
+  logic [7:0]      entry_clock;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      entry_member[e] = 2'(3'(e) - write_pointer);
+      entry_write[e]  = !hold && (3'(e) - write_pointer < kept);
     end
+  end
+
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write[e]),
+      .test_enable (test_enable),
+      .clk_gated   (entry_clock[e])
+    );
+
+    doublet_t stored;
+
+    always_ff @(posedge entry_clock[e]) begin
+      stored <= group[entry_member[e]];
+    end
+
+    assign queue[e] = stored;
   end
 
   // list positions of the other pairs, carried with each middle doublet
   if (LINKED) begin : g_attach
     logic [7:0][15:0] attached;
 
-    always_ff @(posedge clk) begin
-      if (!hold) begin
-        for (int s = 0; s < 4; s++) begin
-          if (3'(s) < kept) begin
-            attached[write_pointer + 3'(s)] <= attach;
-          end
-        end
+    for (genvar e = 0; e < 8; e++) begin : g_attached
+      logic [15:0] stored;
+
+      always_ff @(posedge entry_clock[e]) begin
+        stored <= attach;
       end
+
+      assign attached[e] = stored;
     end
 
     assign doublet_attach = attached[read_pointer];

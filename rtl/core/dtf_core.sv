@@ -225,6 +225,7 @@ module dtf_core (
     ) u_doublet_builder (
       .clk            (clk),
       .rst_n          (rst_n),
+      .test_enable    (test_enable),
       .start          (pass_start),
       .parity         (pass_bank),
       .cfg_phi_win    (cfg_phi_win[16*b +: 16]),
@@ -356,6 +357,7 @@ module dtf_core (
   seed_dispatch u_seed_dispatch (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (test_enable),
     .bank_loaded      (bank_loaded),
     .read_done        (read_done),
     .link_done        (link_done),
@@ -398,23 +400,36 @@ module dtf_core (
   logic [7:0][2:0]  table_rvalid;
   logic [7:0][33:0] table_rdata;
 
+  // A loader writes one bank of its layer at a time, so both banks share its write data.
+  logic [3:0][63:0] table_write_data;
+
+  for (genvar k = 0; k < 4; k++) begin : g_table_write
+    always_ff @(posedge clk) begin
+      if (load_write[k]) begin
+        table_write_data[k] <= load_data[64*k +: 64];
+      end
+    end
+  end
+
   for (genvar i = 0; i < 8; i++) begin : g_hit_table
     localparam int LAYER = i / 2;
     localparam bit BANK  = 1'(i % 2);
 
-    logic [2:0] request;
-    logic [2:0] unused_tag;
+    logic [2:0]  request;
+    logic [2:0]  unused_tag;
+    logic [63:0] unused_write_data;
 
     assign request[0] = sweep_req[LAYER] & (pass_bank == BANK);
     assign request[1] = dispatch_req[LAYER] & (dispatch_bank[LAYER] == BANK);
     assign request[2] = load_write[LAYER] & (load_bank[LAYER] == BANK);
 
     sram_port #(
-      .REQUESTERS (3),
-      .ADDR_WIDTH (7),
-      .DATA_WIDTH (64),
-      .KEEP_WIDTH (34),
-      .TAG_WIDTH  (3)
+      .REQUESTERS  (3),
+      .ADDR_WIDTH  (7),
+      .DATA_WIDTH  (64),
+      .WRITE_WIDTH (0),
+      .KEEP_WIDTH  (34),
+      .TAG_WIDTH   (3)
     ) u_port (
       .clk         (clk),
       .rst_n       (rst_n),
@@ -427,7 +442,7 @@ module dtf_core (
       .sram_ce     (ht_ce[i]),
       .sram_we     (ht_we[i]),
       .sram_addr   (ht_addr[7*i +: 7]),
-      .sram_wd     (ht_wd[64*i +: 64]),
+      .sram_wd     (unused_write_data),
       .sram_rd     (ht_rd[64*i +: 64]),
       .issued_read (table_issued[i]),
       .issued_tag  (table_issued_tag[i]),
@@ -435,6 +450,8 @@ module dtf_core (
       .rtag        (unused_tag),
       .rdata       (table_rdata[i])
     );
+
+    assign ht_wd[64*i +: 64] = table_write_data[LAYER];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_layer_data
@@ -462,11 +479,12 @@ module dtf_core (
   assign fetch_lists = fetch_req & fetch_grant;
 
   sram_port #(
-    .REQUESTERS (2),
-    .ADDR_WIDTH (8),
-    .DATA_WIDTH (64),
-    .KEEP_WIDTH (26),
-    .TAG_WIDTH  (1)
+    .REQUESTERS  (2),
+    .ADDR_WIDTH  (8),
+    .DATA_WIDTH  (64),
+    .WRITE_WIDTH (38),
+    .KEEP_WIDTH  (26),
+    .TAG_WIDTH   (1)
   ) u_list01_port (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -489,11 +507,12 @@ module dtf_core (
   );
 
   sram_port #(
-    .REQUESTERS (2),
-    .ADDR_WIDTH (8),
-    .DATA_WIDTH (64),
-    .KEEP_WIDTH (14),
-    .TAG_WIDTH  (8)
+    .REQUESTERS  (2),
+    .ADDR_WIDTH  (8),
+    .DATA_WIDTH  (64),
+    .WRITE_WIDTH (38),
+    .KEEP_WIDTH  (14),
+    .TAG_WIDTH   (8)
   ) u_list12_port (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -516,11 +535,12 @@ module dtf_core (
   );
 
   sram_port #(
-    .REQUESTERS (2),
-    .ADDR_WIDTH (8),
-    .DATA_WIDTH (64),
-    .KEEP_WIDTH (26),
-    .TAG_WIDTH  (1)
+    .REQUESTERS  (2),
+    .ADDR_WIDTH  (8),
+    .DATA_WIDTH  (64),
+    .WRITE_WIDTH (38),
+    .KEEP_WIDTH  (26),
+    .TAG_WIDTH   (1)
   ) u_list23_port (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -635,6 +655,7 @@ module dtf_core (
   strip_check u_strip_check (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .cfg_chi2_max  (cfg_chi2_max),
     .cfg_kappa_max (cfg_kappa_max),
     .cfg_strip_max (cfg_strip_max),
@@ -682,8 +703,6 @@ module dtf_core (
     .in_valid         (checked_valid),
     .in_parity        (checked_parity),
     .in_candidate     (checked_candidate),
-    .in_cell          (checked_cell),
-    .in_weight        (checked_weight),
     .in_entry         (checked_entry),
     .read_parity      (grid_parity),
     .read_cell        (grid_cell),

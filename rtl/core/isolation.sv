@@ -1,6 +1,6 @@
 // Momentum grids of both parities: 8 phi by 4 eta cells of 18 bits, saturating.
-// Up to four results land in one cycle, possibly in one cell, so each cell first
-// sums its own arrivals in a register stage and then adds them to its total.
+// Up to four results land in one cycle, possibly in one cell, so each cell sums its
+// own arrivals and adds them to its total in the same cycle.
 module isolation (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,7 +21,6 @@ module isolation (
 );
 
   logic [63:0][9:0]  arrivals;
-  logic [63:0][9:0]  arrivals_q;
   logic [63:0][17:0] total;
 
   // arrivals of this cycle, cell by cell
@@ -36,19 +35,11 @@ module isolation (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrivals_q <= '0;
-    end else begin
-      arrivals_q <= arrivals;
-    end
-  end
-
   // saturating totals
   for (genvar c = 0; c < 64; c++) begin : g_cell
     logic [18:0] sum;
 
-    assign sum = {1'b0, total[c]} + 19'(arrivals_q[c]);
+    assign sum = {1'b0, total[c]} + 19'(arrivals[c]);
 
     always_ff @(posedge clk) begin
       if (!rst_n || clear[c/32]) begin

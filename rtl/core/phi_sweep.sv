@@ -1,7 +1,8 @@
 // Merges the four layers of one hit-table bank in phi order. Each layer reads its
 // table ahead into a five-entry queue, so a step can be taken every cycle. A step
 // emits the queue head of every layer whose key equals the smallest head key, and it
-// waits while a layer has a read in flight or the builders hold the pipeline.
+// waits while a layer has a read in flight or the builders hold the pipeline. Hits
+// leave a layer in address order, so a head's index is the layer's emitted count.
 module phi_sweep (
   input  logic         clk,
   input  logic         rst_n,
@@ -29,7 +30,6 @@ module phi_sweep (
 
   typedef struct packed {
     logic signed [7:0] key;
-    logic [6:0]        index;
     logic [15:0]       phi;
     logic [17:0]       z;
   } entry_t;
@@ -40,7 +40,7 @@ module phi_sweep (
   logic                          reads_reported;
   logic [3:0][7:0]               total;
   logic [3:0][7:0]               issued;
-  logic [3:0][6:0]               returned;
+  logic [3:0][6:0]               emitted;
   logic [3:0][1:0]               in_flight;
   logic [3:0][2:0]               occupancy;
   entry_t [3:0][DEPTH-1:0]       queue;
@@ -67,7 +67,6 @@ module phi_sweep (
                     & ({1'b0, occupancy[k]} + {2'b0, in_flight[k]} < 4'(DEPTH));
       read_addr[7*k +: 7] = issued[k][6:0];
       arriving[k].key   = signed'({1'b0, read_data[34*k + 9 +: 7]}) - signed'({3'b0, lead[k]});
-      arriving[k].index = returned[k];
       arriving[k].phi   = read_data[34*k +: 16];
       arriving[k].z     = read_data[34*k + 16 +: 18];
     end
@@ -94,12 +93,12 @@ module phi_sweep (
     always_ff @(posedge clk) begin
       if (!rst_n || start) begin
         issued[k]    <= '0;
-        returned[k]  <= '0;
+        emitted[k]   <= '0;
         in_flight[k] <= '0;
         occupancy[k] <= '0;
       end else begin
         issued[k]    <= issued[k] + 8'(read_req[k]);
-        returned[k]  <= returned[k] + 7'(read_valid[k]);
+        emitted[k]   <= emitted[k] + 7'(emit[k]);
         in_flight[k] <= in_flight[k] + 2'(read_req[k]) - 2'(read_valid[k]);
         occupancy[k] <= occupancy[k] + 3'(read_valid[k]) - 3'(emit[k]);
       end
@@ -156,7 +155,7 @@ module phi_sweep (
   always_ff @(posedge clk) begin
     if (!hold) begin
       for (int k = 0; k < 4; k++) begin
-        emit_index[7*k +: 7] <= queue[k][0].index;
+        emit_index[7*k +: 7] <= emitted[k];
         emit_phi[16*k +: 16] <= queue[k][0].phi;
         emit_z[18*k +: 18]   <= queue[k][0].z;
       end

@@ -10,6 +10,7 @@
 module seed_dispatch (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // crossing state
   input  logic [1:0]   bank_loaded,
@@ -393,6 +394,7 @@ module seed_dispatch (
     seed_sender u_sender (
       .clk               (clk),
       .rst_n             (rst_n),
+      .test_enable       (test_enable),
       .load              (load[k]),
       .load_parity       (head.parity),
       .load_position     (head.position),

@@ -1,8 +1,9 @@
 // Sends one seed to one tile as 11 beats on consecutive cycles, reading each hit
-// in the cycle of its beat
+// in the cycle of its beat. The seed's own registers load behind a clock gate.
 module seed_sender (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // seed from the dispatch queue
   input  logic         load,
@@ -67,15 +68,22 @@ module seed_sender (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      parity       <= load_parity;
-      position     <= load_position;
-      middle_inner <= load_middle_inner;
-      middle_outer <= load_middle_outer;
-      inner        <= load_inner;
-      outer        <= load_outer;
-    end
+  logic load_clock;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_enable),
+    .clk_gated   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    parity       <= load_parity;
+    position     <= load_position;
+    middle_inner <= load_middle_inner;
+    middle_outer <= load_middle_outer;
+    inner        <= load_inner;
+    outer        <= load_outer;
   end
 
   // beat schedule: header, inner slots 0-3, layer-1 hit, layer-2 hit, outer slots 0-3

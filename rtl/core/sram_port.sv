@@ -1,9 +1,11 @@
-// Registered SRAM port shared by a few requesters in fixed priority, index 0 first
+// Registered SRAM port shared by a few requesters in fixed priority, index 0 first.
+// Write data above WRITE_WIDTH is zero, and with WRITE_WIDTH 0 the owner registers it.
 module sram_port #(
-  parameter int REQUESTERS = 2,
-  parameter int ADDR_WIDTH = 7,
-  parameter int DATA_WIDTH = 64,
-  parameter int KEEP_WIDTH = 34,
+  parameter int REQUESTERS  = 2,
+  parameter int ADDR_WIDTH  = 7,
+  parameter int DATA_WIDTH  = 64,
+  parameter int WRITE_WIDTH = DATA_WIDTH,
+  parameter int KEEP_WIDTH  = 34,
   parameter int TAG_WIDTH  = 1
 ) (
   input  logic                             clk,
@@ -42,6 +44,7 @@ module sram_port #(
   logic [REQUESTERS-1:0] read_returning;
   logic [TAG_WIDTH-1:0]  tag_returning;
   logic [DATA_WIDTH-1:0] unused_rd;
+  logic [DATA_WIDTH-1:0] unused_wdata;
 
   // priority grant
   always_comb begin
@@ -86,10 +89,20 @@ module sram_port #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_sel) begin
-      sram_wd <= wdata_sel;
+  assign unused_wdata = wdata_sel;
+
+  if (WRITE_WIDTH > 0) begin : g_write_data
+    logic [WRITE_WIDTH-1:0] data_q;
+
+    always_ff @(posedge clk) begin
+      if (write_sel) begin
+        data_q <= wdata_sel[WRITE_WIDTH-1:0];
+      end
     end
+
+    assign sram_wd = DATA_WIDTH'(data_q);
+  end else begin : g_no_write_data
+    assign sram_wd = '0;
   end
 
   // macro output register

@@ -1,12 +1,13 @@
 // Assembles each tile's two result beats and checks the fitted track against the
 // bitmap of its parity. Tiles 2j and 2j+1 share check stream j: a tile gives at most
-// one result every two cycles, so a one-result hold register per pair never
-// overflows and the four streams never stall. The bitmap lookup of each strip layer
-// reads bins b-1 to b+1 at once from the dilated bitmap and is split over two
-// stages, first a bit from each 32-bit chunk, then the chunk.
+// one result every two cycles, so a hold register per pair for the second beat never
+// overflows and the four streams never stall. The bitmap buffers arrive dilated by one
+// bin, so one bit of each strip layer covers bins b-1 to b+1, and the whole check of a
+// result takes one cycle. First beats and held beats load behind clock gates.
 module strip_check (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           test_enable,
   input  logic [8:0]     cfg_chi2_max,
   input  logic [12:0]    cfg_kappa_max,
   input  logic [2:0]     cfg_strip_max,
@@ -15,7 +16,7 @@ module strip_check (
   input  logic [7:0]     res_valid,
   input  logic [383:0]   res_data,
 
-  // both bitmap buffers
+  // both bitmap buffers, dilated
   input  logic [2047:0]  bitmap,
 
   // checked results
@@ -51,27 +52,17 @@ module strip_check (
 
   // pairs
   logic [3:0]            held_valid;
+  logic [3:0][46:0]      held_beat;
   result_t [3:0]         held;
   logic [3:0]            pick_valid;
   result_t [3:0]         pick;
 
-  // stream stages
-  logic [2047:0]         dilated;
-  logic [3:0]            first_valid;
-  result_t [3:0]         first;
-  logic [3:0]            second_valid;
-  result_t [3:0]         second;
-  logic [3:0][3:0][15:0] chunk_bit;
-  logic [3:0][3:0][15:0] chunk_bit_q;
+  // check
+  logic [3:0][3:0]       mask;
   logic [3:0]            chi2_ok;
   logic [3:0]            kappa_ok;
   logic [3:0][2:0]       exponent;
   logic [3:0][4:0]       grid_cell;
-  logic [3:0]            chi2_ok_q;
-  logic [3:0]            kappa_ok_q;
-  logic [3:0][2:0]       exponent_q;
-  logic [3:0][4:0]       cell_q;
-  logic [3:0][3:0]       mask;
 
   // tile result registers
   always_ff @(posedge clk) begin
@@ -89,16 +80,27 @@ module strip_check (
   end
 
   // beat 0 waits for beat 1
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (lane_valid_in[k] && lane_data_in[k][47]) begin
-        head_parity[k] <= lane_data_in[k][46];
-        head_phi0[k]   <= lane_data_in[k][45:30];
-        head_kappa[k]  <= lane_data_in[k][29:16];
-        head_z0[k]     <= lane_data_in[k][15:4];
-        head_tanl[k]   <= lane_data_in[k][3:0];
-      end
+  for (genvar k = 0; k < 8; k++) begin : g_head
+    logic head_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (lane_valid_in[k] && lane_data_in[k][47]),
+      .test_enable (test_enable),
+      .clk_gated   (head_clock)
+    );
+
+    logic [46:0] stored;
+
+    always_ff @(posedge head_clock) begin
+      stored <= lane_data_in[k][46:0];
     end
+
+    assign head_parity[k] = stored[46];
+    assign head_phi0[k]   = stored[45:30];
+    assign head_kappa[k]  = stored[29:16];
+    assign head_z0[k]     = stored[15:4];
+    assign head_tanl[k]   = stored[3:0];
   end
 
   always_comb begin
@@ -110,9 +112,14 @@ module strip_check (
     end
   end
 
-  // pair arbiters: a held result goes first, the even tile wins a tie
+  // Pair arbiters: a held result goes first, the even tile wins a tie. Only the odd
+  // tile's second beat is held, because its head register cannot change before the
+  // cycle after, which is when the held result leaves.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
+      held[j] = '{head_parity[2*j+1], head_phi0[2*j+1], head_kappa[2*j+1], head_z0[2*j+1],
+                  {head_tanl[2*j+1], held_beat[j][46:41]}, held_beat[j][40:32],
+                  held_beat[j][31:0]};
       pick_valid[j] = held_valid[j] | lane_result[2*j] | lane_result[2*j+1];
       if (held_valid[j]) begin
         pick[j] = held[j];
@@ -134,51 +141,35 @@ module strip_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (!held_valid[j] && lane_result[2*j] && lane_result[2*j+1]) begin
-        held[j] <= lane[2*j+1];
-      end
+  for (genvar j = 0; j < 4; j++) begin : g_held
+    logic held_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!held_valid[j] && lane_result[2*j] && lane_result[2*j+1]),
+      .test_enable (test_enable),
+      .clk_gated   (held_clock)
+    );
+
+    logic [46:0] stored;
+
+    always_ff @(posedge held_clock) begin
+      stored <= lane_data_in[2*j+1][46:0];
     end
+
+    assign held_beat[j] = stored;
   end
 
-  // bins b-1, b and b+1 of one strip layer in one bit
-  always_comb begin
-    for (int q = 0; q < 2; q++) begin
-      for (int s = 0; s < 4; s++) begin
-        for (int b = 0; b < 256; b++) begin
-          dilated[1024*q + 256*s + b] = bitmap[1024*q + 256*s + b]
-                                      | ((b > 0) ? bitmap[1024*q + 256*s + b - 1] : 1'b0)
-                                      | ((b < 255) ? bitmap[1024*q + 256*s + b + 1] : 1'b0);
-        end
-      end
-    end
-  end
-
-  // stream stage 1: a bit from each chunk, momentum weight and grid cell
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_valid <= '0;
-    end else begin
-      first_valid <= pick_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    first <= pick;
-  end
-
+  // bitmap lookup, momentum weight and grid cell
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       logic [12:0] magnitude;
       logic [13:0] absolute;
       logic signed [9:0] tanl;
       for (int s = 0; s < 4; s++) begin
-        for (int c = 0; c < 16; c++) begin
-          chunk_bit[j][s][c] = dilated[1024*(c/8) + 256*s + 32*(c%8) + 32'(first[j].strip_bins[8*s +: 5])];
-        end
+        mask[j][s] = bitmap[{pick[j].parity, 2'(s), pick[j].strip_bins[8*s +: 8]}];
       end
-      absolute = first[j].kappa[13] ? -first[j].kappa : first[j].kappa;
+      absolute = pick[j].kappa[13] ? -pick[j].kappa : pick[j].kappa;
       magnitude = absolute[13] ? 13'h1FFF : absolute[12:0];
       if (magnitude[12]) exponent[j] = 3'd0;
       else if (magnitude[11]) exponent[j] = 3'd1;
@@ -188,48 +179,23 @@ module strip_check (
       else if (magnitude[7]) exponent[j] = 3'd5;
       else if (magnitude[6]) exponent[j] = 3'd6;
       else exponent[j] = 3'd7;
-      tanl = signed'(first[j].tanl);
-      grid_cell[j][4:2] = first[j].phi0[15:13];
+      tanl = signed'(pick[j].tanl);
+      grid_cell[j][4:2] = pick[j].phi0[15:13];
       if (tanl < -10'sd128) grid_cell[j][1:0] = 2'd0;
       else if (tanl < 10'sd0) grid_cell[j][1:0] = 2'd1;
       else if (tanl < 10'sd128) grid_cell[j][1:0] = 2'd2;
       else grid_cell[j][1:0] = 2'd3;
-      chi2_ok[j]  = first[j].chi2 <= cfg_chi2_max;
+      chi2_ok[j]  = pick[j].chi2 <= cfg_chi2_max;
       kappa_ok[j] = magnitude <= cfg_kappa_max;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      second_valid <= '0;
-    end else begin
-      second_valid <= first_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    second      <= first;
-    chunk_bit_q <= chunk_bit;
-    chi2_ok_q   <= chi2_ok;
-    kappa_ok_q  <= kappa_ok;
-    exponent_q  <= exponent;
-    cell_q      <= grid_cell;
-  end
-
-  // stream stage 2: the chunk, then the candidate test
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      for (int s = 0; s < 4; s++) begin
-        mask[j][s] = chunk_bit_q[j][s][{second[j].parity, second[j].strip_bins[8*s + 5 +: 3]}];
-      end
-    end
-  end
-
+  // checked results
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= '0;
     end else begin
-      out_valid <= second_valid;
+      out_valid <= pick_valid;
     end
   end
 
@@ -237,13 +203,13 @@ module strip_check (
     for (int j = 0; j < 4; j++) begin
       logic [2:0] strips;
       strips = 3'(mask[j][0]) + 3'(mask[j][1]) + 3'(mask[j][2]) + 3'(mask[j][3]);
-      out_parity[j]          <= second[j].parity;
-      out_grid[j]            <= chi2_ok_q[j];
-      out_cell[5*j +: 5]     <= cell_q[j];
-      out_weight[3*j +: 3]   <= exponent_q[j];
-      out_candidate[j]       <= chi2_ok_q[j] & kappa_ok_q[j] & (strips <= cfg_strip_max);
-      out_entry[97*j +: 97]  <= {mask[j], second[j].phi0, second[j].kappa, second[j].z0,
-                                 second[j].tanl, second[j].chi2, second[j].strip_bins};
+      out_parity[j]          <= pick[j].parity;
+      out_grid[j]            <= chi2_ok[j];
+      out_cell[5*j +: 5]     <= grid_cell[j];
+      out_weight[3*j +: 3]   <= exponent[j];
+      out_candidate[j]       <= chi2_ok[j] & kappa_ok[j] & (strips <= cfg_strip_max);
+      out_entry[97*j +: 97]  <= {mask[j], pick[j].phi0, pick[j].kappa, pick[j].z0,
+                                 pick[j].tanl, pick[j].chi2, pick[j].strip_bins};
     end
   end
 

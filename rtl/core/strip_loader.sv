@@ -1,7 +1,9 @@
 // Loads each crossing's strip-occupancy bitmap into the buffer of its parity. A buffer
 // is free, loading, loaded (waiting for its dispatch) or in use until its crossing
-// has sent its last candidate. Each 32-bit word has its own clock gate, so the 2,048
-// bitmap flops carry no enable multiplexer, and a release clears a whole buffer.
+// has sent its last candidate. The buffer holds the bitmap dilated by one bin, so bit b
+// is set when raw bin b-1, b or b+1 of its strip layer is. Bits 0 to 30 of each word
+// sit behind the word's own clock gate, and bit 31 is completed by bit 0 of the next
+// word of the same strip layer. A release clears a whole buffer.
 module strip_loader (
   input  logic          clk,
   input  logic          rst_n,
@@ -23,7 +25,7 @@ module strip_loader (
   output logic          strip_complete,
   output logic          drop,
 
-  // bins of strip layer s in buffer q at [1024q + 256s +: 256]
+  // dilated bins of strip layer s in buffer q at [1024q + 256s +: 256]
   output logic [2047:0] bitmap
 );
 
@@ -46,7 +48,9 @@ module strip_loader (
   logic                write_buffer_q;
   logic [4:0]          write_word_q;
   logic [31:0]         data_q;
-  logic [1:0][31:0]    bus;
+  logic                previous_top;
+  logic [31:0]         dilated;
+  logic [1:0][30:0]    bus;
   logic [1:0][31:0]    word_enable;
   logic [1:0][31:0]    word_clock;
 
@@ -105,13 +109,36 @@ module strip_loader (
     end
   end
 
+  // Dilate each word as it is written. The raw top bit of the word before, kept from
+  // its write, fills bit 0, and bit 31 still lacks the next word's bit 0.
+  always_ff @(posedge clk) begin
+    if (write_q) begin
+      previous_top <= data_q[31];
+    end
+  end
+
+  always_comb begin
+    dilated[0] = data_q[0] | data_q[1] | (previous_top & (write_word_q[2:0] != 3'd0));
+    for (int j = 1; j < 31; j++) begin
+      dilated[j] = data_q[j-1] | data_q[j] | data_q[j+1];
+    end
+    dilated[31] = data_q[30] | data_q[31];
+  end
+
   // bitmap words behind their clock gates
   for (genvar q = 0; q < 2; q++) begin : g_buffer
-    assign bus[q] = (!rst_n || release_bitmap[q]) ? 32'd0 : data_q;
+    logic clear;
+
+    assign clear  = !rst_n || release_bitmap[q];
+    assign bus[q] = clear ? 31'd0 : dilated[30:0];
 
     for (genvar w = 0; w < 32; w++) begin : g_word
-      assign word_enable[q][w] = !rst_n || release_bitmap[q]
-                               || (write_q && write_buffer_q == 1'(q) && write_word_q == 5'(w));
+      logic        write_word;
+      logic [30:0] bits;
+      logic        top;
+
+      assign write_word        = write_q && write_buffer_q == 1'(q) && write_word_q == 5'(w);
+      assign word_enable[q][w] = clear || write_word;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -120,13 +147,36 @@ module strip_loader (
         .clk_gated   (word_clock[q][w])
       );
 
-      logic [31:0] bits;
-
       always_ff @(posedge word_clock[q][w]) begin
         bits <= bus[q];
       end
 
-      assign bitmap[1024*q + 32*w +: 32] = bits;
+      // the last word of a strip layer has no next word
+      if (w % 8 != 7) begin : g_next
+        logic write_next;
+
+        assign write_next = write_q && write_buffer_q == 1'(q) && write_word_q == 5'(w + 1);
+
+        always_ff @(posedge clk) begin
+          if (clear) begin
+            top <= 1'b0;
+          end else if (write_word) begin
+            top <= dilated[31];
+          end else if (write_next) begin
+            top <= top | data_q[0];
+          end
+        end
+      end else begin : g_last
+        always_ff @(posedge clk) begin
+          if (clear) begin
+            top <= 1'b0;
+          end else if (write_word) begin
+            top <= dilated[31];
+          end
+        end
+      end
+
+      assign bitmap[1024*q + 32*w +: 32] = {top, bits};
     end
   end
 
