@@ -74,7 +74,7 @@
       "+test=tilecfg +case=tile_cfg",
       "+test=resets +case=resets",
       "+test=bist_ahb",
-      "+test=bist_tap",
+      "+test=bist_tap +sram_fault=u_doublet_list_12:200:63:0",
       "+test=tap_regs"
     ]
   },
