@@ -286,8 +286,8 @@ Timing rules
   is sent only after its neighbor words are written. Seeds go to the tiles in turn,
   starting after the tile used last, among tiles with a free seed buffer.
 * ``DEADLINE`` is counted in cycles from the crossing's first accepted hit word, and
-  stands still while it is the crossing's turn to dispatch and the dispatch waits for
-  the bitmap or for the candidate buffer. When it is reached, the dispatch ends after
+  stands still while the crossing waits to dispatch and the dispatch whose turn it is
+  (its own or the one ahead of it) waits for a bitmap or for a candidate buffer. When it is reached, the dispatch ends after
   the seeds already started, and the quadruplets of seeds not sent are counted in
   ``QUAD_DROP`` once the link pass is done. The bank is released when the last started
   seed has read its hits.

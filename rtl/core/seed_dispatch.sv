@@ -134,6 +134,12 @@ module seed_dispatch (
     return 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
   endfunction
 
+  // The deadline of a crossing waiting behind a held dispatch stands still as well.
+  // Otherwise a long cand_ready stall ends the next crossing's dispatch before it starts.
+  logic dispatch_held;
+
+  assign dispatch_held = (state[turn] == IDLE) & bank_loaded[turn] & ~bitmap_loaded[turn];
+
   // crossing order
   for (genvar p = 0; p < 2; p++) begin : g_crossing
     assign fetch_done[p]  = link_done[p] & (flags[p] == '0) & ~(fetch_pending & (fetch_parity == 1'(p)))
@@ -145,7 +151,7 @@ module seed_dispatch (
                           & ~(|(sender_active & (sender_parity ~^ {8{1'(p)}})));
     assign take_bitmap[p]    = (state[p] == IDLE) & (turn == 1'(p)) & bank_loaded[p] & read_done[p]
                              & bitmap_loaded[p];
-    assign deadline_pause[p] = (state[p] == IDLE) & (turn == 1'(p)) & bank_loaded[p] & ~bitmap_loaded[p];
+    assign deadline_pause[p] = (state[p] == IDLE) & bank_loaded[p] & dispatch_held;
     assign release_bank[p]   = drain_done[p];
     assign dispatch_ended[p] = drain_done[p];
 
@@ -202,6 +208,14 @@ module seed_dispatch (
         end
       end
     end
+  end
+
+  // No waiting crossing runs out while the dispatch is held. Lowering DEADLINE below a
+  // held count in mid-traffic would also trip this check.
+  for (genvar p = 0; p < 2; p++) begin : g_held_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      dispatch_held && state[p] == IDLE && bank_loaded[p] && !deadline_reached[p]
+      |=> !deadline_reached[p]);
   end
 
   assign quads_dropped = drain_done[0] ? quads_linked[0] - quads_sent[0]
