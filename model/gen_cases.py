@@ -209,6 +209,16 @@ def isolated_tracks(rng, count, phi_low=1000, phi_high=64000):
     return layers
 
 
+def clamped_tracks(rng):
+    """Four tracks at the top of the sector bending down in phi, two steep in each z direction."""
+    layers = [[], [], [], []]
+    for n, tanl in enumerate((-4, -4, 4, 4)):
+        hits = track_hits(65480 + rng.randrange(40), -2, -25000 + 16000 * n, tanl)
+        for k in range(4):
+            layers[k].append(hits[k])
+    return layers
+
+
 def empty_overfull():
     case = Case("empty_overfull", 3)
     rng = case.rng
@@ -257,7 +267,23 @@ def empty_overfull():
     # Nothing but markers and a single strip word
     case.add([[model.make_hit(0, 0, marker=1)]] * 4, [0])
 
-    case.add(to_words(isolated_tracks(rng, 6), rng), [0] * 32)
+    last = isolated_tracks(rng, 6)
+    case.add(to_words(last, rng), [0] * 32)
+
+    # Tracks whose phi0 lies past 65,535, four a crossing, around a crossing with one seed,
+    # so that every tile clamps one. That crossing reloads bank a with the tracks before, but
+    # with a single layer-1 hit, and a sweep that read past its hit count would find the others.
+    case.add(to_words(clamped_tracks(rng), rng), [0] * 32)
+    layers = [list(hits) for hits in last]
+    layers[1] = layers[1][:1]
+    case.add(to_words(layers, rng), [0] * 32)
+    case.add(to_words(clamped_tracks(rng), rng), [0] * 32)
+    case.add(to_words(clamped_tracks(rng), rng), [0] * 32)
+
+    # Layer 3 overfull
+    layers = isolated_tracks(rng, 4)
+    layers[3] += [(400 * n + 11, NOISE_Z[3]) for n in range(150)]
+    case.add(to_words(layers, rng), [0] * 32)
 
     results = case.run()
     assert results[0].fits == [] and results[0].tables[2] == []
@@ -266,6 +292,10 @@ def empty_overfull():
     assert results[5].group_drop == 2 and len(results[5].fits) == 7
     assert results[6].list_drop >= 128 and results[6].fits and max(results[6].seeds) < 64
     assert all(len(r.candidates) > 0 for r in (results[2], results[3], results[8]))
+    for number, seeds in ((9, 4), (10, 1), (11, 4), (12, 4)):
+        assert len(results[number].fits) == seeds and len(results[number].candidates) == seeds, number
+    assert all((word >> 77) & 0xFFFF == 0xFFFF for number in (9, 11, 12) for word in results[number].candidates)
+    assert results[13].hit_drop[3] > 0 and results[13].candidates
     return case
 
 

@@ -37,6 +37,16 @@ module ahb_master (
     bus_held = 1'b0;
   end
 
+  // Between transfers the slave owes an OKAY response to the idle bus
+  int hresetn_age = 0;
+
+  always @(posedge hclk) begin
+    hresetn_age <= hresetn ? hresetn_age + 1 : 0;
+    if (!busy && hresetn_age > 8 && hresp) begin
+      protocol_fail("ERROR response with no transfer in progress");
+    end
+  end
+
   task automatic release_bus();
     hsel = 1'b0;
     htrans = IDLE;

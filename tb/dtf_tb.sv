@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Self-checking top-level testbench of the engine; +test=NAME selects the run
+// Self-checking top-level testbench of the engine, one run for each +test=NAME
 module dtf_tb;
 
   // Register map
@@ -8,6 +8,7 @@ module dtf_tb;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_CROSSINGS = 12'h00C;
   localparam logic [11:0] REG_PHI_WIN01 = 12'h010;
+  localparam logic [11:0] REG_DEADLINE = 12'h040;
   localparam logic [11:0] REG_HIT_DROP0 = 12'h050;
   localparam logic [11:0] REG_STRIP_DROP = 12'h060;
   localparam logic [11:0] REG_QUAD_DROP = 12'h06C;
@@ -31,7 +32,7 @@ module dtf_tb;
   localparam int AHB_ERROR = 1;
   localparam int AHB_ABORTED = 2;
 
-  localparam int BIST_CYCLES = 6400;
+  localparam longint BIST_CYCLES = 6400;
   localparam int STATUS_BUSY_BITS = 32'h3E;
 
   // Clocks
@@ -467,7 +468,7 @@ module dtf_tb;
     end
   endtask
 
-  // Waits for the core to answer again after its reset; accesses until then end with ERROR
+  // Waits until the core answers again after its reset, with ERROR until then
   task automatic wait_core_answers(input int attempts, input string when);
     logic [31:0] data;
     int outcome;
@@ -496,14 +497,13 @@ module dtf_tb;
     for (int i = 0; i < token.len(); i++) begin
       byte c;
       c = token[i];
-      if (c >= "0" && c <= "9") begin
-        value = {value[27:0], 4'(c - "0")};
-      end else if (c >= "a" && c <= "f") begin
-        value = {value[27:0], 4'(c - "a" + 10)};
-      end else if (c >= "A" && c <= "F") begin
-        value = {value[27:0], 4'(c - "A" + 10)};
-      end else if (c == "_") begin
+      if (c == "_") begin
         continue;
+      end
+      if (c >= "0" && c <= "9") begin
+        value = {value[27:0], c[3:0]};
+      end else if ((c >= "a" && c <= "f") || (c >= "A" && c <= "F")) begin
+        value = {value[27:0], c[3:0] + 4'd9};
       end else begin
         return 1'b0;
       end
@@ -512,7 +512,7 @@ module dtf_tb;
     return digits > 0 && digits <= max_digits;
   endfunction
 
-  // Reads lines "OFFSET VALUE" in hex; blank lines and lines starting with # are skipped
+  // Reads lines of "OFFSET VALUE" in hex and skips blank lines and lines starting with #
   task automatic read_pairs(input string path, output bit ok);
     int file;
     int line_number;
@@ -552,7 +552,8 @@ module dtf_tb;
         continue;
       end
       if (tokens.size() != 2 || !parse_hex(tokens[0], 3, offset) || !parse_hex(tokens[1], 8, value)) begin
-        check(1'b0, $sformatf("%s line %0d cannot be parsed: %s", path, line_number, line));
+        check(1'b0, $sformatf("%s line %0d cannot be parsed: %s", path, line_number,
+                              line.substr(0, line.len() - 2)));
         ok = 1'b0;
         continue;
       end
@@ -658,7 +659,7 @@ module dtf_tb;
   endtask
 
   function automatic logic [63:0] hit_word(input int index);
-    return {1'b0, 29'h0, 18'(index), 16'(64 * index)};
+    return {1'b0, 29'h0, 18'(index), 16'(16'h4000 + 64 * index)};
   endfunction
 
   localparam logic [63:0] MARKER_WORD = {1'b1, 63'h0};
@@ -674,25 +675,33 @@ module dtf_tb;
     end_hit_words(layer);
   endtask
 
-  task automatic send_strip(input int words);
+  task automatic send_strip_word(input logic [31:0] word, input logic last);
     int waits;
-    for (int w = 0; w < words; w++) begin
-      @(negedge clk);
-      bench_strip_valid = 1'b1;
-      bench_strip_data = 32'h0101_0101 << (w % 8);
-      bench_strip_last = (w == words - 1);
-      waits = 0;
-      do begin
-        @(posedge clk);
-        waits++;
-      end while (!strip_ready && waits < 20000);
-      if (!strip_ready) begin
-        check(1'b0, "strip_ready never rose");
-      end
+    @(negedge clk);
+    bench_strip_valid = 1'b1;
+    bench_strip_data = word;
+    bench_strip_last = last;
+    waits = 0;
+    do begin
+      @(posedge clk);
+      waits++;
+    end while (!strip_ready && waits < 20000);
+    if (!strip_ready) begin
+      check(1'b0, "strip_ready never rose");
     end
+  endtask
+
+  task automatic end_strip_words();
     @(negedge clk);
     bench_strip_valid = 1'b0;
     bench_strip_last = 1'b0;
+  endtask
+
+  task automatic send_strip(input int words);
+    for (int w = 0; w < words; w++) begin
+      send_strip_word(32'h0101_0101 << (w % 8), w == words - 1);
+    end
+    end_strip_words();
   endtask
 
   task automatic expect_all_ready(input logic level, input int limit, input string when);
@@ -904,8 +913,8 @@ module dtf_tb;
         @(negedge hclk);
       end
     join
-    check(outcome == AHB_ABORTED, $sformatf("fabric reset: the waiting access was abandoned (%s)",
-                                                    outcome_name(outcome)));
+    check(outcome == AHB_ABORTED,
+          $sformatf("fabric reset: the waiting access was abandoned (%s)", outcome_name(outcome)));
 
     // First access in the first cycle after hresetn rises
     hresetn = 1'b1;
@@ -978,8 +987,8 @@ module dtf_tb;
     repeat (120) @(negedge clk);
     check(monitor_faults == faults_before, "core reset: stream ready and cand_valid low while rst_n is low");
 
-    // First access in the first cycle after rst_n rises: ERROR while the core is still in its
-    // reset, or the right data
+    // The first access after rst_n rises may still meet the stretched core reset and end with
+    // ERROR, or else it must return the right data.
     rst_n = 1'b1;
     u_ahb.transfer(REG_ID, 1'b0, SIZE_WORD, 32'h0, 1'b1, data, outcome);
     check(outcome == AHB_ERROR || (outcome == AHB_OKAY && data == BLOCK_ID),
@@ -1086,6 +1095,70 @@ module dtf_tb;
                                                                  bist_fields(status)));
   endtask
 
+  // One hit on every layer at phi 0x4000 and z 0 gives one doublet a pair, one seed and one fit.
+  // With the reset coefficients the fit predicts bin 64 on every strip layer, and strip layer 0
+  // is filled around it, so the result is vetoed and the case player sees no candidate.
+  task automatic send_quad_crossing();
+    fork
+      send_layer(0, 1, 1'b1);
+      send_layer(1, 1, 1'b1);
+      send_layer(2, 1, 1'b1);
+      send_layer(3, 1, 1'b1);
+      begin
+        send_strip_word(32'h0, 1'b0);
+        send_strip_word(32'hFFFF_FFFF, 1'b0);
+        send_strip_word(32'hFFFF_FFFF, 1'b1);
+        end_strip_words();
+      end
+    join
+  endtask
+
+  // One-cycle core resets with up to three crossings in flight, the next one partly loaded and
+  // the pulse up to 222 cycles later, so that it meets every stage of the pipeline. Each is
+  // followed by three crossings of one fit.
+  task automatic resets_in_bench_traffic();
+    int in_flight;
+    int delay;
+    bench_streams = 1'b1;
+    for (int round = 0; round < 7; round++) begin
+      in_flight = round % 4;
+      delay = 37 * round;
+      reg_write(REG_CTRL, 32'h1);
+      for (int k = 0; k < in_flight; k++) begin
+        send_quad_crossing();
+      end
+      send_layer(1, 1, 1'b0);
+      repeat (delay) @(posedge clk);
+      core_reset_pulse();
+      reg_write(REG_CTRL, 32'h1);
+      for (int k = 0; k < 3; k++) begin
+        send_quad_crossing();
+      end
+      drain(2000);
+      reg_expect(REG_CROSSINGS, 32'd3, $sformatf("reset %0d cycles after %0d crossings: crossings after it",
+                                                 delay, in_flight));
+      reg_expect(REG_FITS, 32'd3, $sformatf("reset %0d cycles after %0d crossings: fits after it", delay,
+                                            in_flight));
+      reg_expect(REG_QUAD_DROP, 32'd0, $sformatf("reset %0d cycles after %0d crossings: quadruplets cut",
+                                                 delay, in_flight));
+    end
+  endtask
+
+  // A deadline shorter than any sweep cuts every seed, so no fit is made and QUAD_DROP counts
+  // the quadruplet of each crossing. It is above 1, which the first hit word reaches alone.
+  task automatic deadline_cut();
+    reg_write(REG_DEADLINE, 32'd8);
+    reg_write(REG_QUAD_DROP, 32'h0);
+    reg_write(REG_FITS, 32'h0);
+    for (int k = 0; k < 2; k++) begin
+      send_quad_crossing();
+    end
+    drain(2000);
+    reg_expect(REG_QUAD_DROP, 32'd2, "DEADLINE of 8: quadruplets cut");
+    reg_expect(REG_FITS, 32'd0, "DEADLINE of 8: fits");
+    reg_write(REG_DEADLINE, reset_value(REG_DEADLINE));
+  endtask
+
   task automatic run_resets();
     int sent_before;
     configure(case_name);
@@ -1118,6 +1191,8 @@ module dtf_tb;
 
     ahb_write_around_core_reset();
     tap_request_around_core_reset();
+    resets_in_bench_traffic();
+    deadline_cut();
   endtask
 
   // Run: bist_ahb
@@ -1443,9 +1518,9 @@ module dtf_tb;
   // Watchdog
   function automatic realtime watchdog_ns(input string name);
     case (name)
-      "bist_ahb", "bist_tap": return 150.0e3;
-      "tap_regs": return 200.0e3;
-      default: return 600.0e3;
+      "bist_ahb", "bist_tap", "tap_regs": return 100.0e3;
+      "resets": return 200.0e3;
+      default: return 150.0e3;
     endcase
   endfunction
 

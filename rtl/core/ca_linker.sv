@@ -375,20 +375,24 @@ module ca_linker (
   end
 
   // pack neighbors from slot 0 in list order
+  // Slots are loop constants on the left-hand side. Yosys writes a variable part-select
+  // there with a negative start, which Verilator reads as zero.
   always_comb begin
     neighbor_in  = '0;
     neighbor_out = '0;
     inner_total  = '0;
     outer_total  = '0;
     for (int i = 0; i < 4; i++) begin
-      if (pack_inner_match[i]) begin
-        neighbor_in[7*inner_total[1:0] +: 7] = pack_inner_index[i];
-        inner_total = inner_total + 3'd1;
+      for (int slot = 0; slot < 4; slot++) begin
+        if (pack_inner_match[i] && inner_total == 3'(slot)) begin
+          neighbor_in[7*slot +: 7] = pack_inner_index[i];
+        end
+        if (pack_outer_match[i] && outer_total == 3'(slot)) begin
+          neighbor_out[7*slot +: 7] = pack_outer_index[i];
+        end
       end
-      if (pack_outer_match[i]) begin
-        neighbor_out[7*outer_total[1:0] +: 7] = pack_outer_index[i];
-        outer_total = outer_total + 3'd1;
-      end
+      inner_total = inner_total + 3'(pack_inner_match[i]);
+      outer_total = outer_total + 3'(pack_outer_match[i]);
     end
     neighbor_in[31:28]  = 4'((5'd1 << inner_total) - 5'd1);
     neighbor_out[31:28] = 4'((5'd1 << outer_total) - 5'd1);

@@ -429,17 +429,21 @@ module seed_dispatch (
   end
 
   // reads of all senders, at most one per layer by the spacing rule
+  // The layer is a loop constant on the left-hand side. Yosys writes a variable part-select
+  // there with a negative start, which Verilator reads as zero.
   always_comb begin
     read_req  = '0;
     read_addr = '0;
     read_bank = '0;
     read_tile = '0;
-    for (int k = 0; k < 8; k++) begin
-      if (sender_read[k]) begin
-        read_req[sender_layer[k]]             = 1'b1;
-        read_addr[7*sender_layer[k] +: 7]     = read_addr[7*sender_layer[k] +: 7] | sender_addr[k];
-        read_bank[sender_layer[k]]            = read_bank[sender_layer[k]] | sender_parity[k];
-        read_tile[3*sender_layer[k] +: 3]     = read_tile[3*sender_layer[k] +: 3] | 3'(k);
+    for (int layer = 0; layer < 4; layer++) begin
+      for (int k = 0; k < 8; k++) begin
+        if (sender_read[k] && sender_layer[k] == 2'(layer)) begin
+          read_req[layer]         = 1'b1;
+          read_addr[7*layer +: 7] = read_addr[7*layer +: 7] | sender_addr[k];
+          read_bank[layer]        = read_bank[layer] | sender_parity[k];
+          read_tile[3*layer +: 3] = read_tile[3*layer +: 3] | 3'(k);
+        end
       end
     end
   end

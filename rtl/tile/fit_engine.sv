@@ -75,6 +75,17 @@ module fit_engine #(
   localparam int BEAT1        = READY_BINS > READY_CHI2 ? READY_BINS : READY_CHI2;
   localparam int BEAT0        = BEAT1 - 1;
 
+  // Phase whose gated clock takes each sum, three cycles after its products.
+  // Kept as constants because the simulator rejects function calls in an event
+  // control once it instruments functions for coverage.
+  localparam int SUM_PHASE_A      = wrap(op_phase(OP_A) + 3);
+  localparam int SUM_PHASE_B      = wrap(op_phase(OP_B) + 3);
+  localparam int SUM_PHASE_C      = wrap(op_phase(OP_C) + 3);
+  localparam int SUM_PHASE_D      = wrap(op_phase(OP_D) + 3);
+  localparam int SUM_PHASE_E      = wrap(op_phase(OP_E) + 3);
+  localparam int SUM_PHASE_EXTRAP = wrap(op_phase(OP_EXTRAP) + 3);
+  localparam int SUM_PHASE_CHI2   = wrap(op_phase(OP_CHI2) + 3);
+
   // Delay stage read at each use
   localparam int PHI0_AT_BINS   = (START_EXTRAP + 3 - READY_PHI0) / PERIOD;
   localparam int PHI0_AT_BEAT   = (BEAT0 - READY_PHI0) / PERIOD;
@@ -209,27 +220,27 @@ module fit_engine #(
   logic signed [23:0] tanl_scaled;
   logic signed [23:0] kink_scaled;
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_A) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_A]) begin
     phi0_scaled <= 24'((38'(product[op_unit(OP_A)]) + 38'(product[op_unit(OP_A + 1)])
                       + 38'(product[op_unit(OP_A + 2)]) + 38'(product[op_unit(OP_A + 3)])) >>> 14);
   end
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_B) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_B]) begin
     kappa_scaled <= 24'((38'(product[op_unit(OP_B)]) + 38'(product[op_unit(OP_B + 1)])
                        + 38'(product[op_unit(OP_B + 2)]) + 38'(product[op_unit(OP_B + 3)])) >>> 14);
   end
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_C) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_C]) begin
     z0_scaled <= 24'((38'(product[op_unit(OP_C)]) + 38'(product[op_unit(OP_C + 1)])
                     + 38'(product[op_unit(OP_C + 2)]) + 38'(product[op_unit(OP_C + 3)])) >>> 14);
   end
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_D) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_D]) begin
     tanl_scaled <= 24'((38'(product[op_unit(OP_D)]) + 38'(product[op_unit(OP_D + 1)])
                       + 38'(product[op_unit(OP_D + 2)]) + 38'(product[op_unit(OP_D + 3)])) >>> 14);
   end
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_E) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_E]) begin
     kink_scaled <= 24'((38'(product[op_unit(OP_E)]) + 38'(product[op_unit(OP_E + 1)])
                       + 38'(product[op_unit(OP_E + 2)])) >>> 14);
   end
@@ -335,7 +346,7 @@ module fit_engine #(
     end
   end
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_EXTRAP) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_EXTRAP]) begin
     strip_bins <= strip_bins_next;
   end
 
@@ -345,7 +356,7 @@ module fit_engine #(
 
   assign kink_square = product[op_unit(OP_CHI2)];
 
-  always_ff @(posedge clk_phase[wrap(op_phase(OP_CHI2) + 3)]) begin
+  always_ff @(posedge clk_phase[SUM_PHASE_CHI2]) begin
     if (kink_square > 36'sd32767) begin
       chi2 <= 9'd511;
     end else begin
