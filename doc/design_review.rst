@@ -5,7 +5,8 @@ The plan was read against the requirements by engineers who had no part in it, w
 concrete cases through it step by step and recomputing its budgets. Findings 1 to 13 come
 from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
 plan. The fixes below are in Engine specification and Engine interface. A finding is
-closed when the run or test named under "covered by" passes, and none has passed yet.
+closed when the run or test named under "covered by" passes. The bench figures are from the
+bench check of the sign-off command on commit 94ca992.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - The linker trails the build in the same pass, the dispatch follows the linker, and
        the dispatch ends at ``DEADLINE`` and counts what it did not send.
      - workload
-     - open
+     - closed: workload passes, 1,440 fits a crossing, no stall
    * - 2
      - 128 middle doublets with one neighbor on each side. List 12 took 128 builder
        writes, 128 linker reads and 128 dispatcher reads, 384 accesses on one port in a
@@ -34,7 +35,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - The linker takes middle doublets from the builder's output through a queue and
        reads only lists 01 and 23, so no list sees more than 256 accesses a slot.
      - single_quads
-     - open
+     - closed: single_quads passes
    * - 3
      - A 4x4 seed whose hits were all read at its start and then sent one a beat. The
        last hit reached the tile about ten cycles after its read, against five.
@@ -42,7 +43,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - Each hit is read in the cycle its beat is due and the tiles start four cycles
        apart, which gives four cycles from read to tile.
      - read-to-tile assertion in the RTL, flat timing
-     - open
+     - assertion passes in every bench run; flat timing open
    * - 4
      - The last results of crossing N reached the check after crossing N+2 had started
        loading the same bitmap buffer, and results of N and N+1 carried no crossing tag.
@@ -50,7 +51,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - The seed and the result carry the crossing parity, the check and isolation select
        by it, and a bitmap buffer is freed only after its crossing's last result.
      - bitmaps
-     - open
+     - closed: bitmaps passes
    * - 5
      - ``rst_n`` asserted during an AHB write's data phase. ``ahb_hreadyout`` stayed low
        through the reset, and afterwards the stale write landed with OKAY. A pending TAP
@@ -60,7 +61,7 @@ closed when the run or test named under "covered by" passes, and none has passed
        answers ERROR and withdraws, and the core acts on a request only after seeing it
        low.
      - resets
-     - open
+     - closed: resets passes
    * - 6
      - The kit's ``fakeram_256x64`` model ORs each write into the old word and drives X
        while disabled. March C- fails on memories 8 to 10, and crossing N+2's doublets
@@ -69,7 +70,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - The project writes its own models of all three macros, which overwrite, hold a
        defined output while disabled and accept an injected fault.
      - gate-level BIST simulation, bist_ahb
-     - open
+     - closed on placed netlists (gatesim-1); final netlist open
    * - 7
      - A tile under its estimate at M = 12 would have moved M to 16. The dispatcher and
        the result ports stop at four fits a cycle, so the extra multipliers add cells and
@@ -78,7 +79,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - M is 12, or 8 if the tile is far over its estimate. A small tile corrects the
        planned size.
      - trial synthesis run record
-     - open
+     - closed: tile-synth-1, 14,666 cells at M = 12
    * - 8
      - ``cand_ready`` held low for 100 cycles during a dense crossing. Results kept
        arriving at four a cycle and a small buffer overflowed without a trace.
@@ -86,21 +87,21 @@ closed when the run or test named under "covered by" passes, and none has passed
      - Each crossing has an eight-entry candidate buffer, the excess is counted in
        ``CAND_DROP``, the result path never stalls and an offered candidate is held.
      - cand_stall
-     - open
+     - closed: cand_stall passes
    * - 9
      - A one-cycle ``rst_n`` pulse reset the top one edge before the tile. A credit sent
        in between left the top counting three buffers in a tile that has two.
      - medium
      - The synchronized core reset lasts at least eight cycles.
      - resets
-     - open
+     - closed: resets passes
    * - 10
      - A layer with no hits had no word to carry ``last`` and fell a crossing behind. A
        layer with more than 128 hits had no rule.
      - medium
      - A word with the marker bit carries no hit. Hits beyond 128 are dropped and counted.
      - empty_overfull
-     - open
+     - closed: empty_overfull passes
    * - 11
      - At a 50 um bump pitch the SRAM block alone came to 1.9% or more through the top's
        grid before any logic, against the top's first share of 1.6%. A hardened tile's own
@@ -124,7 +125,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - The four tiles of a side share one config bus with tied ``tile_id`` pins, and the
        west-edge nets are split, about 265 south and 250 north.
      - channel congestion at global route
-     - open
+     - closed at placement: busiest mouth 44% (top-place-5)
    * - R2-1
      - A crossing whose strip words arrive after its hits. Its dispatch could start with
        the bitmap half loaded, so early results were checked against missing bits.
@@ -132,15 +133,17 @@ closed when the run or test named under "covered by" passes, and none has passed
      - Dispatch starts only after ``strip_last``, and ``DEADLINE`` stands still while it
        waits.
      - bitmaps
-     - open
+     - closed: bitmaps passes
    * - R2-2
      - The sweep and the dispatch of one crossing address the same hit table, and builder
        writes meet linker reads on lists 01 and 23, with no rule for who waits.
      - medium
-     - The sweep goes first on a hit table, a builder write before a linker read, and a
-       linker write before a dispatcher read. Results do not depend on it.
+     - A dispatch starts after its own sweep has read the bank, so they never meet on a
+       hit table. A builder write goes before a linker read, a dispatcher read before a
+       builder write on list 12, and a linker write before a dispatcher read. Results do
+       not depend on it.
      - single_quads, random
-     - open
+     - closed: single_quads and random pass
    * - R2-3
      - A core reset in mid-crossing leaves each source part-way through a crossing, and
        from then on the engine pairs words of different crossings.
@@ -148,7 +151,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - A specification rule: after a core reset the sources restart all five streams at
        the first word of one crossing.
      - resets
-     - open
+     - closed: resets passes
    * - R2-4
      - ``cand_ready`` held low across crossings. Crossing N+2 could start its dispatch
        while N's candidates still sat in the same buffer and grid, and the sums mixed.
@@ -156,7 +159,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - Dispatch waits until its parity's candidate buffer and grid are free, and
        ``DEADLINE`` stands still during the wait.
      - cand_stall
-     - open
+     - closed: cand_stall passes after the deadline fix
    * - R2-5
      - An eight-cycle core reset (10 ns) is half a ``tck`` period, so the TAP could miss
        it and keep a pending BIST request.
@@ -164,7 +167,7 @@ closed when the run or test named under "covered by" passes, and none has passed
      - The reset flag sent to ``tck`` is held until the core has seen the TAP request
        low, through synchronizer flops that the core reset does not clear.
      - resets, bist_tap
-     - open
+     - closed: resets and bist_tap pass
    * - R2-6
      - A BIST start while a crossing was partly loaded would overwrite its hit table, and
        the streams could go on handing over words during the run.
@@ -172,4 +175,4 @@ closed when the run or test named under "covered by" passes, and none has passed
      - A partly loaded crossing counts as busy, so the start is refused. Every hit and
        strip ``ready`` stays low from an accepted start until BIST ends.
      - bist_ahb, bist_tap
-     - open
+     - closed: bist_ahb passes
