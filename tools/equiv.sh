@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a placed netlist with its RTL: tools/equiv.sh TOP NETLIST STAGES WORK RTL..
-# Optional: CLOCKS (default clk), BLACKBOXES and MACRO_LIBS, each a list with spaces.
+# Optional: CLOCKS (default clk), BLACKBOXES, MACRO_LIBS and RESETS (NAME=VALUE), each a list with spaces,
+# and RESET_CYCLES (default 16), the ticks for which the resets are held.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one folder below. Scan is compared in functional mode, without the scan outputs.
 set -euo pipefail
@@ -14,7 +15,7 @@ for vt in RVT LVT SLVT; do
          "$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz" "$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz"
          "$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
 done
-for lib in ${MACRO_LIBS:-}; do libs+=("$lib"); done
+for lib in ${MACRO_LIBS:-}; do libs+=("$(realpath "$lib")"); done
 
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -49,6 +50,10 @@ fi
   echo "clock: [$(printf "'%s', " ${CLOCKS:-clk} | sed 's/, $//')]"
   if [ "$(wc -w <<< "${CLOCKS:-clk}")" -gt 1 ]; then echo "control_rule: off"; fi
   echo "constants: {scan_en: 0}"
+  if [ -n "${RESETS:-}" ]; then
+    echo "reset: {$(for reset in $RESETS; do printf '%s: %s, ' "${reset%%=*}" "${reset#*=}"; done | sed 's/, $//')}"
+    echo "reset_cycles: ${RESET_CYCLES:-16}"
+  fi
   echo "hints: ['in/stages']"
   echo "threads: ${THREADS:-4}"
   echo "budget_wall_s: ${EQUIV_BUDGET_S:-1200}"
