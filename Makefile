@@ -10,13 +10,17 @@ FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
+include tools/gatesim.mk
+
+# build/ may be a link to a cache; a clean checkout gets a plain folder
+$(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi; mkdir -p build)
 
 TILE := build/tile
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: all ci tools-check tile tile-synth tile-floorplan tile-place tile-checks tile-equiv tile-picture tile-views \
-	bench tile-bench top-bench early tile-early top-early clean-tile FORCE
+.PHONY: all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+	bench tile-bench top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
 
@@ -28,7 +32,8 @@ define content_stamp
 endef
 
 # Fitter tile
-COMMON_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/scan_swap.tcl flow/common/scan_stitch.tcl
+COMMON_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/modes.tcl flow/common/scan_swap.tcl \
+	flow/common/scan_stitch.tcl
 
 $(TILE)/synth/inputs.sha: STAMP_EXTRA = $(TILE_PARAMS)
 $(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl constraints/tile/tile.sdc FORCE
@@ -55,8 +60,18 @@ $(TILE)/place/dtf_tile.def $(TILE)/place/dtf_tile.odb $(TILE)/place/dtf_tile.v &
 	$(LAYOUT) flow/tile/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 	grep -E '^(chain [0-9]|macros|supplies|constraints|worst slack|tns)' $(@D)/place.log
 
-$(TILE)/place/dtf_tile.png: $(TILE)/place/dtf_tile.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/common/picture.tcl > $(@D)/picture.log 2>&1
+# Placed timing in every sign-off mode
+$(TILE)/report/report.log: $(TILE)/place/dtf_tile.odb $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/report.tcl \
+	$(addprefix constraints/tile/,tile.sdc func.sdc shift.sdc bist.sdc jtag.sdc)
+	@mkdir -p $(@D)
+	$(LAYOUT) flow/tile/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	grep -E '^(timing|constraints)' $@
+
+# Placed layout picture for the README, a committed file drawn from the placed DEF
+runs/dtf_tile_placed.png: $(TILE)/place/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$(TILE)/place/dtf_tile.png $(PICTURE) flow/common/picture.tcl > $(TILE)/place/picture.log 2>&1
+	$(SHRINK_PICTURE) -rd source=$(TILE)/place/dtf_tile.png -rd target=$@ -rd width=200 >> $(TILE)/place/picture.log 2>&1
 
 # Views for the top, from the placed tile until a routed one exists
 $(TILE)/views/inputs.sha: $(TILE)/place/dtf_tile.odb flow/common/libraries.tcl flow/tile/views.tcl \
@@ -72,12 +87,13 @@ $(TILE)/views/dtf_tile_%.lib: $(TILE)/views/inputs.sha
 tile-synth: $(TILE)/synth/dtf_tile.v
 tile-floorplan: $(TILE)/floorplan/dtf_tile.def
 tile-place: $(TILE)/place/dtf_tile.def
-tile-picture: $(TILE)/place/dtf_tile.png
+tile-report: $(TILE)/report/report.log
+tile-picture: runs/dtf_tile_placed.png
 tile-views: $(TILE)/views/dtf_tile.lef $(addprefix $(TILE)/views/dtf_tile_,slow.lib typical.lib fast.lib)
-tile: tile-place tile-checks
+tile: tile-place tile-report tile-checks
 
 tile-checks: $(TILE)/place/dtf_tile.def
-	scripts/check_floorplan $(TILE)
+	scripts/check_floorplan tile
 
 tile-equiv: $(TILE)/place/dtf_tile.def
 	$(EQUIVALENCE) dtf_tile $(TILE)/place/dtf_tile.v $(TILE)/synth/stages $(TILE)/equiv $(TILE_RTL) \
@@ -89,6 +105,8 @@ clean-tile:
 
 # Engine top, built on the tile's views
 -include flow/top/top.mk
+-include flow/tile/backend.mk
+-include flow/top/backend.mk
 
 # Sign-off: bench and design of every level, constraints of every level before routing
 tile-bench:
@@ -106,7 +124,8 @@ tile-early: $(TILE)/place/dtf_tile.def
 # sign-off reads the tile's views at every corner
 top-early: $(TOP_EARLY_INPUT) tile-views
 	@test -n "$(TOP_EARLY_INPUT)" || { echo "top-early: TOP_EARLY_INPUT is not set by flow/top/top.mk"; exit 1; }
-	signoff run -j $(THREADS) signoff/dtf_top.toml --early $(TOP_EARLY_INPUT) --out build/signoff/dtf_top.early
+	signoff run -j $(THREADS) -D tile_views=$(TILE_VIEWS) signoff/dtf_top.toml --early $(TOP_EARLY_INPUT) \
+	  --out build/signoff/dtf_top.early
 
 early: tile-early top-early
 
@@ -114,4 +133,10 @@ early: tile-early top-early
 tools-check:
 	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
 
-ci: bench tile tile-equiv early
+# The bench needs no layout, so CI runs it beside the flow; make -k ci runs every stage that can
+CI_STAGES := bench tile tile-equiv tile-early top top-equiv top-early
+
+ci: $(CI_STAGES)
+
+ci-stages:
+	@echo $(CI_STAGES)

@@ -7,3 +7,9 @@ top-place-1,2026-12-22,dtf_top,scan stitching (failed),,,,,,,3249
 top-place-2,2026-12-22,dtf_top,placement,-1280.8,-432337.7,2.1,441,,15381,102098
 top-place-3,2026-12-22,dtf_top,placement,-534.2,-9654.9,2.0,15,,15381,102098
 top-place-4,2026-12-22,dtf_top,placement,-546.1,-9843.3,2.9,25,,15338,101506
+tile-route-1,2026-12-22,dtf_tile,sign-off,32.1,0.0,5.8,0,0,2805.3,16067
+tile-route-2,2026-12-22,dtf_tile,sign-off,34.6,0.0,6.8,0,0,2811.1,16108
+tile-route-3,2026-12-22,dtf_tile,sign-off,38.2,0.0,6.6,0,0,2809.6,16154
+tile-place-3,2026-12-22,dtf_tile,placement,47.5,0.0,-0.9,0,,2723,15341
+ci-1,2026-12-22,dtf_top,placement (CI),76.2,0.0,2.6,3,,14193,92741
+top-place-5,2026-12-22,dtf_top,placement,32.3,0.0,1.8,4,,14265,94178

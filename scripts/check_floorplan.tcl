@@ -1,14 +1,23 @@
-# Floorplan and scan targets of the fitter tile, on its floorplan and placed DEF
+# Floorplan and scan targets of one level, on its floorplan or placed DEF
 package require json
-source flow/tile/settings.tcl
+set level $::env(CHECK_LEVEL)
+set stage $::env(CHECK_STAGE)
+source flow/$level/settings.tcl
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+if {$level eq "top"} {
+  foreach sram {fakeram7_128x64 fakeram_256x64 fakeram7_256x32} {
+    read_lef $platform/lef/$sram.lef
+  }
+  read_lef $tile_views/dtf_tile.lef
+}
 read_def $::env(CHECK_DEF)
 
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [[ord::get_db] getDbuPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -29,89 +38,180 @@ proc physical {inst} {
   string match TAPCELL* [[$inst getMaster] getName]
 }
 
+# Whether the middle of a box lies in one of the boxes
+proc inside {box boxes} {
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach other $boxes {
+    if {$x >= [$other xMin] && $x <= [$other xMax] && $y >= [$other yMin] && $y <= [$other yMax]} { return 1 }
+  }
+  return 0
+}
+
+# Instance of a chain element, whose name the chain file may give with or without escapes
+proc chain_inst {name} {
+  set plain [string map {\\ {}} $name]
+  foreach candidate [list $name $plain [string map {\[ \\[ \] \\]} $plain]] {
+    set inst [[ord::get_db_block] findInst $candidate]
+    if {$inst ne "NULL"} { return $inst }
+  }
+  return NULL
+}
+
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set tiles [lmap inst $macros { expr {[[$inst getMaster] getName] eq "dtf_tile" ? $inst : [continue]} }]
+set srams [lmap inst $macros { expr {[[$inst getMaster] getName] ne "dtf_tile" ? $inst : [continue]} }]
+
 # Outline
+set width [microns [expr {[$die xMax] - [$die xMin]}]]
 set height [microns [expr {[$die yMax] - [$die yMin]}]]
 set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
   [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 set square_margins [expr {[tcl::mathfunc::max {*}$margins] - [tcl::mathfunc::min {*}$margins] < 0.001}]
-result outline [expr {abs($height - $die_height) < 0.001 && $square_margins}] \
-  [format "die %.3f x %.3f um, core margins %s um" [microns [expr {[$die xMax] - [$die xMin]}]] $height $margins]
+if {$level eq "tile"} {
+  result outline [expr {abs($height - $die_height) < 0.001 && $square_margins}] \
+    [format "die %.3f x %.3f um, core margins %s um" $width $height $margins]
+} else {
+  # The strip: the tile row between two channels, and the aspect ratio of the die
+  set tile_south [microns [tcl::mathfunc::min {*}[lmap tile $tiles { [$tile getBBox] yMin }]]]
+  set tile_north [microns [tcl::mathfunc::max {*}[lmap tile $tiles { [$tile getBBox] yMax }]]]
+  set south_channel [expr {$tile_south - [microns [$die yMin]]}]
+  set north_channel [expr {[microns [$die yMax]] - $tile_north}]
+  set aspect [expr {$width / $height}]
+  set in_ratio [expr {abs($aspect / $aspect_ratio - 1) <= $aspect_tolerance}]
+  result outline [expr {$square_margins && $in_ratio && max($south_channel, $north_channel) <= $channel}] \
+    [format "die %.3f x %.3f um, aspect %.2f:1 (%.0f:1 within %.0f%%), channels %.2f and %.2f um (at most %.0f)%s" \
+      $width $height $aspect $aspect_ratio [expr {100 * $aspect_tolerance}] $south_channel $north_channel $channel \
+      [expr {$square_margins ? "" : ", core margins $margins um"}]]
 
-# Utilization of the cells, without taps, over the core
+  # Tiles in one row, four on each side of the SRAM block
+  set sram_west [microns [tcl::mathfunc::min {*}[lmap sram $srams { [$sram getBBox] xMin }]]]
+  set sram_east [microns [tcl::mathfunc::max {*}[lmap sram $srams { [$sram getBBox] xMax }]]]
+  set west_tiles [llength [lmap tile $tiles { expr {[microns [[$tile getBBox] xMax]] < $sram_west ? $tile : [continue]} }]]
+  set east_tiles [llength [lmap tile $tiles { expr {[microns [[$tile getBBox] xMin]] > $sram_east ? $tile : [continue]} }]]
+  set row_ys [lsort -unique [lmap tile $tiles { [$tile getBBox] yMin }]]
+  result tile_row [expr {[llength $tiles] == 8 && $west_tiles == 4 && $east_tiles == 4 && [llength $row_ys] == 1}] \
+    "[llength $tiles] tiles, $west_tiles west and $east_tiles east of the SRAM block, [llength $row_ys] rows"
+}
+
+# Utilization of the cells, without taps
+# The tile counts its whole core, the top the centre region around the SRAM block.
 set cell_area 0.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
-  if {[physical $inst]} continue
   set master [$inst getMaster]
+  if {[physical $inst] || [$master isBlock]} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   incr cells
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
-set core_area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
-set utilization [expr {$cell_area / $core_area}]
-if {$::env(CHECK_STAGE) eq "floorplan"} {
-  result utilization [expr {abs($utilization - $target_utilization) <= 0.01}] \
-    [format "%.1f%% of the core at the floorplan, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+if {$level eq "tile"} {
+  set target $target_utilization
+  set area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
 } else {
-  puts [format "%-14s info  %.1f%% of the core after placement and repair" utilization [expr {100 * $utilization}]]
+  set target $centre_utilization
+  set region [$block findRegion centre]
+  set centre_boxes [expr {$region eq "NULL" ? {} : [$region getBoundaries]}]
+  set area 0.0
+  foreach box $centre_boxes {
+    set area [expr {$area + [microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+  }
+}
+if {$area <= 0} {
+  result utilization 0 "no area to count against"
+} elseif {$stage eq "floorplan"} {
+  set utilization [expr {$cell_area / $area}]
+  result utilization [expr {abs($utilization - $target) <= 0.01}] \
+    [format "%.1f%% of %.0f um2 at the floorplan, target %.0f%%" [expr {100 * $utilization}] $area [expr {100 * $target}]]
+} else {
+  puts [format "%-14s info  %.1f%% of %.0f um2 after placement and repair" utilization [expr {100 * $cell_area / $area}] $area]
 }
 result vt_mix [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
-# Keep-outs: nothing between the core and the die edge
+# Keep-outs
+# Nothing lies between the core and the die edge. At the top, the channels and the tile gaps hold
+# buffers and inverters only, and the tie cells of the tiles' strapped pins, so every other cell
+# lies in the centre region.
 set outside {}
+set astray {}
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set box [$inst getBBox]
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [$inst getName]
   }
+  if {$level eq "top" && $stage eq "place"} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [physical $inst] || [regexp {^(BUF|INV|HB|TIE)} [$master getName]]} continue
+    if {![inside $box $centre_boxes]} { lappend astray [$inst getName] }
+  }
 }
-result keep_outs [expr {![llength $outside]}] "[llength $outside] cells outside the core [lrange $outside 0 4]"
+set text "[llength $outside] cells outside the core [lrange $outside 0 4]"
+if {$level eq "top" && $stage eq "place"} {
+  append text ", [llength $astray] cells other than buffers outside the centre [lrange $astray 0 4]"
+}
+result keep_outs [expr {![llength $outside] && ![llength $astray]}] $text
 
 # Pin sides and layers
+proc pin_side {level name} {
+  if {$level eq "tile"} {
+    return [expr {[string match {res_*} $name] || $name eq "seed_credit" || [string match {scan_out*} $name] ? "north" : "south"}]
+  }
+  if {[regexp {^(hit[0-3]_|strip_|clk$|rst_n$)} $name]} { return south }
+  if {[string match cand_* $name]} { return north }
+  return west
+}
 set misplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
-  set side [expr {[string match {res_*} $name] || $name eq "seed_credit" || [string match {scan_out*} $name] ? "north" : "south"}]
+  set side [pin_side $level $name]
+  set layer [expr {$level eq "tile" ? $pin_layer : ($side eq "west" ? "M4" : "M5")}]
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set y [expr {$side eq "south" ? [$die yMin] : [$die yMax]}]
-      set on_edge [expr {$side eq "south" ? [$box yMin] == $y : [$box yMax] == $y}]
-      if {!$on_edge || [[$box getTechLayer] getName] ne $pin_layer} { lappend misplaced "$name ($side)" }
+      switch $side {
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+        west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+      }
+      if {!$on_edge || [[$box getTechLayer] getName] ne $layer} { lappend misplaced "$name ($side)" }
     }
   }
   if {![llength [$bterm getBPins]]} { lappend misplaced "$name (unplaced)" }
 }
 result pin_sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge or layer [lrange $misplaced 0 4]"
 
-# Macros keep R0 or MY, since their pins are all on one side
+# Macros keep R0 or MY, since the SRAMs' pins are all on their west edge, and the tiles keep R0
 set turned {}
-set macros 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  incr macros
-  if {[$inst getOrient] ni {R0 MY}} { lappend turned [$inst getName] }
+foreach inst $macros {
+  set allowed [expr {[[$inst getMaster] getName] eq "dtf_tile" ? {R0} : {R0 MY}}]
+  if {[$inst getOrient] ni $allowed} { lappend turned "[$inst getName] [$inst getOrient]" }
 }
-result macro_orient [expr {![llength $turned]}] "$macros macros, [llength $turned] turned"
+result macro_orient [expr {![llength $turned]}] "[llength $macros] macros, [llength $turned] turned [lrange $turned 0 3]"
 
-# Routing layers: pins and supply wires stay at or under the locked top layer
-set limits [open signoff/dtf_tile.limits.toml]
-regexp -line {^top_layer\s*=\s*"(M\d)"} [read $limits] -> top_layer
+# Routing layers
+# Signals and pins stay at or under the locked top layer, supply wires at or under the supply layer.
+set limits [open signoff/dtf_$level.limits.toml]
+set limit_text [read $limits]
 close $limits
-set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
+regexp -line {^top_layer\s*=\s*"(M\d)"} $limit_text -> top_layer
+set supply_layer $top_layer
+regexp -line {^top_supply_layer\s*=\s*"(M\d)"} $limit_text -> supply_layer
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
 set above {}
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia]} continue
       set layer [$wire getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} { lappend above "[$net getName] [$layer getName]" }
+      if {[$layer getRoutingLevel] > $supply_level} { lappend above "[$net getName] [$layer getName]" }
     }
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend above "[$bterm getName] pin" }
@@ -119,19 +219,42 @@ foreach bterm [$block getBTerms] {
   }
 }
 set flow_top [lindex [split $routing_layers -] end]
-set flow_level [[[[ord::get_db] getTech] findLayer $flow_top] getRoutingLevel]
+set flow_level [[$tech findLayer $flow_top] getRoutingLevel]
 result layers [expr {![llength $above] && $flow_level <= $top_level}] \
-  "flow routes $routing_layers, [llength $above] shapes above $top_layer, straps on $strap_layer"
+  "flow routes $routing_layers, [llength $above] shapes above $top_layer (supplies $supply_layer) [lrange $above 0 3]"
 
-if {$::env(CHECK_STAGE) eq "place"} {
-  # Pins that a net reaches with its own value, through repair buffers and inverter pairs
+if {$stage eq "place"} {
+  # Driver of a net ahead of any repair buffers
+  proc net_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+      if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq ""} { return "" }
+      set inst [$driver getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
+  # Pins that a net reaches with its own value in shift, through repair buffers, inverter pairs and
+  # AND gates whose other input is the shift enable
   proc sinks {net {inverted 0} {depth 0}} {
+    global shift_enable
     set found {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {$depth < 8 && ([string match BUF* $master] || [string match INV* $master])} {
+      set gated 0
+      if {[string match AND2* $master]} {
+        set other [$inst findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+        set gated [expr {[$other getNet] ne "NULL" && [net_source [$other getNet]] eq $shift_enable}]
+      }
+      if {$depth < 64 && ([regexp {^(BUF|INV|HB)} $master] || $gated)} {
         set next [expr {[string match INV* $master] ? !$inverted : $inverted}]
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -148,24 +271,63 @@ if {$::env(CHECK_STAGE) eq "place"} {
     return $found
   }
 
+  # Port that clocks a cell, through clock buffers and gates
+  proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} { return "" }
+      set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+      if {$input eq "NULL"} { return "" }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  set shift_enable ""
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      set shift_enable [net_source [[$inst findITerm SE] getNet]]
+      break
+    }
+  }
+
   set file [open $::env(CHECK_CHAINS)]
   set definition [json::json2dict [read $file]]
   close $file
   set chains [dict get $definition chains]
   set lengths {}
   set broken {}
+  set unlatched {}
   set longest_hop 0.0
   set on_chain {}
   foreach chain $chains {
     set elements [lmap element [dict get $chain elements] { dict get $element instance }]
-    lappend lengths [llength $elements]
+    if {[dict exists $chain lockup]} { lappend elements [dict get $chain lockup] }
     set net [[$block findBTerm [dict get $chain scan_in]] getNet]
     set previous {}
+    set previous_clock ""
+    set latched 0
+    set flops 0
     foreach name $elements {
-      set name [string map {\[ \\[ \] \\]} $name]
-      set inst [$block findInst $name]
+      set inst [chain_inst $name]
       if {$inst eq "NULL"} { lappend broken "$name missing"; break }
-      if {"$name/SI" ni [sinks $net]} { lappend broken "$name/SI" }
+      set cell [[$inst getMaster] getName]
+      set clock [clock_source $inst]
+      if {[string match DLL* $cell]} {
+        if {$cell ne "DLLx1_ASAP7_75t_R"} { lappend broken "[$inst getName] is $cell" }
+        if {"[$inst getName]/D" ni [sinks $net]} { lappend broken "[$inst getName]/D" }
+        set net [[$inst findITerm Q] getNet]
+        set latched 1
+        continue
+      }
+      if {"[$inst getName]/SI" ni [sinks $net]} { lappend broken "[$inst getName]/SI" }
+      if {$previous_clock ne "" && $clock ne $previous_clock && !$latched} { lappend unlatched [$inst getName] }
       set box [$inst getBBox]
       set centre [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
       if {[llength $previous]} {
@@ -173,16 +335,15 @@ if {$::env(CHECK_STAGE) eq "place"} {
         set longest_hop [expr {max($longest_hop, $hop)}]
       }
       set previous $centre
+      set previous_clock $clock
+      set latched 0
+      incr flops
       set net [[$inst findITerm QN] getNet]
-      dict set on_chain $name 1
+      dict set on_chain [$inst getName] 1
     }
-    set lockup [$block findInst [dict get $chain lockup]]
-    if {$lockup eq "NULL" || [[$lockup getMaster] getName] ne "DLLx1_ASAP7_75t_R"} {
-      lappend broken "lockup [dict get $chain lockup]"
-    } else {
-      if {"[$lockup getName]/D" ni [sinks $net]} { lappend broken "[$lockup getName]/D" }
-      if {[dict get $chain scan_out] ni [sinks [[$lockup findITerm Q] getNet]]} { lappend broken [dict get $chain scan_out] }
-    }
+    if {$net eq "NULL" || [dict get $chain scan_out] ni [sinks $net]} { lappend broken [dict get $chain scan_out] }
+    if {$level eq "tile" && !$latched} { lappend broken "[dict get $chain scan_out] without a lockup latch" }
+    lappend lengths $flops
   }
   set unchained {}
   foreach inst [$block getInsts] {
@@ -192,8 +353,8 @@ if {$::env(CHECK_STAGE) eq "place"} {
   }
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
-  result chains [expr {[llength $chains] == $chain_count && ![llength $broken] && ![llength $unchained]}] \
-    "[llength $chains] chains, [llength $broken] broken links [lrange $broken 0 3], [llength $unchained] scan flops off every chain"
+  result chains [expr {[llength $chains] == $chain_count && ![llength $broken] && ![llength $unchained] && ![llength $unlatched]}] \
+    "[llength $chains] chains, [llength $broken] broken links [lrange $broken 0 3], [llength $unchained] scan flops off every chain, [llength $unlatched] clock changes without a lockup latch [lrange $unlatched 0 3]"
   result balance [expr {$shortest >= 0.95 * $longest}] "lengths $lengths, within 5% of the longest"
   result hops [expr {$longest_hop <= $max_hop}] [format "longest flop-to-flop hop %.1f um, at most %.0f" $longest_hop $max_hop]
 }

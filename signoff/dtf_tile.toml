@@ -85,3 +85,8 @@ reason = "scan flops, chains and lockup latches are put in after the floorplan a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a negative-level lockup latch ends each scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["seed_data[35]"]
+reason = "the header flag of a seed beat; the tile finds the header by counting beats, so only an assertion reads the flag"

@@ -1,4 +1,4 @@
-# Bump feed points of the top, written by flow/top/bumps.tcl from the floorplan (803.952 x 112.860 um)
+# Bump feed points of the top, written by flow/top/bumps.tcl from the floorplan (724.896 x 120.690 um)
 [power]
 sources.VDD = [
   ["M9", 25.0, 17.0],
@@ -140,27 +140,7 @@ sources.VDD = [
   ["M9", 675.0, 71.0],
   ["M9", 675.0, 75.0],
   ["M9", 675.0, 79.0],
-  ["M9", 675.0, 83.0],
-  ["M9", 725.0, 17.0],
-  ["M9", 725.0, 21.0],
-  ["M9", 725.0, 25.0],
-  ["M9", 725.0, 29.0],
-  ["M9", 725.0, 33.0],
-  ["M9", 725.0, 67.0],
-  ["M9", 725.0, 71.0],
-  ["M9", 725.0, 75.0],
-  ["M9", 725.0, 79.0],
-  ["M9", 725.0, 83.0],
-  ["M9", 775.0, 17.0],
-  ["M9", 775.0, 21.0],
-  ["M9", 775.0, 25.0],
-  ["M9", 775.0, 29.0],
-  ["M9", 775.0, 33.0],
-  ["M9", 775.0, 67.0],
-  ["M9", 775.0, 71.0],
-  ["M9", 775.0, 75.0],
-  ["M9", 775.0, 79.0],
-  ["M9", 775.0, 83.0]
+  ["M9", 675.0, 83.0]
 ]
 sources.VSS = [
   ["M9", 50.0, 42.0],
@@ -302,15 +282,5 @@ sources.VSS = [
   ["M9", 700.0, 96.0],
   ["M9", 700.0, 100.0],
   ["M9", 700.0, 104.0],
-  ["M9", 700.0, 108.0],
-  ["M9", 750.0, 42.0],
-  ["M9", 750.0, 46.0],
-  ["M9", 750.0, 50.0],
-  ["M9", 750.0, 54.0],
-  ["M9", 750.0, 58.0],
-  ["M9", 750.0, 92.0],
-  ["M9", 750.0, 96.0],
-  ["M9", 750.0, 100.0],
-  ["M9", 750.0, 104.0],
-  ["M9", 750.0, 108.0]
+  ["M9", 700.0, 108.0]
 ]

@@ -1,6 +1,10 @@
 # Disappearing-track finder engine, top level with eight hardened tiles
 include = ["signoff/dtf_top.limits.toml", "signoff/dtf_top.bumps.toml"]
 design = "design.json"
+patience = 3
+
+[vars]
+tile_views = "build/tile/final/views"
 
 [files]
 synth = "build/top/synth/dtf_top.v"
@@ -23,12 +27,13 @@ sdc = ["constraints/top/bist.sdc"]
 name = "jtag"
 sdc = ["constraints/top/jtag.sdc"]
 
-# Hardened tile, with the views that the tile flow writes
+# Hardened tile, with the views that the tile flow writes from its routed layout
+# The early run before routing reads those of the placed tile (-D tile_views=build/tile/views).
 [[macro]]
 name = "dtf_tile"
-lef = "build/tile/views/dtf_tile.lef"
+lef = "$tile_views/dtf_tile.lef"
 gds = "build/tile/final/dtf_tile.gds"
-lib = { slow = "build/tile/views/dtf_tile_slow.lib", typical = "build/tile/views/dtf_tile_typical.lib", fast = "build/tile/views/dtf_tile_fast.lib" }
+lib = { slow = "$tile_views/dtf_tile_slow.lib", typical = "$tile_views/dtf_tile_typical.lib", fast = "$tile_views/dtf_tile_fast.lib" }
 
 # SRAMs of the kit, with the project's own models
 [[macro]]

@@ -3,9 +3,9 @@
 # Constraints are read with their messages kept, and a pattern that matches nothing stops the stage,
 # because the timer only warns of it. Other warnings, such as those of a timing update that the
 # constraints set off, pass.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   utl::teeStringBegin
-  set failed [catch {read_sdc $sdc} message]
+  set failed [catch {read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $sdc} message]
   set text [utl::teeStringEnd]
   if {$failed} { error "reading $sdc failed: $message" }
   set unmatched [regexp -all -inline -line {^.*WARNING.*(?:not found|match(?:es)? no|no .* match).*$} $text]
@@ -14,12 +14,13 @@ proc read_constraints {sdc} {
   }
 }
 
-proc check_unconstrained {} {
+proc check_unconstrained {{mode ""}} {
   utl::teeStringBegin
   check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
   set text [utl::teeStringEnd]
-  if {[regexp -line {^Warning: There (is|are) .*$} $text]} { error "timing setup is not clean:\n$text" }
-  puts "constraints: every endpoint constrained, every register clocked"
+  set label [expr {$mode eq "" ? "" : " in $mode"}]
+  if {[regexp -line {^Warning: There (is|are) .*$} $text]} { error "timing setup$label is not clean:\n$text" }
+  puts "constraints: every endpoint constrained, every register clocked$label"
 }
 
 proc check_supplies {} {

@@ -12,7 +12,9 @@ define_corners {*}[dict keys $library_corners]
 foreach {corner kit_corner} $library_corners {
   foreach vt {RVT LVT SLVT} {
     foreach {group release suffix} {INVBUF 220122 .gz AO 211120 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 {}} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${release}.lib$suffix
+      set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${release}.lib$suffix
+      read_liberty -corner $corner $file
+      lappend library_files($corner) $file
     }
   }
 }

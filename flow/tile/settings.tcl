@@ -1,9 +1,13 @@
 # Fitter tile settings, by stage
 
 # Floorplan
-# The strip is 113 um high with a 12 um channel on each side, so the tile is 89.1 um (330 rows) high
-# and its width follows from the cell area.
-set die_height 89.1
+# The tile height sets the strip's aspect ratio. The die is the tile and two channels of at most
+# 12 um high, and its width is eight tiles, ten 6 um gaps and the centre, whose width is the top's
+# cell area at 53% plus the SRAM block over the centre's height. With 2,630 um2 of tile cells and
+# 11,740 um2 of top cells (scan flops counted), 359 rows give a tile of 50.1 x 96.93 um, a centre
+# of 263.5 um and a die of 724.9 x 120.69 um, which is 6.0:1. Each 1,000 um2 more at the top widens
+# the die by about 16 um (0.13 of aspect), and each row more or less moves it by 0.02 to 0.05.
+set die_height [expr {359 * 0.27}]
 set core_margin 1.08
 set target_utilization 0.58
 set pin_layer M5
@@ -11,6 +15,9 @@ set strap_layer M6
 
 # Signals route on M2 to M6, since M1 holds the cells' own pins and the rails
 set routing_layers M2-M6
+
+# Sign-off modes, the first one leading
+set modes {func shift bist jtag}
 
 # Placement
 set place_density 0.68

@@ -74,12 +74,13 @@ puts [format "outline: centre %.3f x %.3f um from x %.3f, %.0f um2 of top cells,
   $centre_width $centre_height $centre_x $cell_area $sram_area]
 puts [format "outline: centre utilization %.1f%% (SRAM block %.2f um wide, area alone asks %.2f um)" \
   [expr {100 * $cell_area / ($centre_width * $centre_height - $sram_area)}] $sram_block_width $area_width]
+puts [format "outline: aspect ratio %.2f:1" [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $routing_layers -clock $routing_layers
 
 source flow/top/macros.tcl
 source flow/top/pins.tcl

@@ -1,30 +1,25 @@
-# Placed timing of one mode, chain hops and channel congestion of the top
+# Placed timing of every mode, chain hops and channel congestion of the top
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/common/checks.tcl
+source flow/common/modes.tcl
 source flow/top/scan_chains.tcl
 
-set mode_name [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set out build/top/report
 file mkdir $out
 
 read_db build/top/place/dtf_top.odb
-read_constraints constraints/top/$mode_name.sdc
+set scenes [read_modes constraints/top $modes]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # Timing
 # Setup at the slow corner and hold at the fast one, on placement parasitics with ideal clocks.
-set setup_wns [worst_slack -max -corner slow]
-set setup_tns [total_negative_slack -max -corner slow]
-set hold_wns [worst_slack -min -corner fast]
-puts [format "timing %s: setup WNS %.1f ps, TNS %.1f ps at slow; hold WNS %.1f ps at fast" \
-  $mode_name $setup_wns $setup_tns $hold_wns]
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
-  > $out/setup_slow_$mode_name.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $out/hold_fast_$mode_name.rpt
-report_check_types -max_slew -max_capacitance -violators > $out/electrical_$mode_name.rpt
-if {$mode_name ne "func"} { return }
+report_modes $scenes $out
+report_check_types -max_slew -max_capacitance -violators > $out/electrical.rpt
+set report [open $out/electrical.rpt]
+puts "electrical: [regexp -all {VIOLATED} [read $report]] pins over their slew or capacitance limit"
+close $report
 
 # Cells and area, taps left out
 set cells 0

@@ -2,7 +2,8 @@
 # The core flops are walked in one serpentine around the SRAM block and cut into four chains of
 # equal length. The AHB front end's flops run on hclk and join the walk in groups, each behind a
 # negative-level lockup latch on clk and followed by one on hclk. The largest group ends the last
-# chain, so scan_out[3] comes from an hclk flop.
+# chain, so scan_out[3] comes from an hclk flop. Each chain reaches its port through an AND gate
+# with the shift enable.
 source flow/common/scan_stitch.tcl
 
 # Port that clocks a flop, through clock buffers and gates
@@ -294,10 +295,16 @@ proc stitch_top_chains {chain_count stitch_hop max_hop} {
       set previous $element
     }
 
-    # The port joins the last flop's output net, and its own net, freed from the tie cell, goes
-    set tied [port_net "scan_out\[$chain\]"]
-    [$block findBTerm "scan_out\[$chain\]"] connect $net
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} { odb::dbNet_destroy $tied }
+    # The port takes the chain through a gate on the shift enable, as the tile chains do in the RTL.
+    # Outside shift the port then stays low, so the last flop's functional fan-out never reaches
+    # the west edge and needs no port budget.
+    set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [[[lindex $flops end] findITerm SE] getNet]
+    [$gate findITerm Y] connect [port_net "scan_out\[$chain\]"]
+    lassign [flop_centre [lindex $flops end]] x y
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
 
     set latches [expr {[llength $listed] - [llength $flops]}]
     lappend chains [dict create chain $chain elements $listed longest $longest]

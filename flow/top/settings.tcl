@@ -1,7 +1,5 @@
 # Engine top settings, by stage
 
-set_thread_count 4
-
 # Views of the hardened tile, written by the tile flow
 set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
 
@@ -10,6 +8,8 @@ set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "bu
 # a tile and the centre and at the east and west edges.
 set channel 12.0
 set tile_gap 6.0
+set aspect_ratio 6.0
+set aspect_tolerance 0.03
 set core_margin 1.08
 set centre_utilization 0.53
 set macro_halo 1.0
@@ -22,9 +22,15 @@ set sram_gap 6.0
 set sram_row_gap 2.16
 set sram_south_margin 8.1
 
+# Signals route on M2 to M7, and M8 and M9 carry the supplies alone
+set routing_layers M2-M7
+
 # Pins
 set edge_pin_pitch 0.384
 set side_pin_pitch 0.288
+
+# Modes, the first one leading
+set modes {func shift bist jtag}
 
 # Placement
 # Chains are stitched with hops of 30 um at most, so that legalization and repair leave them below

@@ -5,13 +5,18 @@ TOP := build/top
 TOP_RTL := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export TILE_VIEWS ?= build/tile/views
 TOP_MODES := func shift bist jtag
+comma := ,
+empty :=
+space := $(empty) $(empty)
 
 TOP_SDC := $(addprefix constraints/top/,$(addsuffix .sdc,$(TOP_MODES)) clocks.sdc ports.sdc crossings.sdc)
-TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib,$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib,$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib,$(TILE_VIEWS)/dtf_tile_slow.lib
+TOP_SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_128x64.lib fakeram_256x64.lib fakeram7_256x32.lib)
+TOP_SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram_256x64.lef fakeram7_256x32.lef)
+TOP_MACRO_LIBS := $(subst $(space),$(comma),$(TOP_SRAM_LIBS) $(TILE_VIEWS)/dtf_tile_slow.lib)
 TOP_VIEWS := $(TILE_VIEWS)/dtf_tile.lef $(TILE_VIEWS)/dtf_tile_slow.lib $(TILE_VIEWS)/dtf_tile_fast.lib
-TOP_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/top/settings.tcl flow/top/views.tcl
+TOP_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/modes.tcl flow/top/settings.tcl flow/top/views.tcl
 
-.PHONY: top top-synth top-floorplan top-place top-report top-picture top-bumps clean-top
+.PHONY: top top-synth top-floorplan top-place top-report top-checks top-equiv top-picture top-bumps clean-top
 
 # Synthesis
 # The tile is a black box with its slow view, and the SRAMs are macros.
@@ -43,30 +48,47 @@ $(TOP)/place/dtf_top.def $(TOP)/place/dtf_top.odb $(TOP)/place/dtf_top.v $(TOP)/
 	grep -E '^(scan|chain [0-9]|fence|macros|supplies|constraints):' $(@D)/place.log
 
 # Placed timing in every mode, scan hops and channel congestion
-$(TOP)/report/%.log: $(TOP)/place/dtf_top.odb $(TOP_FLOW) $(TOP_SDC) flow/top/scan_chains.tcl flow/top/report.tcl
+$(TOP)/report/report.log: $(TOP)/place/dtf_top.odb $(TOP_FLOW) $(TOP_SDC) flow/top/scan_chains.tcl flow/top/report.tcl
 	@mkdir -p $(@D)
-	MODE=$* $(LAYOUT) flow/top/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	$(LAYOUT) flow/top/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
-	grep -E '^(timing|cells|scan|channel|global route)' $@
+	grep -E '^(timing|electrical|cells|scan|channel|global route)' $@
+
+# Equivalence of the placed netlist with the RTL, with the tiles as black boxes and the SRAMs
+# compared at their pins
+$(TOP)/equiv.log: $(TOP)/place/dtf_top.v $(TOP)/synth/dtf_top.v $(TOP_RTL) $(TILE_VIEWS)/dtf_tile_slow.lib tools/equiv.sh
+	CLOCKS="clk hclk jtag_tck" BLACKBOXES=dtf_tile MACRO_LIBS="$(TOP_SRAM_LIBS) $(TILE_VIEWS)/dtf_tile_slow.lib" \
+	  RESETS="rst_n=0 hresetn=0 jtag_trst_n=0" \
+	  $(EQUIVALENCE) dtf_top $(TOP)/place/dtf_top.v $(TOP)/synth/stages $(TOP)/equiv $(TOP_RTL) > $@.new 2>&1 \
+	  || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+	grep -E 'Verdict' $@
 
 # Bump feed points for sign-off, a committed file that follows the outline
 signoff/dtf_top.bumps.toml: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl
 	$(LAYOUT) flow/top/bumps.tcl > $(TOP)/floorplan/bumps.log 2>&1 || { tail -20 $(TOP)/floorplan/bumps.log; exit 1; }
 	grep -E '^bumps:' $(TOP)/floorplan/bumps.log
 
-$(TOP)/place/dtf_top.png: $(TOP)/place/dtf_top.def $(TOP_VIEWS) flow/top/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/top/picture.tcl > $(@D)/picture.log 2>&1
+# Placed layout picture for the README, a committed file drawn from the placed DEF
+runs/dtf_top_placed.png: $(TOP)/place/dtf_top.def $(TOP_VIEWS) flow/common/picture.tcl flow/common/shrink_picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP)/place/dtf_top.png PICTURE_LEFS="$(TOP_SRAM_LEFS) $(TILE_VIEWS)/dtf_tile.lef" \
+	  $(PICTURE) flow/common/picture.tcl > $(TOP)/place/picture.log 2>&1
+	$(SHRINK_PICTURE) -rd source=$(TOP)/place/dtf_top.png -rd target=$@ -rd width=1450 >> $(TOP)/place/picture.log 2>&1
 
 top-synth: $(TOP)/synth/dtf_top.v
 top-floorplan: $(TOP)/floorplan/dtf_top.def
 top-place: $(TOP)/place/dtf_top.def
-top-report: $(addprefix $(TOP)/report/,$(addsuffix .log,$(TOP_MODES)))
-top-picture: $(TOP)/place/dtf_top.png
+top-report: $(TOP)/report/report.log
+top-equiv: $(TOP)/equiv.log
+top-picture: runs/dtf_top_placed.png
 top-bumps: signoff/dtf_top.bumps.toml
-top: top-place top-report
+top: top-place top-report top-checks
+
+top-checks: $(TOP)/place/dtf_top.def
+	scripts/check_floorplan top
 
 # The top's sign-off reads the constraints on the placed DEF before routing
 TOP_EARLY_INPUT := $(TOP)/place/dtf_top.def
 
 clean-top:
-	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/place $(TOP)/report
+	rm -rf $(TOP)/synth $(TOP)/floorplan $(TOP)/place $(TOP)/report $(TOP)/equiv $(TOP)/equiv.log

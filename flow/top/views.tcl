@@ -7,9 +7,12 @@ foreach sram $srams {
   read_lef $platform/lef/$sram.lef
   foreach corner {slow fast} {
     read_liberty -corner $corner $platform/lib/NLDM/$sram.lib
+    lappend library_files($corner) $platform/lib/NLDM/$sram.lib
   }
 }
 
 read_lef $tile_views/dtf_tile.lef
-read_liberty -corner slow $tile_views/dtf_tile_slow.lib
-read_liberty -corner fast $tile_views/dtf_tile_fast.lib
+foreach corner {slow fast} {
+  read_liberty -corner $corner $tile_views/dtf_tile_$corner.lib
+  lappend library_files($corner) $tile_views/dtf_tile_$corner.lib
+}
