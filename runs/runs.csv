@@ -13,3 +13,5 @@ tile-route-3,2026-12-22,dtf_tile,sign-off,38.2,0.0,6.6,0,0,2809.6,16154
 tile-place-3,2026-12-22,dtf_tile,placement,47.5,0.0,-0.9,0,,2723,15341
 ci-1,2026-12-22,dtf_top,placement (CI),76.2,0.0,2.6,3,,14193,92741
 top-place-5,2026-12-22,dtf_top,placement,32.3,0.0,1.8,4,,14265,94178
+top-route-1,2026-12-22,dtf_top,global route repair (stopped),-2024.7,-1545242.6,,174730,,,
+top-route-2,2026-12-22,dtf_top,routed and extracted,-23.6,-58.5,4.7,627,0,14865,98686
