@@ -19,7 +19,24 @@ proc check_unconstrained {{mode ""}} {
   check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops -generated_clocks
   set text [utl::teeStringEnd]
   set label [expr {$mode eq "" ? "" : " in $mode"}]
+
+  # An input port that drives nothing is listed as an endpoint once parasitics are read, and is
+  # passed over here by name. Every other warning stops the stage.
+  set unloaded {}
+  foreach {line count names} [regexp -all -inline {Warning: There (?:is|are) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)+)} $text] {
+    set rest {}
+    foreach name $names {
+      set port [get_ports -quiet $name]
+      if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+        lappend unloaded $name
+      } else {
+        lappend rest $name
+      }
+    }
+    if {![llength $rest]} { set text [string map [list $line ""] $text] }
+  }
   if {[regexp -line {^Warning: There (is|are) .*$} $text]} { error "timing setup$label is not clean:\n$text" }
+  if {[llength $unloaded]} { puts "constraints: inputs that drive nothing$label: [join $unloaded {, }]" }
   puts "constraints: every endpoint constrained, every register clocked$label"
 }
 

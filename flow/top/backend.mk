@@ -11,7 +11,7 @@ TOP_SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram_25
 TOP_BACKEND_FLOW := $(TOP_FLOW) flow/common/checks.tcl flow/common/modes.tcl flow/top/fence.tcl $(TOP_SDC)
 TOP_BACKEND_LAYOUT = TILE_VIEWS=$(TOP_TILE_VIEWS) $(LAYOUT)
 
-.PHONY: top-cts top-route top-final top-gds top-signoff top-backend
+.PHONY: top-cts top-route top-eco top-final top-gds top-signoff top-backend
 
 # Clock trees, scan enable tree, setup and hold repair in every mode
 $(TOP)/cts/inputs.sha: $(TOP)/place/dtf_top.odb $(TOP_BACKEND_FLOW) $(TOP_ROUTED_VIEWS) flow/top/cts.tcl FORCE
@@ -29,8 +29,16 @@ $(TOP)/route/dtf_top.odb $(TOP)/route/dtf_top.def &: $(TOP)/route/inputs.sha
 	$(TOP_BACKEND_LAYOUT) flow/top/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 	grep -E '^(route|fence|timing|antennas)' $(@D)/route.log
 
+# ECO on the routed wires: setup and hold repair, legal places for the new cells, their routes
+$(TOP)/eco/inputs.sha: $(TOP)/route/dtf_top.odb $(TOP_BACKEND_FLOW) $(TOP_ROUTED_VIEWS) flow/top/eco.tcl FORCE
+	$(content_stamp)
+
+$(TOP)/eco/dtf_top.odb $(TOP)/eco/dtf_top.def &: $(TOP)/eco/inputs.sha
+	$(TOP_BACKEND_LAYOUT) flow/top/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	grep -E '^(eco|fence|route|timing)' $(@D)/eco.log
+
 # Fill, final database and DEF, netlist, parasitics and timing in every mode
-$(TOP_FINAL)/inputs.sha: $(TOP)/route/dtf_top.odb $(TOP_BACKEND_FLOW) $(TOP_ROUTED_VIEWS) flow/top/finish.tcl FORCE
+$(TOP_FINAL)/inputs.sha: $(TOP)/eco/dtf_top.odb $(TOP_BACKEND_FLOW) $(TOP_ROUTED_VIEWS) flow/top/finish.tcl FORCE
 	$(content_stamp)
 
 $(TOP_FINAL)/dtf_top.odb $(TOP_FINAL)/dtf_top.def $(TOP_FINAL)/dtf_top.v $(TOP_FINAL)/dtf_top.spef &: \
@@ -55,6 +63,7 @@ $(TOP_FINAL)/dtf_top.gds: $(TOP_FINAL)/dtf_top.def $(TILE_FINAL)/dtf_tile.gds $(
 
 top-cts: $(TOP)/cts/dtf_top.odb
 top-route: $(TOP)/route/dtf_top.odb
+top-eco: $(TOP)/eco/dtf_top.odb
 top-final: $(TOP_FINAL)/dtf_top.def
 top-gds: $(TOP_FINAL)/dtf_top.gds
 top-backend: top-gds

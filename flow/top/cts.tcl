@@ -37,9 +37,12 @@ set max_skew 25
 clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew -apply_ndr root_only
 report_cts -out_file $out/cts.rpt
 
-# SRAM clock pins onto the nearest leaf
-# A leaf is the output net of a tree buffer that drives flops, reached from the clk port through
-# buffers alone. Leaves behind a clock gate are passed by, since they stop with its enable.
+# SRAM clock buffers
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the
+# nearest leaf buffer. The SRAM is then clocked with the flops of that leaf, and the leaf's own
+# load and slew stay as the tree builder made them. A leaf is the output net of a tree buffer that
+# drives flops and is reached from the clk port through buffers alone, since leaves behind a clock
+# gate stop with its enable.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} continue
@@ -56,22 +59,35 @@ foreach inst [$block getInsts] {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
     set source [[[$driver getInst] findITerm A] getNet]
   }
-  if {[$source getName] eq "clk"} { lappend leaves $inst $net }
+  if {[$source getName] eq "clk"} { lappend leaves $inst }
 }
+set dbu [$block getDbUnitsPerMicron]
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   set best_distance 1e12
-  foreach {buffer net} $leaves {
+  foreach buffer $leaves {
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $buffer
     }
   }
-  $pin connect $best
-  puts "sram clock: [[$pin getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  set sram [$pin getInst]
+  set name [string map {. _ / _} [$sram getName]]
+  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$name]
+  set net [odb::dbNet_create $block sram_clock_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  # In the pin channel beside the pin, clear of the SRAM's halo, for the legalizer to settle
+  set box [$sram getBBox]
+  set side [expr {$x - [$box xMin] < [$box xMax] - $x ? -1 : 1}]
+  $buffer setLocation [expr {round($x + $side * 3.0 * $dbu)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "sram clock: [$sram getName] buffered from [[[$best findITerm A] getNet] getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its leaf"
 }
 
 # Scan enable tree

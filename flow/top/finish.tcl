@@ -7,7 +7,7 @@ source flow/common/modes.tcl
 set out build/top/final
 file mkdir $out
 
-read_db build/top/route/dtf_top.odb
+read_db build/top/eco/dtf_top.odb
 source $platform/setRC.tcl
 
 # Fill

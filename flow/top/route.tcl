@@ -1,4 +1,4 @@
-# Engine top global route, repair on routed wires, detailed route
+# Engine top global and detailed route
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/common/checks.tcl
@@ -24,19 +24,9 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 set_global_routing_layer_adjustment $routing_layers 0.3
 global_route -congestion_report_file $out/congestion.rpt -verbose
 
-# Repair on global routes
-# Setup keeps a small margin for extraction, and hold keeps the margin that the tiles' views need.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
-join_centre
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
-global_connect
-check_placement -verbose
-
+# No repair on global routes
+# Repair here buffered nets into and over the tiles that no limit asks to sharpen, and its reroute
+# overflowed. The last misses are taken by the ECO stage on the routed wires instead.
 estimate_parasitics -global_routing
 report_modes $scenes $out
 puts "antennas at global route: [check_antennas]"

@@ -1,0 +1,98 @@
+# Engine top ECO on the routed wires: setup and hold repair on extracted parasitics
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/common/checks.tcl
+source flow/common/modes.tcl
+source flow/top/fence.tcl
+
+set out build/top/eco
+file mkdir $out
+
+read_db build/top/route/dtf_top.odb
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+set block [ord::get_db_block]
+
+# Timing on the routed wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/routed.spef
+set ::clock_tree_built 1
+set scenes [read_modes constraints/top $modes]
+read_spef $out/routed.spef
+foreach mode $modes {
+  set_mode $mode
+  set_propagated_clock [all_clocks]
+}
+set_mode [lindex $modes 0]
+file mkdir $out/before
+report_modes $scenes $out/before
+
+# Pins of each net with their cells' places
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins]
+
+# Repair
+# New nets have no parasitics until the next extraction, so both repairs keep a margin.
+global_route -start_incremental
+repair_timing -setup -setup_margin 8
+repair_timing -hold -hold_margin 8
+
+# Legal places for new and resized cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+join_centre
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+
+# Wires of every net whose pins changed or moved are routed again
+set rerouted 0
+set pins_after [net_pins]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] new cells, $rerouted nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+set report [open $out/drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $report]]
+close $report
+if {$violations} { error "detailed route left $violations violations, listed in $out/drc.rpt" }
+set antennas [check_antennas -report_file $out/antenna.rpt]
+if {$antennas} { error "$antennas antenna violations, listed in $out/antenna.rpt" }
+puts "route: no router violations, no antenna violations"
+
+write_db $out/dtf_top.odb
+write_def $out/dtf_top.def
