@@ -349,20 +349,88 @@ def link(lists, groups, tolerance):
 
 # Fitter tile
 
-def fit_quadruplet(phi, z, coefficients, radii):
+def fit_sums(phi, z, coefficients):
+    """Sums of products for phi0, kappa, z0, tanl and kink, before the shift."""
     a = coefficients[0:4]
     b = coefficients[4:8]
     c = coefficients[8:12]
     d = coefficients[12:16]
     e = coefficients[16:19]
-    phi0 = clamp(sum(a[k] * phi[k] for k in range(4)) >> 14, 0, 65535)
-    kappa = clamp(sum(b[k] * phi[k] for k in range(4)) >> 14, -8192, 8191)
-    z0 = clamp(sum(c[k] * z[k] for k in range(4)) >> 14, -2048, 2047)
-    tanl = clamp(sum(d[k] * z[k] for k in range(4)) >> 14, -512, 511)
-    kink = clamp(sum(e[k] * (phi[k + 1] - phi[k]) for k in range(3)) >> 14, -32768, 32767)
+    return (sum(a[k] * phi[k] for k in range(4)),
+            sum(b[k] * phi[k] for k in range(4)),
+            sum(c[k] * z[k] for k in range(4)),
+            sum(d[k] * z[k] for k in range(4)),
+            sum(e[k] * (phi[k + 1] - phi[k]) for k in range(3)))
+
+
+def fit_quadruplet(phi, z, coefficients, radii):
+    return fit_from_sums(fit_sums(phi, z, coefficients), radii)
+
+
+def fit_from_sums(sums, radii):
+    phi0 = clamp(sums[0] >> 14, 0, 65535)
+    kappa = clamp(sums[1] >> 14, -8192, 8191)
+    z0 = clamp(sums[2] >> 14, -2048, 2047)
+    tanl = clamp(sums[3] >> 14, -512, 511)
+    kink = clamp(sums[4] >> 14, -32768, 32767)
     chi2 = min((kink * kink) >> 6, 511)
     bins = tuple(clamp((phi0 + ((kappa * radii[s]) >> 10)) >> 8, 0, 255) for s in range(4))
     return phi0, kappa, z0, tanl, kink, chi2, bins
+
+
+# Tile on its own ports
+
+TILE_SELECT = 63
+SEED_BEATS = 11
+
+
+def result_beats(parity, values):
+    phi0, kappa, z0, tanl, _, chi2, bins = values
+    beat0 = ((1 << 47) | (parity << 46) | (phi0 << 30) | ((kappa & 0x3FFF) << 16)
+             | ((z0 & 0xFFF) << 4) | ((tanl & 0x3FF) >> 6))
+    beat1 = (((tanl & 0x3F) << 41) | (chi2 << 32) | (bins[3] << 24) | (bins[2] << 16)
+             | (bins[1] << 8) | bins[0])
+    return beat0, beat1
+
+
+class Tile:
+    """One fitter tile: its configuration bus, registers and seed port."""
+
+    def __init__(self, tile_id):
+        self.tile_id = tile_id
+        self.reset()
+
+    def reset(self):
+        self.registers = [value & MASK16 for value in TILE_RESET]
+        self.selected = False
+
+    def configure(self, address, data):
+        if address == TILE_SELECT:
+            self.selected = bool((data >> 3) & 1) or (data & 7) == self.tile_id
+        elif self.selected and address < TILE_REGISTERS:
+            self.registers[address] = data & MASK16
+
+    def coefficients(self):
+        return [signed(value, 16) for value in self.registers[:19]], self.registers[19:23]
+
+    def fit_seed(self, beats):
+        """Result beats of one seed, fits in the order inner slot, then outer slot."""
+        if len(beats) != SEED_BEATS:
+            raise ModelError(f"a seed has {SEED_BEATS} beats, not {len(beats)}")
+        header = beats[0]
+        parity = (header >> 34) & 1
+        inner_mask = (header >> 30) & 0xF
+        outer_mask = (header >> 26) & 0xF
+        coefficients, radii = self.coefficients()
+        words = []
+        for i in range(4):
+            for o in range(4):
+                if (inner_mask >> i) & 1 and (outer_mask >> o) & 1:
+                    hits = (beats[1 + i], beats[5], beats[6], beats[7 + o])
+                    phi = tuple(hit_phi(word) for word in hits)
+                    z = tuple(hit_z(word) for word in hits)
+                    words += result_beats(parity, fit_quadruplet(phi, z, coefficients, radii))
+        return words
 
 
 # Strip check and isolation
@@ -823,6 +891,27 @@ def selftest_cases(failures):
     registers.write(TILE_TARGET, 8)
     registers.write(TILE_CFG + 4 * 40, 1)
     expect("ignored tile register", registers.tiles[0], [v & MASK16 for v in TILE_RESET])
+
+    # One tile on its own ports: the hand-worked quadruplet in inner slot 2 and outer slot 0
+    tile = Tile(5)
+    quad = [((z & 0x3FFFF) << 16) | p | (1 << 34)
+            for p, z in zip((20000, 20100, 20200, 20320), (-500, 300, 1100, 2000))]
+    beats = [(1 << 35) | (1 << 34) | (0b0100 << 30) | (0b0001 << 26), 0, 0, quad[0], 0,
+             quad[1], quad[2], quad[3], 0, 0, 0]
+    expect("tile beats", tile.fit_seed(beats), [0xD377_001B_C0B7, 0x7E00_5452_5150])
+    tile.configure(3, 0x1234)
+    tile.configure(TILE_SELECT, 4)
+    tile.configure(3, 0x2345)
+    tile.configure(TILE_SELECT, 0xD)
+    tile.configure(4, 0x3456)
+    tile.configure(TILE_SELECT, 8)
+    tile.configure(30, 0x4567)
+    expect("tile select", (tile.registers[3:5], len(tile.registers)), ([TILE_RESET[3] & MASK16, 0x3456], 23))
+    tile.reset()
+    tile.configure(5, 1)
+    expect("tile reset", (tile.selected, tile.registers[5]), (False, TILE_RESET[5] & MASK16))
+    beats[0] &= ~(0xF << 26)
+    expect("tile seed without outer hits", tile.fit_seed(beats), [])
 
 
 

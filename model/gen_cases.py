@@ -552,6 +552,341 @@ def summary(case):
             f"drops {drops or 'none'}")
 
 
+# Tile unit cases
+#
+# These drive one tile on its own ports, each under tests/cases/tile_unit/NAME:
+#   stim.txt    "I ID" for the tile_id pins, then in order "R CYCLES" a core reset,
+#               "C GAP ADDR DATA" a configuration bus cycle, "B GAP DATA" a seed beat (a
+#               header beat waits for a credit) and "D BEATS" to wait until BEATS result
+#               beats have arrived and both seed buffers are free. GAP counts the idle
+#               cycles before the bus cycle or beat.
+#   expect.txt  "E DATA" the result beats in order
+
+SUM_ONE = 1 << 14
+TILE_LIMITS = ((0, 65535), (-8192, 8191), (-2048, 2047), (-512, 511), (-32768, 32767))
+
+
+def tile_hit(phi, z):
+    return (1 << 34) | ((z & 0x3FFFF) << 16) | (phi & 0xFFFF)
+
+
+class TileCase:
+    def __init__(self, name, seed, tile_id):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.tile = model.Tile(tile_id)
+        self.lines = [f"I {tile_id}"]
+        self.expected = []
+        self.quotients = [set() for _ in range(5)]
+        self.strip_phi = [set() for _ in range(4)]
+        self.seeds = 0
+
+    def reset(self):
+        self.lines.append("R 8")
+        self.tile.reset()
+
+    def bus(self, address, data, gap=0):
+        self.lines.append(f"C {gap} {address:02x} {data & model.MASK16:04x}")
+        self.tile.configure(address, data & model.MASK16)
+
+    def program(self, values, targets):
+        for register, value in enumerate(values):
+            self.bus(model.TILE_SELECT, self.rng.choice(targets), gap=self.rng.randrange(3))
+            self.bus(register, value)
+        assert self.tile.registers == [value & model.MASK16 for value in values]
+
+    def ignored_writes(self, count):
+        """Writes that must not reach a register: another tile's, and unused addresses."""
+        rng = self.rng
+        saved = list(self.tile.registers)
+        for _ in range(count):
+            other = self.tile.tile_id ^ (1 << rng.randrange(3))
+            self.bus(model.TILE_SELECT, other, gap=rng.randrange(3))
+            self.bus(rng.randrange(model.TILE_REGISTERS), rng.getrandbits(16))
+            self.bus(model.TILE_SELECT, rng.choice((self.tile.tile_id, 8 | rng.randrange(8))))
+            self.bus(rng.randrange(model.TILE_REGISTERS, model.TILE_SELECT), rng.getrandbits(16))
+        assert self.tile.registers == saved
+
+    def seed(self, inner, middle, outer, gaps=None):
+        """A seed from four inner and four outer (phi, z) or None, and the two middle hits."""
+        rng = self.rng
+        inner_mask = sum(1 << i for i, hit in enumerate(inner) if hit is not None)
+        outer_mask = sum(1 << o for o, hit in enumerate(outer) if hit is not None)
+        header = ((1 << 35) | (rng.getrandbits(1) << 34) | (inner_mask << 30) | (outer_mask << 26)
+                  | (rng.getrandbits(21) << 5))
+        hits = list(inner) + list(middle) + list(outer)
+        beats = [header] + [0 if hit is None else tile_hit(*hit) for hit in hits]
+        if gaps is None:
+            gaps = [rng.choice((0, 0, 0, 0, 1, 2, 4)) for _ in beats]
+        for beat, gap in zip(beats, gaps):
+            self.lines.append(f"B {gap} {beat:09x}")
+        self.expected += self.tile.fit_seed(beats)
+        self.seeds += 1
+
+        coefficients, radii = self.tile.coefficients()
+        for inner_hit in inner:
+            for outer_hit in outer:
+                if inner_hit is None or outer_hit is None:
+                    continue
+                quad = (inner_hit, middle[0], middle[1], outer_hit)
+                sums = model.fit_sums([h[0] for h in quad], [h[1] for h in quad], coefficients)
+                for n in range(5):
+                    self.quotients[n].add(sums[n] >> 14)
+                phi0, kappa = model.fit_from_sums(sums, radii)[:2]
+                for s in range(4):
+                    self.strip_phi[s].add(phi0 + ((kappa * radii[s]) >> 10))
+
+    def single(self, phi, z):
+        """A seed with one quadruplet, in a random inner and outer slot."""
+        inner = [None] * 4
+        outer = [None] * 4
+        inner[self.rng.randrange(4)] = (phi[0], z[0])
+        outer[self.rng.randrange(4)] = (phi[3], z[3])
+        self.seed(inner, [(phi[1], z[1]), (phi[2], z[2])], outer)
+
+    def drain(self):
+        self.lines.append(f"D {len(self.expected)}")
+
+
+def tile_track(rng, pixel, z_span=1500):
+    phi = rng.randrange(3000, 62000)
+    slope = rng.uniform(-2, 2)
+    z = rng.randrange(-z_span, z_span)
+    tanl = rng.uniform(-3, 3)
+    return [(phi + round(slope * (r - pixel[0])), z + round(tanl * (r - pixel[0]))) for r in pixel]
+
+
+def track_seed(case, pixel, wide=False):
+    """Four inner and four outer hits around one track, or anywhere when wide."""
+    rng = case.rng
+    if wide:
+        hits = [[(rng.getrandbits(16), rng.randrange(-131072, 131072)) for _ in range(4)] for _ in range(4)]
+    else:
+        track = tile_track(rng, pixel)
+        hits = [[(min(max(track[k][0] + rng.randrange(-150, 150), 0), 65535),
+                  track[k][1] + rng.randrange(-60, 60)) for _ in range(4)] for k in range(4)]
+    inner_mask = rng.choice((15, 15, 15, rng.randrange(1, 16)))
+    outer_mask = rng.choice((15, 15, 15, rng.randrange(1, 16)))
+    case.seed([hits[0][i] if (inner_mask >> i) & 1 else None for i in range(4)], [hits[1][0], hits[2][0]],
+              [hits[3][o] if (outer_mask >> o) & 1 else None for o in range(4)])
+
+
+def distinct_values(rng, pixel, strip):
+    """Tile registers for other radii, nudged so that no two are equal and none keeps its reset."""
+    values = tile_coefficients(pixel, strip)
+    values[17] = rng.randrange(400, 3000)
+    values = [value + rng.randrange(-200, 200) if n < 19 else value for n, value in enumerate(values)]
+    assert len(set(values)) == model.TILE_REGISTERS
+    assert all((a - b) & model.MASK16 for a, b in zip(values, model.TILE_RESET))
+    return values
+
+
+def boundary_fits(case, pixel):
+    """Fits whose sum of products sits just on (remainder 0) or just below (remainder
+    16,383) a multiple of 2**14, where an error of one in any product moves the result.
+    Each product in turn is odd in the first kind and even in the second."""
+    rng = case.rng
+    coefficients, radii = case.tile.coefficients()
+    for group in range(5):
+        terms = 3 if group == 4 else 4
+        for term in range(terms):
+            for remainder, parity in ((0, 1), (SUM_ONE - 1, 0)):
+                for _ in range(100000):
+                    track = tile_track(rng, pixel)
+                    phi = [p for p, _ in track]
+                    z = [q for _, q in track]
+                    weights = coefficients[4 * group:4 * group + terms]
+                    if group == 4:
+                        operands = [phi[k + 1] - phi[k] for k in range(3)]
+                    else:
+                        operands = phi if group < 2 else z
+                    free = weights[-1]
+                    rest = sum(w * x for w, x in zip(weights[:-1], operands[:-1]))
+                    if group == 4:
+                        rest -= free * phi[2]
+                    solution = ((remainder - rest) * pow(free, -1, SUM_ONE)) % SUM_ONE
+                    base = phi[3] if group != 2 and group != 3 else z[3]
+                    value = base + ((solution - base) % SUM_ONE)
+                    if value - base > SUM_ONE // 2:
+                        value -= SUM_ONE
+                    if group in (2, 3):
+                        if not -131072 <= value <= 131071:
+                            continue
+                        z[3] = value
+                    else:
+                        if not 0 <= value <= 65535:
+                            continue
+                        phi[3] = value
+                    sums = model.fit_sums(phi, z, coefficients)
+                    assert sums[group] % SUM_ONE == remainder
+                    operand = (phi[term + 1] - phi[term] if group == 4
+                               else (phi if group < 2 else z)[term])
+                    if (weights[term] * operand) & 1 != parity:
+                        continue
+                    moved = list(sums)
+                    moved[group] += -1 if remainder == 0 else 1
+                    if model.fit_from_sums(moved, radii) == model.fit_from_sums(sums, radii):
+                        continue
+                    case.single(phi, z)
+                    break
+                else:
+                    raise AssertionError(f"no boundary fit for sum {group}, product {term}")
+
+
+def clamp_targets(low, high, reach_low, reach_high, rng):
+    """Values either side of each limit, and values with one high bit set past each limit."""
+    targets = {low - 1, low, low + 1, high - 1, high, high + 1, 0, reach_low, reach_high}
+    bit = high.bit_length()
+    while (1 << bit) <= reach_high:
+        targets.add((1 << bit) + rng.randrange(min(1 << bit, reach_high - (1 << bit) + 1)))
+        bit += 1
+    bit = (-low).bit_length()
+    while -(1 << bit) >= reach_low:
+        targets.add(-(1 << bit) - rng.randrange(min(1 << bit, -reach_low - (1 << bit) + 1)))
+        bit += 1
+    return sorted(t for t in targets if reach_low <= t <= reach_high)
+
+
+def clamp_fits(case):
+    """With the clamp registers, phi0 = (2 phi_0 - phi_1) roughly, kappa = phi_3 - phi_2,
+    kink = -phi_0 + 2 phi_1 - 2 phi_2 + phi_3, z0 = z_0 and tanl = z_3, exactly."""
+    rng = case.rng
+    kink_targets = clamp_targets(-32768, 32767, -120000, 120000, rng)
+    kink_targets += [7, 8, -7, -8, 12, 180, 181, 182, -180, -181, -182, 255, 256, 65533, 65541,
+                     -65533, -65541]
+    plans = ([("phi0", t) for t in clamp_targets(0, 65535, -60000, 120000, rng)]
+             + [("kappa", t) for t in clamp_targets(-8192, 8191, -65000, 65000, rng)]
+             + [("kink", t) for t in sorted(set(kink_targets))]
+             + [("z0", t) for t in clamp_targets(-2048, 2047, -131072, 131071, rng)]
+             + [("tanl", t) for t in clamp_targets(-512, 511, -131072, 131071, rng)])
+    for name, target in plans:
+        for _ in range(100000):
+            p0 = rng.randrange(65536)
+            p1 = ((32767 * p0) >> 14) - target if name == "phi0" else rng.randrange(65536)
+            if name == "kink":
+                kappa = rng.randrange(-65000, 65000)
+                p2 = -p0 + 2 * p1 + kappa - target
+            else:
+                kappa = target if name == "kappa" else rng.randrange(-4000, 4000)
+                p2 = rng.randrange(max(0, -kappa), min(65536, 65536 - kappa))
+            p3 = p2 + kappa
+            if all(0 <= p <= 65535 for p in (p1, p2, p3)):
+                break
+        else:
+            raise AssertionError(f"no clamp fit for {name} {target}")
+        z0 = target if name == "z0" else rng.randrange(-1000, 1000)
+        tanl = target if name == "tanl" else rng.randrange(-300, 300)
+        z = (z0, rng.randrange(-131072, 131072), rng.randrange(-131072, 131072), tanl)
+        case.single((p0, p1, p2, p3), z)
+
+
+def strip_fits(case, targets_per_layer):
+    """With phi0 = phi_0 and kappa = phi_3 - phi_2, each target strip_phi of one strip layer."""
+    rng = case.rng
+    _, radii = case.tile.coefficients()
+    for s, targets in enumerate(targets_per_layer):
+        for target in targets:
+            options = []
+            for kappa in range(-8192, 8192, 1 + 8192 // 512):
+                for step in range(-70, 70):
+                    k = min(max(kappa + step, -8192), 8191)
+                    phi0 = target - ((k * radii[s]) >> 10)
+                    if 0 <= phi0 <= 65535:
+                        options.append((k, phi0))
+                if len(options) > 50:
+                    break
+            assert options, f"no strip fit for layer {s} at {target}"
+            kappa, phi0 = rng.choice(options)
+            p2 = rng.randrange(max(0, -kappa), min(65536, 65536 - kappa))
+            z = tuple(rng.randrange(-1500, 1500) for _ in range(4))
+            case.single((phi0, rng.getrandbits(16), p2, p2 + kappa), z)
+
+
+def strip_targets(rng, radius):
+    reach_high = 65535 + ((8191 * radius) >> 10)
+    reach_low = (-8192 * radius) >> 10
+    targets = {reach_low, reach_low // 2, -65536, -257, -256, -255, -1, 0, 1, 255, 256, 65279,
+               65280, 65535, 65536, 65537, 65792, reach_high}
+    for bit in range(16, 20):
+        if (1 << bit) + 256 <= reach_high:
+            targets.add((1 << bit) + rng.randrange(256, min(65280, reach_high - (1 << bit) + 1)))
+    return sorted(t for t in targets if reach_low <= t <= reach_high)
+
+
+def tile_unit(name, seed, tile_id):
+    case = TileCase(name, seed, tile_id)
+    rng = case.rng
+    own = (tile_id, 8 | rng.randrange(8), 8 | (tile_id ^ 7))
+
+    # Reset values, with writes that no select allowed
+    case.reset()
+    for _ in range(6):
+        case.bus(rng.randrange(model.TILE_REGISTERS), rng.getrandbits(16), gap=rng.randrange(3))
+    for _ in range(4):
+        track_seed(case, PIXEL_RADII)
+    case.seed([(100, 5), None, None, None], [(200, 10), (300, 20)], [None] * 4)
+    case.seed([None] * 4, [(200, 10), (300, 20)], [(400, 30), None, None, None])
+    track_seed(case, PIXEL_RADII)
+    case.drain()
+
+    # Every register, distinct values, then writes that must be ignored
+    pixel = (33, 71, 118, 171)
+    case.program(distinct_values(rng, pixel, (300, 480, 690, 905)), own)
+    case.ignored_writes(20)
+    for n in range(12):
+        track_seed(case, pixel, wide=n % 3 == 2)
+    case.drain()
+
+    # Odd registers and sums on a rounding boundary
+    pixel = (36, 88, 141, 199)
+    values = [value | 1 for value in distinct_values(rng, pixel, (350, 520, 700, 950))]
+    values[16:19] = [-3001, 1021, 2999]
+    case.program(values, own)
+    case.ignored_writes(10)
+    boundary_fits(case, pixel)
+    case.drain()
+
+    # Clamps of every fit value
+    clamp_values = [32767, -16384, 0, 0, 0, 0, -16384, 16384, 16384, 0, 0, 0, 0, 0, 0, 16384,
+                    16384, -16384, 16384, 65535, 61441, 59393, 64513]
+    case.program(clamp_values, own)
+    clamp_fits(case)
+    case.drain()
+
+    # Strip bins over the whole range of the extrapolation, large radii and then small ones
+    strip_values = [16384, 0, 0, 0, 0, 0, -16384, 16384] + clamp_values[8:15] + [5127, -17476, 1515, 15420]
+    for radii in ((65535, 58369, 63489, 60417), (0, 1023, 4097, 32768)):
+        case.program(strip_values + list(radii), own)
+        strip_fits(case, [strip_targets(rng, radius) for radius in radii])
+        case.drain()
+
+    # Reset values again, after a reset with no traffic
+    case.reset()
+    case.bus(rng.randrange(model.TILE_REGISTERS), rng.getrandbits(16), gap=2)
+    for _ in range(3):
+        track_seed(case, PIXEL_RADII)
+    case.drain()
+
+    for n, (low, high) in enumerate(TILE_LIMITS):
+        for value in (low - 1, low, low + 1, high - 1, high, high + 1):
+            assert value in case.quotients[n], (name, n, value)
+    for s in range(4):
+        assert {-1, 0, 65535, 65536} <= case.strip_phi[s], (name, s)
+        assert any(value >> 18 == 1 and (value >> 8) & 0xFF != 255 for value in case.strip_phi[s]), (name, s)
+    return case
+
+
+TILE_BUILDERS = [lambda: tile_unit("tile5", 11, 5), lambda: tile_unit("tile2", 12, 2)]
+
+
+def write_tile_case(case, root):
+    directory = root / "tile_unit" / case.name
+    directory.mkdir(parents=True, exist_ok=True)
+    (directory / "stim.txt").write_text("\n".join([HEADER] + case.lines) + "\n")
+    expect = [HEADER] + [f"E {word:012x}" for word in case.expected]
+    (directory / "expect.txt").write_text("\n".join(expect) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -564,6 +899,12 @@ def main():
             continue
         write_case(case, root)
         print(summary(case))
+    for builder in TILE_BUILDERS:
+        case = builder()
+        if args.names and case.name not in args.names and "tile_unit" not in args.names:
+            continue
+        write_tile_case(case, root)
+        print(f"tile_unit/{case.name}: {case.seeds} seeds, {len(case.expected) // 2} fits")
     return 0
 
 

@@ -20,6 +20,12 @@ model = ["models/fakeram_256x64.v", "models/sram_fault.v"]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.v", "models/sram_fault.v"]
 
+# Unit bench of the tile on its own ports
+[[extra_bench]]
+top = "tile_unit_tb"
+files = ["tests/tile/tile_unit_tb.sv"]
+plusargs = ["+case=tile5", "+case=tile2"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile/func.sdc"]
