@@ -5,11 +5,17 @@ THREADS ?= 4
 GATESIM := build/gatesim
 GATESIM_RUN := THREADS=$(THREADS) tools/gatesim.sh
 
-# Netlists and chain definitions of the last stage that the flow writes
-GATESIM_TILE_NETLIST ?= build/tile/place/dtf_tile.v
+# Final netlists and their chains
+# The shift vectors still come from the placement's chain definitions, because timing repair put
+# inverter pairs on some scan paths, which break the per-flop inversion counts that
+# scan_patterns.py checks. The hand-off chain definitions, traced through the final netlists,
+# prove that order, lengths and polarity are unchanged, so they must be made first.
+GATESIM_TILE_NETLIST ?= build/tile/final/dtf_tile.v
 GATESIM_TILE_CHAINS ?= build/tile/place/dtf_tile.chains.json
-GATESIM_TOP_NETLIST ?= build/top/place/dtf_top.v
+GATESIM_TILE_TRACED ?= build/handoff/dtf_tile/dtf_tile.chains.json
+GATESIM_TOP_NETLIST ?= build/top/final/dtf_top.v
 GATESIM_TOP_CHAINS ?= build/top/place/dtf_top.chains.json
+GATESIM_TOP_TRACED ?= build/handoff/dtf_top/dtf_top.chains.json
 
 # Cell models
 # The kit has models of its R cells only. The L and SL cells have the same functions, so their
@@ -37,13 +43,14 @@ GATESIM_BENCH := $(call GATESIM_JSON,design.json,f for f in json.load(open(0))["
 GATESIM_TILE := $(GATESIM_CELLS) $(GATESIM_TILE_NETLIST)
 GATESIM_TOP := $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_TOP_NETLIST)
 
-.PHONY: gatesim gatesim-tile gatesim-top gatesim-bist gatesim-selftest
+.PHONY: gatesim gatesim-tile gatesim-top gatesim-bist gatesim-selftest gatesim-selftest-tile gatesim-selftest-top
 
 # Shift vectors from the chain definitions
-$(GATESIM)/tile_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) scripts/scan_patterns.py
+$(GATESIM)/tile_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TILE_TRACED) scripts/scan_patterns.py
 	scripts/scan_patterns.py --tile $< --out $(@D)
 
-$(GATESIM)/top_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TOP_CHAINS) scripts/scan_patterns.py
+$(GATESIM)/top_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TOP_CHAINS) $(GATESIM_TILE_TRACED) \
+	$(GATESIM_TOP_TRACED) scripts/scan_patterns.py
 	scripts/scan_patterns.py --tile $(GATESIM_TILE_CHAINS) --top $(GATESIM_TOP_CHAINS) --out $(@D)
 
 # Tile: shift through its four chains, outputs from reset on in the netlist and the RTL
@@ -94,16 +101,14 @@ $(GATESIM_BAD)/dtf_tile_x.v: $(GATESIM_TILE_NETLIST) scripts/netlist_fault.py
 $(GATESIM_BAD)/dtf_top_x.v: $(GATESIM_TOP_NETLIST) scripts/netlist_fault.py
 	scripts/netlist_fault.py $< $@ --x-output hit2_ready
 
-GATESIM_BAD_NETLISTS := $(addprefix $(GATESIM_BAD)/,dtf_tile_broken.v dtf_top_broken.v dtf_tile_x.v dtf_top_x.v)
-
 # A chain definition whose first chain claims the wrong inversion
 $(GATESIM_BAD)/dtf_tile_parity.chains.json: $(GATESIM_TILE_CHAINS)
 	@mkdir -p $(@D)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); chain = design["chains"][0]; \
 	  chain["inverting"] = not chain["inverting"]; json.dump(design, open(sys.argv[2], "w"), indent=1)' $< $@
 
-gatesim-selftest: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD_NETLISTS) $(GATESIM)/tile_shift/vectors/in.mem \
-	$(GATESIM)/top_shift/vectors/in.mem $(GATESIM_BAD)/dtf_tile_parity.chains.json
+gatesim-selftest-tile: $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATESIM_BAD)/dtf_tile_x.v \
+	$(GATESIM)/tile_shift/vectors/in.mem $(GATESIM_BAD)/dtf_tile_parity.chains.json
 	@if scripts/scan_patterns.py --tile $(GATESIM_BAD)/dtf_tile_parity.chains.json --out $(GATESIM_BAD)/parity \
 	  > $(GATESIM_BAD)/parity.log 2>&1; then echo "gatesim parity: FAIL, a wrong inversion was taken"; exit 1; fi
 	@grep -qE 'chain 0 with [0-9]+ flops is listed inverting=' $(GATESIM_BAD)/parity.log \
@@ -111,6 +116,12 @@ gatesim-selftest: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD_NETLISTS) $(GATE
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_shift_broken/sim.log '^SHIFT FAIL: chain 1:' 'dtf_tile, 1 failures' \
 	  -- --top tile_shift_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v tests/gate/scan_shift_checker.sv \
 	  tests/gate/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
+	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_reset_x/sim.log 'RESET X FAIL: res_valid is x' 'dtf_tile, 1 failures' \
+	  -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v tests/gate/unknown_monitor.sv \
+	  tests/gate/tile_reset_tb.sv
+
+gatesim-selftest-top: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD)/dtf_top_broken.v $(GATESIM_BAD)/dtf_top_x.v \
+	$(GATESIM)/top_shift/vectors/in.mem
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_shift_broken/sim.log '^SHIFT FAIL: chain 2:' 'eight dtf_tile, 1 failures' \
 	  -- --top top_shift_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_broken.v \
 	  tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv +vectors=$(GATESIM)/top_shift/vectors
@@ -119,9 +130,8 @@ gatesim-selftest: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD_NETLISTS) $(GATE
 	  +vectors=$(GATESIM)/top_shift/vectors +no_scan_mode
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/bist_ahb_fault/sim.log '^BENCH FAIL at .*all memories pass' -- --top dtf_tb \
 	  $(GATESIM_TOP) $(GATESIM_BENCH) +test=bist_ahb +sram_fault=u_neighbor_list_in:9:2
-	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_reset_x/sim.log 'RESET X FAIL: res_valid is x' 'dtf_tile, 1 failures' \
-	  -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v tests/gate/unknown_monitor.sv \
-	  tests/gate/tile_reset_tb.sv
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_reset_x/sim.log 'RESET X FAIL: hit2_ready is x' 'dtf_top, 1 failures' \
 	  -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_x.v \
 	  tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
+
+gatesim-selftest: gatesim-selftest-tile gatesim-selftest-top
