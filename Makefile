@@ -140,3 +140,7 @@ ci: $(CI_STAGES)
 
 ci-stages:
 	@echo $(CI_STAGES)
+
+# Own checks of the targets that sign-off doesn't measure, and the hand-off views
+-include scripts/checks.mk
+-include flow/handoff.mk

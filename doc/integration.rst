@@ -9,31 +9,95 @@ trigger-decision block on its north edge, with configuration and test reached fr
 west. Engine interface gives the ports, registers and behaviour, and Engine specification
 gives the floorplan, clocking and test structures that these notes refer to.
 
-Views
------
+Hand-off files
+--------------
 
-================  ==================  ===========================================================
-view              levels              content
-================  ==================  ===========================================================
-GDS               tile, top           final layout, the top with the tile merged in
-LEF               tile, top           abstracts with pins, obstructions and M9 (top) or M6
-                                      (tile) supply straps
-Liberty           tile, top           timing views at the slow and the fast corner
-netlist           tile, top           final Verilog netlists with scan, lockup latches and
-                                      clock tree
-SPEF              tile, top           parasitics at the slow corner (maximum RC) and the fast
-                                      corner (minimum RC)
-SDC               top, tile           one file for each mode (``func``, ``bist``, ``jtag``,
-                                      ``shift``)
-chain definition  top                 the 36 chains in shift order, with their ports, lengths
-                                      and lockup latches
-TAP instructions  top                 the table in Engine interface (TAP)
-================  ==================  ===========================================================
+``make handoff`` collects the views of both levels in ``build/handoff/dtf_tile/`` and
+``build/handoff/dtf_top/``, and writes ``build/handoff/manifest.sha256`` with the checksum of
+every file. ``make handoff-tile`` collects the tile's part alone. In the table ``LEVEL`` is
+``dtf_tile`` or ``dtf_top``, and the scripts named lie in ``flow/tile/`` or ``flow/top/``.
 
-The project's Makefile builds all of these views from a clean checkout. The kit has no
-layout for its fakeram macros, only LEF and Liberty, so the top's GDS holds no layout of
-the SRAMs. A chip that uses real memories must put in layouts of the same footprint and
-pins.
+=============================  ===============================================  ==========================================
+file                           content                                          made by
+=============================  ===============================================  ==========================================
+``LEVEL.gds``                  final layout, the top with the tile merged in    stream-out of the final DEF
+                                                                                (``flow/common/stream_gds.py``, at the top
+                                                                                also ``flow/top/merge_gds.py``)
+``LEVEL.lef``                  abstract with pins, obstructions and the         ``write_abstract_lef`` in the slow-corner
+                               supply straps (M6 on the tile, M9 on the top)    session of ``final_views.tcl``
+``LEVEL_slow.lib``,            timing models at SS (0.63 V, 100 C), TT          ``write_timing_model``, one corner a
+``LEVEL_typical.lib``,         (0.70 V, 25 C) and FF (0.77 V, 0 C)              session, on the final database and SPEF
+``LEVEL_fast.lib``                                                              with the clocks of ``views.sdc`` alone
+``LEVEL.v``                    final netlist with scan, lockup latches, clock   ``write_verilog`` in ``finish.tcl``
+                               and scan-enable trees, without fill and taps
+``LEVEL.spef``                 parasitics of the final layout, one RC corner    ``extract_parasitics`` in ``finish.tcl``
+                               from the kit's extraction rules
+``sdc/MODE.sdc``               constraints of ``func``, ``shift``, ``bist``     copies of ``constraints/LEVEL/``
+                               and ``jtag``, with the files that they source
+``LEVEL.chains.json``          scan chain definitions                           ``scripts/chain_defs.py``
+``dtf_top.tap.txt``            TAP instruction table                            ``scripts/tap_table.py``
+=============================  ===============================================  ==========================================
+
+The timing models carry no port drivers or loads of their own, so the chip's constraints
+must supply them. Every top-level model passes through SRAM views that are
+typical only, so its arcs through an SRAM are estimates at the slow and fast corners. The
+port delays in the SDC files count from the mean clock arrival at the registers, which the
+procedure ``at_mean_arrival`` finds in the layout. It comes from the sign-off installation
+(``/opt/signoff/sdc.tcl``), so a tool that reads these SDC files must have that file too.
+
+The kit has no layout for its fakeram macros, only LEF and Liberty, so the top's GDS holds
+no layout of the SRAMs. A chip that uses real memories must put in layouts of the same
+footprint and pins.
+
+Both generated files begin with a line that names their generator and inputs. The
+generators stop with an error rather than write a file that disagrees with its sources, and
+``make handoff-selftest`` feeds them bad inputs (a missing, a cut-short and a reordered chain
+file, a TAP code missing from Engine interface or added to it, a changed IDCODE) and
+checks that each is refused.
+
+Chain definitions
+~~~~~~~~~~~~~~~~~
+
+``scripts/chain_defs.py`` takes the chains that the flow stitched at placement and follows
+each of them through the final netlist, from its ``scan_in`` port through every flop's
+``SI`` and ``QN`` to its ``scan_out`` port, and finds every element in the final DEF. It
+stops on a link that isn't there, a flop left out of every chain, a length or polarity that
+differs from the placement's, or a chain whose flops take scan enable from more than one
+source. Each chain gives its ports, scan enable, clocks, length in flops, polarity, the
+lockup latches with the flops on either side and their places in um, and its elements in
+shift order (``elements[0]`` sits next to ``scan_in``). For example, the tile's chain 0, as
+``make handoff-tile`` wrote it from the routed tile, starts::
+
+   {
+    "scan_in": "scan_in[0]",
+    "scan_out": "scan_out[0]",
+    "scan_enable": "scan_en",
+    "clocks": [{"clock": "clk", "first": 1, "last": 846}],
+    "length": 845,
+    "lockup_latch_count": 1,
+    "path_inverters": 14,
+    "inverting": true,
+    "polarity": "scan_out[0] gives the complement of the bit shifted into scan_in[0] 845 cycles before",
+    ...
+   }
+
+The kit's scan flop (``SDFH``) has only a ``QN`` output, so every flop inverts and a chain
+with an odd number of flops inverts from ``scan_in`` to ``scan_out``.
+``inversions_from_scan_in`` of an element counts every inversion up to its output. Timing
+repair put inverter pairs on some scan paths (``path_inverters`` counts them), which leave the
+polarity as it was, and the generator fails on a hop with an odd number. The shift vectors
+of the gate-level simulation assume exactly this polarity for each chain.
+
+Every tile chain ends on a negative-level lockup latch (``DLLx1``) just before its
+``scan_out``, so the next stage takes its bit half a cycle later. The top's own chains
+(``scan_in[0]`` to ``scan_in[3]``) have a lockup latch wherever they pass from ``clk`` to
+``hclk`` flops or back, and reach their ports through an AND gate on the scan enable. At the
+top the scan enable is ``scan_en`` qualified by ``test_mode``. ``tile_chains`` in
+``dtf_top.chains.json`` gives for each of the 32 tile chains the top ports, the tile and its
+own ports, and the tile chain's length and polarity. Tile ``k`` takes ``scan_in[4k+4]`` to
+``scan_in[4k+7]`` on its ``scan_in[0]`` to ``scan_in[3]``, and its ``scan_out`` bits reach
+the same bits of ``scan_out`` through AND gates on the scan enable, so the top adds no
+inversion.
 
 Clocks
 ------
@@ -151,6 +215,14 @@ so EXTEST and SAMPLE/PRELOAD select BYPASS. The chip's boundary scan must come f
 own TAP or pad ring. IDCODE reads 0x10471001 with the manufacturer field zero in the
 delivered views. Changing that field is a change to the RTL, which means a new hardened
 top.
+
+``dtf_top.tap.txt`` lists every opcode with its data register, the register's length and
+what Capture-DR and Update-DR do, as the RTL decodes them, beside the action that Engine
+interface (TAP) gives. ``scripts/tap_table.py`` reads the codes, the register lengths, the
+IDCODE value and Capture-IR from ``rtl/top/jtag_tap.sv``. It fails when a code that the RTL
+decodes is missing from Engine interface, when the document lists a code that the RTL
+leaves to BYPASS as anything but BYPASS, or when a length, the IDCODE value or Capture-IR
+differ.
 
 Estimates
 ---------
