@@ -1,4 +1,4 @@
-# Picture of a placed layout from its DEF
+# Picture of a placed or routed layout from its DEF
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

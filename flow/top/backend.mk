@@ -71,3 +71,12 @@ top-backend: top-gds
 # Whole sign-off of the routed top, after the tile's own
 top-signoff: $(TOP_FINAL)/dtf_top.def $(TOP_FINAL)/dtf_top.gds
 	signoff run -j $(THREADS) signoff/dtf_top.toml --out build/signoff/dtf_top
+
+# Routed layout picture for the README, a committed file drawn from the final DEF
+runs/dtf_top_routed.png: $(TOP_FINAL)/dtf_top.def $(TOP_TILE_VIEWS)/dtf_tile.lef flow/common/picture.tcl \
+	flow/common/shrink_picture.py
+	PICTURE_DEF=$< PICTURE_PNG=$(TOP_FINAL)/dtf_top.png PICTURE_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dtf_tile.lef" \
+	  $(PICTURE) flow/common/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
+	$(SHRINK_PICTURE) -rd source=$(TOP_FINAL)/dtf_top.png -rd target=$@ -rd width=1450 >> $(TOP_FINAL)/picture.log 2>&1
+
+top-routed-picture: runs/dtf_top_routed.png

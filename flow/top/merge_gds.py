@@ -39,7 +39,10 @@ def main():
     left = sorted(layout.cell(index).name for index in top.called_cells() if layout.cell(index).is_empty())
     print(f"merge: cells still without a layout: {' '.join(left) or 'none'}")
 
-    layout.write(args.out)
+    # The output may carry a temporary suffix, so the format is named
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(args.out, save)
     print(f"merge: wrote {args.out}")
     return 0
 
