@@ -70,17 +70,21 @@ module sram_fault #(
         end
       end
 
-      // The name must match whole components of this instance's path
+      // The name must match whole components of this instance's path. A flattened netlist may
+      // keep an escaped name, or prefix it with u_, so both count as a component's start.
       found = 1'b0;
       for (start = 0; start + name_length <= scope_length; start = start + 1) begin
-        if (start == 0 || scope[start - 1] == ".") begin
+        if (start == 0 || scope[start - 1] == "." || scope[start - 1] == "\\"
+            || (start >= 2 && scope[start - 2] == "u" && scope[start - 1] == "_"
+                && (start == 2 || scope[start - 3] == "." || scope[start - 3] == "\\"))) begin
           same = 1'b1;
           for (offset = 0; offset < name_length; offset = offset + 1) begin
             if (scope[start + offset] != text[offset]) begin
               same = 1'b0;
             end
           end
-          if (start + name_length < scope_length && scope[start + name_length] != ".") begin
+          if (start + name_length < scope_length && scope[start + name_length] != "."
+              && scope[start + name_length] != " ") begin
             same = 1'b0;
           end
           if (same) begin

@@ -410,9 +410,15 @@ module fit_engine #(
   assign unused_tanl = ^{tanl_beat0[5:0], tanl_beat1[9:6]};
 
   // Schedule checks
+  // They begin once a reset has acted, as in seed_buffers.sv.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
     assert (FIT_MULTIPLIERS == 8 || FIT_MULTIPLIERS == 12);
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && !rst) begin
       assert (!(live[BEAT0] && live[BEAT1]));
     end
   end

@@ -177,11 +177,18 @@ module seed_buffers (
   end
 
   // Credit discipline of the sender
+  // A simulation from a random start shows any state before its first reset, so the checks
+  // begin once a reset has acted. Nothing but the checks reads this flag.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && header_beat) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+    if (checks_on && !rst && header_beat) begin
       assert (!full[load_buffer]);
     end
-    if (!rst && seed_valid) begin
+    if (checks_on && !rst && seed_valid) begin
       assert (seed_data[35] == (beat == 4'd0));
     end
   end
