@@ -158,6 +158,56 @@ sign-off run also plants mutants in the RTL, and the bench must catch the share 
 limits ask for. A surviving mutant gets a better test. The design is never changed to
 remove one.
 
+Tile unit bench
+~~~~~~~~~~~~~~~
+
+The top's bench sees a tile only through candidates. In the top's cases the model makes
+289 candidates from 18,414 fits, and ``z0`` sits at its clamp in 86% of the fits, so many
+tile mutants survived that bench. The tile therefore has a bench of its own,
+``tile_unit_tb`` (``tests/tile/``), which drives one ``dtf_tile`` on its ports. Its cases
+in ``tests/cases/tile_unit/`` are written by ``model/gen_cases.py`` from the reference
+model. The bench runs twice, as tile 5 and as tile 2, whose numbers differ in every bit.
+Each run does the following:
+
+* fits seeds with the reset values, after writes that no select allowed;
+* writes all 23 registers with distinct values, through its own select and the all-tiles
+  select, then writes for other tiles and for registers 23 to 62, which must be ignored;
+* fits seeds whose sums of products fall exactly on a multiple of 2\ :sup:`14` or one
+  below it, so that an error of one in any product changes the result;
+* drives ``phi0``, ``kappa``, ``z0``, ``tanl`` and ``kink`` to both sides of each limit,
+  and each strip extrapolation over its whole range;
+* resets with no traffic and fits with the reset values again.
+
+Every result beat is compared in order with the model's. In every cycle the bench also
+checks that ``res_data`` is zero while ``res_valid`` is low, that beat 1 follows beat 0,
+and that no credit comes without a seed. Inputs that no valid qualifies carry
+pseudo-random values. Seeds come as soon as a credit allows, with full and partial masks,
+gaps between beats, and a few with no fit. A run takes about 10 us of simulated time. It
+was seen to fail when ``+flip_expected=700`` inverted one bit of expected beat 700
+(``result beat 700 is fffffd2b0448, expected fffffd2b0449``) and when a case had no files.
+
+The tile's mutant check (``signoff run -j 4 signoff/dtf_tile.toml --only
+lock,design,bench,mutants``, default draw) gave these figures:
+
+=========================  ===========  =================
+benches                    all (of 30)  control (of 20)
+=========================  ===========  =================
+top bench alone            22           17
+top and unit bench         28           20
+=========================  ===========  =================
+
+At a release only the design's own bench counts, and there the figure stays at 22. The
+two survivors cannot be caught by any legal input:
+
+* ``seed_buffers.sv`` line 52, buffer 1, outer slot 3, ``beat == 4'(h + 1)`` stuck at 1.
+  The register then loads every beat of the seed, but beat 10 is the last, and the credit
+  rule keeps the next load out of the buffer until its last fit has read it. The proof,
+  which knows no credit rule, finds a difference, but only a sender that broke the rule
+  could show it.
+* ``fit_engine.sv`` line 284, the limit 32767 of ``kink`` turned into 32765. A kink of
+  32766 then reads 32767, but ``kink`` leaves the tile only through ``chi2``, which is 511
+  for both. The proof ends undecided, with the multiplier between them.
+
 Equivalence and timing
 ----------------------
 
@@ -173,6 +223,57 @@ floorplan and scan targets in CI (utilization, keep-outs, pin sides, macro orien
 chain balance within 5%, hops of at most 40 um, lockup latches, routing layers), the
 SLVT share of at most 32% at each level, and the channel use of M4 and M6 against 65%
 from the top's global route.
+
+Own checks
+----------
+
+Three make targets cover what the sign-off run leaves to us on the final layout. Each prints
+its figures as ``pass``, ``FAIL`` or ``info`` lines and ends with a verdict, and a missing
+input, a crash or a line it can't read is a failure. ``make own-checks`` runs all three, and
+their outputs go to ``build/checks/``.
+
+=================  =============================  ==========================================  ==========================================
+target             script                         reads                                       passes when
+=================  =============================  ==========================================  ==========================================
+``flat-timing``    ``scripts/flat_timing.tcl``    the netlist and the SS and FF parasitics    setup at the slow corner and hold at the
+                                                  of each level's sign-off run, and the       fast corner are met in every mode, with
+                                                  top's constraints                           all eight tile copies linked and both
+                                                                                              levels' parasitics read
+``ir-sum``         ``scripts/ir_sum.py``          the ``drop/VDD`` and ``drop/VSS`` items of  the tile's and the top's drops, added per
+                                                  both levels' sign-off ``report.json``       rail and scaled to 1.25 times the
+                                                                                              workload's power, are within the
+                                                                                              specification's limit
+``final-targets``  ``scripts/check_floorplan``    ``build/{tile,top}/final/*.def`` and the    SLVT share, channels, chain balance and
+                   (stage ``final``)              chain files of the placement                hops meet the specification, as at the
+                                                                                              placement stage
+=================  =============================  ==========================================  ==========================================
+
+The flat run links every tile copy to the tile's own netlist and reads the tile's
+parasitics into each copy with ``read_spef -path``, so paths into, out of and inside
+the tiles are timed as one design under the top's constraints. Each mode and corner is
+a session of its own, because two corners loaded together mix their clock delays. The
+run also reports, as information, the slack of the SRAM reads and of the seed, config
+and result paths of each tile, and in the functional mode the insertion delay and skew
+of ``clk`` over the top's flops, the tiles' flops and both together. The IR sum adds the
+two worst drops although they need not lie under the same cell, which errs on the safe
+side. At the final stage utilization is reported, not judged, since its target is a
+floorplan figure.
+
+``make checks-selftest`` shows that each check fails on a bad copy of a real input.
+A case passes only when the check fails on the item that was spoiled.
+
+=====================  ===================================================================
+case                   bad input
+=====================  ===================================================================
+``flat_period``        the top's constraints with the ``clk`` period cut to 600 ps, which
+                       must fail setup by 500 ps or more
+``flat_missing``       a tile parasitics file that does not exist
+``ir_raised``          the tile's report standing in for the top, with its VDD drop at 2.3%
+``ir_missing``         the same report with the VSS drop left out
+``final_slvt``         the tile's final DEF with 40% of its cells moved to SLVT
+``final_chain``        the tile's chain file with its first chain cut by a tenth
+``final_hop``          the tile's final DEF with one chain flop moved 45 um
+=====================  ===================================================================
 
 Status
 ------

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of one level, on its floorplan or placed DEF
+# Floorplan and scan targets of one level, on its floorplan, placed or final DEF
 package require json
 set level $::env(CHECK_LEVEL)
 set stage $::env(CHECK_STAGE)
@@ -35,7 +35,7 @@ proc microns {value} {
 }
 
 proc physical {inst} {
-  string match TAPCELL* [[$inst getMaster] getName]
+  regexp {^(TAPCELL|FILLER)} [[$inst getMaster] getName]
 }
 
 # Whether the middle of a box lies in one of the boxes
@@ -94,7 +94,7 @@ if {$level eq "tile"} {
     "[llength $tiles] tiles, $west_tiles west and $east_tiles east of the SRAM block, [llength $row_ys] rows"
 }
 
-# Utilization of the cells, without taps
+# Utilization of the cells, without taps and fillers
 # The tile counts its whole core, the top the centre region around the SRAM block.
 set cell_area 0.0
 set cells 0
@@ -125,7 +125,9 @@ if {$area <= 0} {
   result utilization [expr {abs($utilization - $target) <= 0.01}] \
     [format "%.1f%% of %.0f um2 at the floorplan, target %.0f%%" [expr {100 * $utilization}] $area [expr {100 * $target}]]
 } else {
-  puts [format "%-14s info  %.1f%% of %.0f um2 after placement and repair" utilization [expr {100 * $cell_area / $area}] $area]
+  set when [dict get {place "after placement and repair" final "in the final layout"} $stage]
+  puts [format "%-14s info  %.1f%% of %.0f um2 %s, %.0f%% at the floorplan" utilization [expr {100 * $cell_area / $area}] \
+    $area $when [expr {100 * $target}]]
 }
 result vt_mix [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
@@ -141,14 +143,14 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend outside [$inst getName]
   }
-  if {$level eq "top" && $stage eq "place"} {
+  if {$level eq "top" && $stage ne "floorplan"} {
     set master [$inst getMaster]
     if {[$master isBlock] || [physical $inst] || [regexp {^(BUF|INV|HB|TIE)} [$master getName]]} continue
     if {![inside $box $centre_boxes]} { lappend astray [$inst getName] }
   }
 }
 set text "[llength $outside] cells outside the core [lrange $outside 0 4]"
-if {$level eq "top" && $stage eq "place"} {
+if {$level eq "top" && $stage ne "floorplan"} {
   append text ", [llength $astray] cells other than buffers outside the centre [lrange $astray 0 4]"
 }
 result keep_outs [expr {![llength $outside] && ![llength $astray]}] $text
@@ -223,7 +225,8 @@ set flow_level [[$tech findLayer $flow_top] getRoutingLevel]
 result layers [expr {![llength $above] && $flow_level <= $top_level}] \
   "flow routes $routing_layers, [llength $above] shapes above $top_layer (supplies $supply_layer) [lrange $above 0 3]"
 
-if {$stage eq "place"} {
+# Scan chains, traced through the placed or final netlist from the chain file of the placement
+if {$stage ne "floorplan"} {
   # Driver of a net ahead of any repair buffers
   proc net_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {

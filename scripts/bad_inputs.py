@@ -1,0 +1,132 @@
+#!/usr/bin/env python3
+"""Bad copies of real inputs, on which the project's own checks must fail."""
+import argparse
+import json
+import re
+
+
+def raise_drop(arguments):
+    with open(arguments.source) as file:
+        report = json.load(file)
+    for item in report["checks"]["ir"]["items"]:
+        if item["name"] == f"drop/{arguments.rail}":
+            item["text"] = re.sub(r"^[0-9.]+ %", f"{arguments.percent} %", item["text"])
+    with open(arguments.target, "w") as file:
+        json.dump(report, file, indent=1)
+
+
+def remove_rail(arguments):
+    with open(arguments.source) as file:
+        report = json.load(file)
+    check = report["checks"]["ir"]
+    check["items"] = [item for item in check["items"] if item["name"] != f"drop/{arguments.rail}"]
+    with open(arguments.target, "w") as file:
+        json.dump(report, file, indent=1)
+
+
+def more_slvt(arguments):
+    """Move logic cells to their SLVT twins, in file order, until they are the given share of the cells."""
+    with open(arguments.source) as file:
+        lines = file.readlines()
+    component = re.compile(r"^(\s*- \S+ )(\S+)_ASAP7_75t_(R|L|SL)( .*)$", re.DOTALL)
+    cells = [index for index, line in enumerate(lines)
+             if (match := component.match(line)) and not re.match(r"(TAPCELL|FILLER)", match.group(2))]
+    slvt = sum(1 for index in cells if component.match(lines[index]).group(3) == "SL")
+    wanted = int(arguments.share * len(cells))
+    for index in cells:
+        if slvt >= wanted:
+            break
+        match = component.match(lines[index])
+        if match.group(3) != "SL":
+            lines[index] = f"{match.group(1)}{match.group(2)}_ASAP7_75t_SL{match.group(4)}"
+            slvt += 1
+    with open(arguments.target, "w") as file:
+        file.writelines(lines)
+    print(f"{slvt} of {len(cells)} cells SLVT in {arguments.target}")
+
+
+def cut_chain(arguments):
+    with open(arguments.source) as file:
+        definition = json.load(file)
+    chain = definition["chains"][0]
+    keep = int(len(chain["elements"]) * (1 - arguments.fraction))
+    chain["elements"] = chain["elements"][:keep]
+    chain["length"] = keep
+    with open(arguments.target, "w") as file:
+        json.dump(definition, file, indent=1)
+    print(f"chain {chain['scan_in']} cut to {keep} flops in {arguments.target}")
+
+
+def move_flop(arguments):
+    """Move one flop in the middle of the first chain by the given distance towards the middle of the die."""
+    with open(arguments.chains) as file:
+        chain = json.load(file)["chains"][0]
+    name = chain["elements"][len(chain["elements"]) // 2]["instance"]
+    written = name.replace("[", "\\[").replace("]", "\\]")
+    placed = re.compile(rf"^(\s*- {re.escape(written)} \S+ .*PLACED \( -?\d+ )(-?\d+)( \).*)$", re.DOTALL)
+    with open(arguments.source) as file:
+        lines = file.readlines()
+    dbu = 1000
+    height = 0
+    moved = 0
+    for index, line in enumerate(lines):
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            dbu = int(line.split()[3])
+        if line.startswith("DIEAREA"):
+            height = int(line.split()[7])
+        match = placed.match(line)
+        if match and height:
+            y = int(match.group(2))
+            step = int(arguments.microns * dbu)
+            y = y - step if y > height // 2 else y + step
+            lines[index] = f"{match.group(1)}{y}{match.group(3)}"
+            moved += 1
+    if moved != 1:
+        raise SystemExit(f"{name}: found {moved} times in {arguments.source}")
+    with open(arguments.target, "w") as file:
+        file.writelines(lines)
+    print(f"{name} moved {arguments.microns} um in {arguments.target}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(required=True)
+
+    command = commands.add_parser("raise-drop", help="set one rail's drop in a sign-off report")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--rail", default="VDD")
+    command.add_argument("--percent", type=float, required=True)
+    command.set_defaults(run=raise_drop)
+
+    command = commands.add_parser("remove-rail", help="take one rail's drop out of a sign-off report")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--rail", default="VSS")
+    command.set_defaults(run=remove_rail)
+
+    command = commands.add_parser("more-slvt", help="move cells of a DEF to SLVT")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--share", type=float, required=True)
+    command.set_defaults(run=more_slvt)
+
+    command = commands.add_parser("cut-chain", help="cut the first chain of a chain file short")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--fraction", type=float, required=True)
+    command.set_defaults(run=cut_chain)
+
+    command = commands.add_parser("move-flop", help="move one chain flop of a DEF north or south")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--chains", required=True)
+    command.add_argument("--microns", type=float, required=True)
+    command.set_defaults(run=move_flop)
+
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()
