@@ -143,144 +143,144 @@ sources.VDD = [
   ["M9", 675.0, 83.0]
 ]
 sources.VSS = [
-  ["M9", 50.0, 42.0],
-  ["M9", 50.0, 46.0],
-  ["M9", 50.0, 50.0],
-  ["M9", 50.0, 54.0],
-  ["M9", 50.0, 58.0],
-  ["M9", 50.0, 92.0],
-  ["M9", 50.0, 96.0],
-  ["M9", 50.0, 100.0],
-  ["M9", 50.0, 104.0],
-  ["M9", 50.0, 108.0],
-  ["M9", 100.0, 42.0],
-  ["M9", 100.0, 46.0],
-  ["M9", 100.0, 50.0],
-  ["M9", 100.0, 54.0],
-  ["M9", 100.0, 58.0],
-  ["M9", 100.0, 92.0],
-  ["M9", 100.0, 96.0],
-  ["M9", 100.0, 100.0],
-  ["M9", 100.0, 104.0],
-  ["M9", 100.0, 108.0],
-  ["M9", 150.0, 42.0],
-  ["M9", 150.0, 46.0],
-  ["M9", 150.0, 50.0],
-  ["M9", 150.0, 54.0],
-  ["M9", 150.0, 58.0],
-  ["M9", 150.0, 92.0],
-  ["M9", 150.0, 96.0],
-  ["M9", 150.0, 100.0],
-  ["M9", 150.0, 104.0],
-  ["M9", 150.0, 108.0],
-  ["M9", 200.0, 42.0],
-  ["M9", 200.0, 46.0],
-  ["M9", 200.0, 50.0],
-  ["M9", 200.0, 54.0],
-  ["M9", 200.0, 58.0],
-  ["M9", 200.0, 92.0],
-  ["M9", 200.0, 96.0],
-  ["M9", 200.0, 100.0],
-  ["M9", 200.0, 104.0],
-  ["M9", 200.0, 108.0],
-  ["M9", 250.0, 42.0],
-  ["M9", 250.0, 46.0],
-  ["M9", 250.0, 50.0],
-  ["M9", 250.0, 54.0],
-  ["M9", 250.0, 58.0],
-  ["M9", 250.0, 92.0],
-  ["M9", 250.0, 96.0],
-  ["M9", 250.0, 100.0],
-  ["M9", 250.0, 104.0],
-  ["M9", 250.0, 108.0],
-  ["M9", 300.0, 42.0],
-  ["M9", 300.0, 46.0],
-  ["M9", 300.0, 50.0],
-  ["M9", 300.0, 54.0],
-  ["M9", 300.0, 58.0],
-  ["M9", 300.0, 92.0],
-  ["M9", 300.0, 96.0],
-  ["M9", 300.0, 100.0],
-  ["M9", 300.0, 104.0],
-  ["M9", 300.0, 108.0],
-  ["M9", 350.0, 42.0],
-  ["M9", 350.0, 46.0],
-  ["M9", 350.0, 50.0],
-  ["M9", 350.0, 54.0],
-  ["M9", 350.0, 58.0],
-  ["M9", 350.0, 92.0],
-  ["M9", 350.0, 96.0],
-  ["M9", 350.0, 100.0],
-  ["M9", 350.0, 104.0],
-  ["M9", 350.0, 108.0],
-  ["M9", 400.0, 42.0],
-  ["M9", 400.0, 46.0],
-  ["M9", 400.0, 50.0],
-  ["M9", 400.0, 54.0],
-  ["M9", 400.0, 58.0],
-  ["M9", 400.0, 92.0],
-  ["M9", 400.0, 96.0],
-  ["M9", 400.0, 100.0],
-  ["M9", 400.0, 104.0],
-  ["M9", 400.0, 108.0],
-  ["M9", 450.0, 42.0],
-  ["M9", 450.0, 46.0],
-  ["M9", 450.0, 50.0],
-  ["M9", 450.0, 54.0],
-  ["M9", 450.0, 58.0],
-  ["M9", 450.0, 92.0],
-  ["M9", 450.0, 96.0],
-  ["M9", 450.0, 100.0],
-  ["M9", 450.0, 104.0],
-  ["M9", 450.0, 108.0],
-  ["M9", 500.0, 42.0],
-  ["M9", 500.0, 46.0],
-  ["M9", 500.0, 50.0],
-  ["M9", 500.0, 54.0],
-  ["M9", 500.0, 58.0],
-  ["M9", 500.0, 92.0],
-  ["M9", 500.0, 96.0],
-  ["M9", 500.0, 100.0],
-  ["M9", 500.0, 104.0],
-  ["M9", 500.0, 108.0],
-  ["M9", 550.0, 42.0],
-  ["M9", 550.0, 46.0],
-  ["M9", 550.0, 50.0],
-  ["M9", 550.0, 54.0],
-  ["M9", 550.0, 58.0],
-  ["M9", 550.0, 92.0],
-  ["M9", 550.0, 96.0],
-  ["M9", 550.0, 100.0],
-  ["M9", 550.0, 104.0],
-  ["M9", 550.0, 108.0],
-  ["M9", 600.0, 42.0],
-  ["M9", 600.0, 46.0],
-  ["M9", 600.0, 50.0],
-  ["M9", 600.0, 54.0],
-  ["M9", 600.0, 58.0],
-  ["M9", 600.0, 92.0],
-  ["M9", 600.0, 96.0],
-  ["M9", 600.0, 100.0],
-  ["M9", 600.0, 104.0],
-  ["M9", 600.0, 108.0],
-  ["M9", 650.0, 42.0],
-  ["M9", 650.0, 46.0],
-  ["M9", 650.0, 50.0],
-  ["M9", 650.0, 54.0],
-  ["M9", 650.0, 58.0],
-  ["M9", 650.0, 92.0],
-  ["M9", 650.0, 96.0],
-  ["M9", 650.0, 100.0],
-  ["M9", 650.0, 104.0],
-  ["M9", 650.0, 108.0],
-  ["M9", 700.0, 42.0],
-  ["M9", 700.0, 46.0],
-  ["M9", 700.0, 50.0],
-  ["M9", 700.0, 54.0],
-  ["M9", 700.0, 58.0],
-  ["M9", 700.0, 92.0],
-  ["M9", 700.0, 96.0],
-  ["M9", 700.0, 100.0],
-  ["M9", 700.0, 104.0],
-  ["M9", 700.0, 108.0]
+  ["M9", 50.0, 17.0],
+  ["M9", 50.0, 21.0],
+  ["M9", 50.0, 25.0],
+  ["M9", 50.0, 29.0],
+  ["M9", 50.0, 33.0],
+  ["M9", 50.0, 67.0],
+  ["M9", 50.0, 71.0],
+  ["M9", 50.0, 75.0],
+  ["M9", 50.0, 79.0],
+  ["M9", 50.0, 83.0],
+  ["M9", 100.0, 17.0],
+  ["M9", 100.0, 21.0],
+  ["M9", 100.0, 25.0],
+  ["M9", 100.0, 29.0],
+  ["M9", 100.0, 33.0],
+  ["M9", 100.0, 67.0],
+  ["M9", 100.0, 71.0],
+  ["M9", 100.0, 75.0],
+  ["M9", 100.0, 79.0],
+  ["M9", 100.0, 83.0],
+  ["M9", 150.0, 17.0],
+  ["M9", 150.0, 21.0],
+  ["M9", 150.0, 25.0],
+  ["M9", 150.0, 29.0],
+  ["M9", 150.0, 33.0],
+  ["M9", 150.0, 67.0],
+  ["M9", 150.0, 71.0],
+  ["M9", 150.0, 75.0],
+  ["M9", 150.0, 79.0],
+  ["M9", 150.0, 83.0],
+  ["M9", 200.0, 17.0],
+  ["M9", 200.0, 21.0],
+  ["M9", 200.0, 25.0],
+  ["M9", 200.0, 29.0],
+  ["M9", 200.0, 33.0],
+  ["M9", 200.0, 67.0],
+  ["M9", 200.0, 71.0],
+  ["M9", 200.0, 75.0],
+  ["M9", 200.0, 79.0],
+  ["M9", 200.0, 83.0],
+  ["M9", 250.0, 17.0],
+  ["M9", 250.0, 21.0],
+  ["M9", 250.0, 25.0],
+  ["M9", 250.0, 29.0],
+  ["M9", 250.0, 33.0],
+  ["M9", 250.0, 67.0],
+  ["M9", 250.0, 71.0],
+  ["M9", 250.0, 75.0],
+  ["M9", 250.0, 79.0],
+  ["M9", 250.0, 83.0],
+  ["M9", 300.0, 17.0],
+  ["M9", 300.0, 21.0],
+  ["M9", 300.0, 25.0],
+  ["M9", 300.0, 29.0],
+  ["M9", 300.0, 33.0],
+  ["M9", 300.0, 67.0],
+  ["M9", 300.0, 71.0],
+  ["M9", 300.0, 75.0],
+  ["M9", 300.0, 79.0],
+  ["M9", 300.0, 83.0],
+  ["M9", 350.0, 17.0],
+  ["M9", 350.0, 21.0],
+  ["M9", 350.0, 25.0],
+  ["M9", 350.0, 29.0],
+  ["M9", 350.0, 33.0],
+  ["M9", 350.0, 67.0],
+  ["M9", 350.0, 71.0],
+  ["M9", 350.0, 75.0],
+  ["M9", 350.0, 79.0],
+  ["M9", 350.0, 83.0],
+  ["M9", 400.0, 17.0],
+  ["M9", 400.0, 21.0],
+  ["M9", 400.0, 25.0],
+  ["M9", 400.0, 29.0],
+  ["M9", 400.0, 33.0],
+  ["M9", 400.0, 67.0],
+  ["M9", 400.0, 71.0],
+  ["M9", 400.0, 75.0],
+  ["M9", 400.0, 79.0],
+  ["M9", 400.0, 83.0],
+  ["M9", 450.0, 17.0],
+  ["M9", 450.0, 21.0],
+  ["M9", 450.0, 25.0],
+  ["M9", 450.0, 29.0],
+  ["M9", 450.0, 33.0],
+  ["M9", 450.0, 67.0],
+  ["M9", 450.0, 71.0],
+  ["M9", 450.0, 75.0],
+  ["M9", 450.0, 79.0],
+  ["M9", 450.0, 83.0],
+  ["M9", 500.0, 17.0],
+  ["M9", 500.0, 21.0],
+  ["M9", 500.0, 25.0],
+  ["M9", 500.0, 29.0],
+  ["M9", 500.0, 33.0],
+  ["M9", 500.0, 67.0],
+  ["M9", 500.0, 71.0],
+  ["M9", 500.0, 75.0],
+  ["M9", 500.0, 79.0],
+  ["M9", 500.0, 83.0],
+  ["M9", 550.0, 17.0],
+  ["M9", 550.0, 21.0],
+  ["M9", 550.0, 25.0],
+  ["M9", 550.0, 29.0],
+  ["M9", 550.0, 33.0],
+  ["M9", 550.0, 67.0],
+  ["M9", 550.0, 71.0],
+  ["M9", 550.0, 75.0],
+  ["M9", 550.0, 79.0],
+  ["M9", 550.0, 83.0],
+  ["M9", 600.0, 17.0],
+  ["M9", 600.0, 21.0],
+  ["M9", 600.0, 25.0],
+  ["M9", 600.0, 29.0],
+  ["M9", 600.0, 33.0],
+  ["M9", 600.0, 67.0],
+  ["M9", 600.0, 71.0],
+  ["M9", 600.0, 75.0],
+  ["M9", 600.0, 79.0],
+  ["M9", 600.0, 83.0],
+  ["M9", 650.0, 17.0],
+  ["M9", 650.0, 21.0],
+  ["M9", 650.0, 25.0],
+  ["M9", 650.0, 29.0],
+  ["M9", 650.0, 33.0],
+  ["M9", 650.0, 67.0],
+  ["M9", 650.0, 71.0],
+  ["M9", 650.0, 75.0],
+  ["M9", 650.0, 79.0],
+  ["M9", 650.0, 83.0],
+  ["M9", 700.0, 17.0],
+  ["M9", 700.0, 21.0],
+  ["M9", 700.0, 25.0],
+  ["M9", 700.0, 29.0],
+  ["M9", 700.0, 33.0],
+  ["M9", 700.0, 67.0],
+  ["M9", 700.0, 71.0],
+  ["M9", 700.0, 75.0],
+  ["M9", 700.0, 79.0],
+  ["M9", 700.0, 83.0]
 ]

@@ -1,5 +1,6 @@
 # Bump feed points of the top for sign-off, written to signoff/dtf_top.bumps.toml
-# VDD bumps lie at (25 + 50i, 25 + 50j) um and VSS bumps 25 um further in x and y. Each bump feeds
+# VDD bumps lie at (25 + 50i, 25 + 50j) um and VSS bumps 25 um further east in the same rows, so
+# that both rails have a row 6 um from the hit tables, the densest power of the die. Each bump feeds
 # the M9 strap of its net through a 16 um pad, so it gives five points along that strap, 4 um apart.
 read_db build/top/floorplan/dtf_top.odb
 set block [ord::get_db_block]
@@ -20,10 +21,10 @@ proc on_strap {net x y} {
 }
 
 set lines {}
-foreach {net first} {VDD 25.0 VSS 50.0} {
+foreach {net first_x} {VDD 25.0 VSS 50.0} {
   set points {}
-  for {set x $first} {$x < $width - 8.0} {set x [expr {$x + 50.0}]} {
-    for {set y $first} {$y < $height - 8.0} {set y [expr {$y + 50.0}]} {
+  for {set x $first_x} {$x < $width - 8.0} {set x [expr {$x + 50.0}]} {
+    for {set y 25.0} {$y < $height - 8.0} {set y [expr {$y + 50.0}]} {
       foreach step {-8 -4 0 4 8} {
         set point_y [expr {$y + $step}]
         if {![on_strap $net $x $point_y]} { error "no $net strap on M9 at ($x, $point_y)" }
