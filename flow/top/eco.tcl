@@ -47,9 +47,11 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # Repair
-# New nets have no parasitics until the next extraction, so both repairs keep a margin.
+# New nets have no parasitics until the next extraction, so both repairs keep a margin. Setup
+# keeps 30 ps, because the tile's timing view folds its inner clock and data delays into one arc
+# that the derates don't reach, and flat timing read paths into the far tiles 17 ps worse.
 global_route -start_incremental
-repair_timing -setup -setup_margin 8
+repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 8
 
 # Legal places for new and resized cells alone
