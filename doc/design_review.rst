@@ -43,7 +43,8 @@ bench check of the sign-off command on commit 94ca992.
      - Each hit is read in the cycle its beat is due and the tiles start four cycles
        apart, which gives four cycles from read to tile.
      - read-to-tile assertion in the RTL, flat timing
-     - assertion passes in every bench run; flat timing open
+     - closed: the assertion passes in every bench run, and flat timing of both levels
+       meets setup on every path into the tiles (make flat-timing)
    * - 4
      - The last results of crossing N reached the check after crossing N+2 had started
        loading the same bitmap buffer, and results of N and N+1 carried no crossing tag.
@@ -70,7 +71,7 @@ bench check of the sign-off command on commit 94ca992.
      - The project writes its own models of all three macros, which overwrite, hold a
        defined output while disabled and accept an injected fault.
      - gate-level BIST simulation, bist_ahb
-     - closed on placed netlists (gatesim-1); final netlist open
+     - closed: passes on the final netlists (gatesim-2, sign-off gatesim)
    * - 7
      - A tile under its estimate at M = 12 would have moved M to 16. The dispatcher and
        the result ports stop at four fits a cycle, so the extra multipliers add cells and
@@ -108,8 +109,9 @@ bench check of the sign-off command on commit 94ca992.
        drop is a few tenths of a percent.
      - medium
      - The 2.4% at the workload's power is split as 1.9% to the top and 0.5% to the tile.
-     - ir check at both levels
-     - open
+     - ir check at both levels, make ir-sum
+     - closed: top 1.66% and tile 0.21% on VDD, 2.33% at 1.25 times the power, with
+       both rails' bumps in the same rows
    * - 12
      - Top-level M6 straps over a tile run parallel to the tile's M6 supply straps and
        wires, and short wherever they miss a tile strap.
@@ -117,7 +119,7 @@ bench check of the sign-off command on commit 94ca992.
      - Over the tiles the top's grid starts at M7 and drops onto the tiles' M6 straps
        with V6 vias.
      - grid, routing and lvs checks of the top
-     - open
+     - closed: the top's grid, routing and lvs checks pass
    * - 13
      - The channel count left out 102 west-edge nets (AHB 88, TAP 6, top scan 8). The
        south channel then carried 364 nets, 83% of its M4 and M6 tracks.

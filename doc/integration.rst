@@ -165,14 +165,15 @@ Power and bumps
 ---------------
 
 The engine has one supply pair, VDD and VSS, with no power domains. The top brings them
-out as M9 straps for bumps on a 50 um grid over the outline, VDD and VSS offset by 25 um
-from each other (about 28 VDD and 26 VSS bumps, positions in Engine specification,
-Layers and power). The IR-drop budget of the block runs from the bumps to the cells and
+out as M9 straps for bumps on a 50 um grid over the outline, VDD and VSS in the same rows
+and offset by 25 um in x (28 bumps of each rail, positions in Engine specification,
+Layers and power, and in ``signoff/dtf_top.bumps.toml``). The IR-drop budget of the block runs from the bumps to the cells and
 assumes a bump on each grid point. Drop before the bumps is the chip's.
 
-The 13 SRAMs count at 20.4 mW together. The engine's total power at the sustained
-workload, and so the current per bump, is open until the power analysis of the final
-layout on the workload run's activity.
+The 13 SRAMs count at 20.4 mW together. At the sustained workload the engine takes
+130.7 mW, of which 108.5 mW is in the tiles and SRAMs, and one tile alone 7.29 mW (sign-off
+runs top-signoff-2 and tile-signoff-2), about 4.7 mW a VDD bump. The SRAM figures are the
+specification's, so these are estimates.
 
 Scan test
 ---------

@@ -513,9 +513,11 @@ vias. Top-level M6 there would run alongside the tiles' own M6 and short against
 M8 and M9 carry power only.
 
 VDD and VSS bumps each lie on a 50 um grid over the outline, offset from each other by
-25 um in x and y, and feed the M9 straps. With VDD at (25 + 50i, 25 + 50j) um and VSS at
-(50 + 50i, 50 + 50j) um, the first-cut outline of 680 by 113 um takes 14 x 2 = 28 VDD
-bumps and 13 x 2 = 26 VSS bumps. The final count follows the final outline.
+25 um in x, and feed the M9 straps. VDD sits at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 25 + 50j) um, so both rails have a row 6 um from the hit tables on the south
+side, where the power is densest. The final outline of 724.9 by 120.7 um takes
+14 x 2 = 28 bumps of each rail. A first placement with VSS also offset by 25 um in y put
+the hit tables 31 um from the nearest VSS bump, and VSS dropped 2.76% there.
 
 IR drop
 ~~~~~~~
@@ -530,7 +532,9 @@ The top gets the larger share because of the SRAMs. They count at 2.0 mW (256x64
 3 x 2.0 + 8 x 1.5 + 2 x 1.2 = 20.4 mW in 5,698 um2 of macro, about 3.6 W/mm2, all fed
 through the top's grid. A hardened tile's own drop is a few tenths of a percent. We
 check the top's drop first over the tiles and over the SRAM block. The logic's power
-comes from the workload run's activity and is open, as are both levels' drops.
+comes from the workload run's activity. The routed layout drops 1.66% (VDD) and 1.48%
+(VSS) at the top and 0.21% and 0.22% in the tile, which gives 2.33% on VDD at 1.25 times
+the power (sign-off runs dtf_top and dtf_tile and ``make ir-sum``, 2026-12-22).
 
 Cells
 ~~~~~

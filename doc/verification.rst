@@ -278,20 +278,21 @@ case                   bad input
 Status
 ------
 
-=========================================  ======
-item                                       status
-=========================================  ======
-reference model and cases                  open
-testbench, eleven runs on the RTL          open
-assertions in the RTL                      open
-bench on synthesized and final netlists    open
-scan shift simulation                      open
-BIST simulation                            open
-four-state simulation                      open
-coverage                                   open
-mutants                                    open
-equivalence in CI                          open
-flat timing                                open
-floorplan, scan and SLVT scripts           open
-channel use at global route                open
-=========================================  ======
+=========================================  ==============================================
+item                                       status (run)
+=========================================  ==============================================
+reference model and cases                  done, ``--selftest`` 0 failures
+testbench, eleven runs on the RTL          pass, 16 of 16 items (top-signoff-2)
+tile unit bench                            pass, two runs (mutants-2)
+assertions in the RTL                      pass in every bench run
+bench on synthesized and final netlists    pass, 22 of 22 (top-signoff-2, tile-signoff-2)
+scan shift simulation                      pass, 36 chains, final netlists (gatesim-2)
+BIST simulation                            pass, names an injected fault (gatesim-2)
+four-state simulation                      pass, final netlists and RTL (gatesim-2)
+coverage                                   pass at both levels (top-signoff-2, tile-signoff-2)
+mutants                                    top passes, tile 28 of 30 (mutants-2)
+equivalence in CI                          pass, both placed netlists (ci-2)
+flat timing                                see checks-1
+floorplan, scan and SLVT scripts           pass at placement and on the final layout
+channel use at global route                pass at placement (top-place-5)
+=========================================  ==============================================

@@ -15,3 +15,12 @@ ci-1,2026-12-22,dtf_top,placement (CI),76.2,0.0,2.6,3,,14193,92741
 top-place-5,2026-12-22,dtf_top,placement,32.3,0.0,1.8,4,,14265,94178
 top-route-1,2026-12-22,dtf_top,global route repair (stopped),-2024.7,-1545242.6,,174730,,,
 top-route-2,2026-12-22,dtf_top,routed and extracted,-23.6,-58.5,4.7,627,0,14865,98686
+top-route-3,2026-12-22,dtf_top,routed with ECO (flow),9.6,0.0,8.0,613,0,,
+top-signoff-1,2026-12-22,dtf_top,whole sign-off (FAIL),5.4,0.0,6.8,,0,14811,98093
+tile-signoff-2,2026-12-22,dtf_tile,whole sign-off (PASS),38.2,0.0,6.6,0,0,2809.6,16154
+mutants-2,2026-12-22,dtf_tile,mutants with unit bench,,,,,,,
+gatesim-2,2026-12-22,both,gate-level runs on final netlists,,,,,,,
+top-route-4,2026-12-22,dtf_top,routed with ECO margin 30 ps (flow),15.2,0.0,8.0,613,0,,
+top-signoff-2,2026-12-22,dtf_top,whole sign-off (OPEN on size),17.0,0.0,6.8,,0,14811,98093
+checks-1,2026-12-22,both,flat timing and own checks,3.5,0.0,6.8,,,,
+ci-2,2026-12-22,both,CI on a clean clone (pass),,,,,,,

@@ -13,3 +13,18 @@ dtf_tile,setup_slack_ns,0.03815
 dtf_tile,synth_cells,14666
 dtf_tile,timed_endpoints,27484
 dtf_tile,wire_length_um,68259.1
+dtf_top,bench_cycles,5058
+dtf_top,bench_fits_per_crossing,1440
+dtf_top,cell_area_um2,14810.7
+dtf_top,core_area_um2,85665.9
+dtf_top,die_area_um2,87487.7
+dtf_top,excepted_endpoints,1664
+dtf_top,exceptions,26
+dtf_top,hold_slack_ns,0.006759
+dtf_top,max_delays_ns,71.16
+dtf_top,period_ns,1.25
+dtf_top,power_mw,130.707
+dtf_top,setup_slack_ns,0.017006
+dtf_top,synth_cells,69262
+dtf_top,timed_endpoints,141058
+dtf_top,wire_length_um,806625

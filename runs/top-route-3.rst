@@ -48,4 +48,4 @@ Sign-off (run dtf_top of 17:00) then passed slack (setup +5.4 ps, hold +6.8 ps),
 35.1 ps at TT) and IR drop. The project's flat timing of both levels (``make flat-timing``)
 read the same scan-in path 17 ps worse than sign-off, which times the tile by its Liberty view,
 and failed setup by 11.9 ps on two paths into ``u_tile7``. The ECO's setup margin was raised
-to 30 ps with a higher area allowance for those long wires (top-route-4).
+to 30 ps (top-route-4, in top-signoff-2.rst).
