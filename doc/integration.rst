@@ -232,5 +232,5 @@ The kit's SRAM views are typical-only (0.7 V, 25 C). Figures that rest on them a
 estimates: timing through an SRAM at the slow and fast corners, the top's Liberty
 where an arc passes an SRAM, the SRAMs' power (taken at the fixed figures of 2.0, 1.5 and
 1.2 mW), and the top's IR drop. The figures for timing, power, IR drop, cell counts,
-chain lengths and clock insertion delay are all open until the final layout of each level
-exists.
+chain lengths and clock insertion delay come from the final layouts (runs tile-signoff-2,
+top-signoff-2 and checks-1 in the README).

@@ -31,8 +31,9 @@ fitter tile    ``dtf_tile``  8       24,000 each       none
 =============  ============  ======  ================  ============
 
 The tile is hardened once and placed eight times. That makes 17,000 + 24,000 = 41,000
-unique cells and 17,000 + 8 x 24,000 = 209,000 placed ones. The estimates are open until
-the trial synthesis run record gives the real counts. The parameter that moves size most
+unique cells and 17,000 + 8 x 24,000 = 209,000 placed ones. Synthesis gives 14,666 cells
+a tile and 69,205 at the top, and the routed layouts hold 16,154 a tile and 98,093 at the
+top, or 227,325 in all (top-signoff-2). The parameter that moves size most
 is ``FIT_MULTIPLIERS`` (M), the number of 18x18 signed multipliers in a tile. The
 architecture allows 8 to 16 and we build 12 (see Throughput). If the tile at M = 12
 comes in under its estimate, the planned size is corrected and nothing is added. If it
@@ -238,8 +239,8 @@ and no fits. With M = 8 a tile fits every three cycles, and a crossing gets
 8 x 360 / 3 = 960 fits.
 
 The sustained workload run measures this as ``fits_per_crossing``, which must reach
-1,440 with no hit-stream back-pressure in steady state. That figure is open until the
-run exists.
+1,440 with no hit-stream back-pressure in steady state. The workload run reaches
+1,440 with no back-pressure (top-signoff-2).
 
 Read-to-tile latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +260,8 @@ cycle  where the hit is
 The longest flight is to T0 and T7, whose far edges lie 264 um from the centre's edge
 in the first cut (see Floorplan), so about 300 um from the seed registers. That is one
 buffered cycle on M4 and M6. An assertion in the RTL holds the five-cycle bound, and the
-flat timing run holds the path at the slow corner. Both are open.
+flat timing run holds the path at the slow corner. The assertion passes in every bench
+run, and flat timing meets every path into the tiles (checks-1).
 
 Floorplan
 ---------
@@ -304,7 +306,7 @@ Die
    rounds up to a first cut of about 680 um. The height is 89 + 2 x 12 = 113 um, and
    680 / 113 = 6.0 gives the 6:1 strip. The floorplan script derives the final outline
    from the hardened tile and the synthesized cell area, rounds the height down to whole
-   rows so that no channel exceeds 12 um, and prints it. The final outline is open.
+   rows so that no channel exceeds 12 um, and prints it. The final outline is 724.896 by 120.690 um.
 
 Centre
    The centre (132 by 113 um, 14,916 um2) holds all 13 SRAMs and all top-level cells
@@ -347,7 +349,8 @@ channel at 65%. The south channel therefore has no margin left against the aim.
 M2 has 12 / 0.036 = 333 tracks at its pitch, but the kit's track pattern gives seven in
 each 0.27 um row and the rail covers one, so about 266 are usable. We count M2 as spare
 and leave it out of the aim. The congestion report of the top's global route gives the
-real figures, which are open.
+real figures: the busiest mouth used 44% of its M4 and M6 tracks at placement
+(top-place-5).
 
 Pins
 ~~~~
@@ -468,8 +471,8 @@ and stitched in placement order after the first global placement. At each level 
 chain is within 5% of the longest, and no flop-to-flop hop is over 40 um. The 40 um rule
 is why all scanned top-level flops sit in the centre and the channels hold only
 buffers. The lockup latch is the negative-level ``DLLx1_ASAP7_75t_R``. The TAP's own
-flops are not scanned, because they hold ``test_mode``. Chain lengths, and so the shift
-time at 100 MHz, are open until the first stitched placement.
+flops are not scanned, because they hold ``test_mode``. Chains hold 845 or 846 flops in a tile
+and 4,172 or 4,173 at the top, so a full shift takes 4,173 cycles, 41.7 us at 100 MHz.
 
 Memory BIST
 ~~~~~~~~~~~

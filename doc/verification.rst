@@ -5,8 +5,8 @@ We verify the engine against Engine interface. A bit-exact reference model turns
 test case into stimulus and expected results, a self-checking testbench drives the
 design with them and compares, and assertions in the RTL watch the timing rules that the
 outputs alone do not show. The same bench runs on the RTL and on the netlists. Scan, BIST
-and reset behaviour get their own short simulations of the final netlists. None of the
-runs below exists yet, and all items are open.
+and reset behaviour get their own short simulations of the final netlists. The status table
+at the end gives the result of each item and the run that gave it.
 
 Reference model
 ---------------
