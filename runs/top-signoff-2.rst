@@ -66,3 +66,7 @@ die's 949 windows, as the command draws them, and 142,617 markers lie in rules t
 break too. The fakeram SRAMs have no layout and are black boxes in DRC and LVS, and their
 timing views are typical only. The run wrote the top's rows of ``runs/signoff.csv``
 (``--record``). It took 78 minutes on four threads.
+
+A rebuild of both levels from a clean clone of the landed files (``make tile-backend
+top-backend``, four threads, 14 minutes) gave final DEFs of both levels and a top netlist equal
+byte for byte to the ones signed off here.
