@@ -1,10 +1,10 @@
 # Disappearing-track finder fitter tile
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 15000
 
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.4
 
 [routing]
 top_layer = "M6"
@@ -22,3 +22,7 @@ period_ns = 1.25
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+max = 4860

@@ -1,10 +1,10 @@
 # Disappearing-track finder engine, top level
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 70000
 
 [limits]
-ir_drop_pct = 1.9
+ir_drop_pct = 2.0
 
 [routing]
 top_layer = "M7"
@@ -74,3 +74,7 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_fits_per_crossing"
 min = 1440
+
+[[goal]]
+figure = "die_area_um2"
+max = 87500
