@@ -400,14 +400,14 @@ module dtf_core (
   logic [7:0][2:0]  table_rvalid;
   logic [7:0][33:0] table_rdata;
 
-  // A loader writes one bank of its layer at a time, so both banks share its write data.
+  // A loader writes one bank of its layer at a time, so both banks share its write data. The
+  // register takes the stream's data in every cycle, since the SRAM's write enable a cycle later
+  // qualifies it, and an enable here would put the stream's valid on 64 loads behind the port.
   logic [3:0][63:0] table_write_data;
 
   for (genvar k = 0; k < 4; k++) begin : g_table_write
     always_ff @(posedge clk) begin
-      if (load_write[k]) begin
-        table_write_data[k] <= load_data[64*k +: 64];
-      end
+      table_write_data[k] <= load_data[64*k +: 64];
     end
   end
 

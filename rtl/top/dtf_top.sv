@@ -95,6 +95,12 @@ module dtf_top (
 
   assign scan_out[35:4] = tile_scan_out & {32{test_shift}};
 
+  // The far tiles' chains start up to 700 um from their ports. Opening the inputs only in scan shift
+  // keeps those routes out of the core clock's timing in the other modes, as for the outputs.
+  logic [35:4] tile_scan_in;
+
+  assign tile_scan_in = scan_in[35:4] & {32{test_shift}};
+
   // Pipeline
   logic [3:0]    hit_ready;
   logic          cfg_enable;
@@ -588,7 +594,7 @@ module dtf_top (
     .cfg_data    (west_cfg_data),
     .tile_id     (3'd0),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[7:4]),
+    .scan_in     (tile_scan_in[7:4]),
     .scan_out    (tile_scan_out[7:4])
   );
 
@@ -605,7 +611,7 @@ module dtf_top (
     .cfg_data    (west_cfg_data),
     .tile_id     (3'd1),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[11:8]),
+    .scan_in     (tile_scan_in[11:8]),
     .scan_out    (tile_scan_out[11:8])
   );
 
@@ -622,7 +628,7 @@ module dtf_top (
     .cfg_data    (west_cfg_data),
     .tile_id     (3'd2),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[15:12]),
+    .scan_in     (tile_scan_in[15:12]),
     .scan_out    (tile_scan_out[15:12])
   );
 
@@ -639,7 +645,7 @@ module dtf_top (
     .cfg_data    (west_cfg_data),
     .tile_id     (3'd3),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[19:16]),
+    .scan_in     (tile_scan_in[19:16]),
     .scan_out    (tile_scan_out[19:16])
   );
 
@@ -656,7 +662,7 @@ module dtf_top (
     .cfg_data    (east_cfg_data),
     .tile_id     (3'd4),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[23:20]),
+    .scan_in     (tile_scan_in[23:20]),
     .scan_out    (tile_scan_out[23:20])
   );
 
@@ -673,7 +679,7 @@ module dtf_top (
     .cfg_data    (east_cfg_data),
     .tile_id     (3'd5),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[27:24]),
+    .scan_in     (tile_scan_in[27:24]),
     .scan_out    (tile_scan_out[27:24])
   );
 
@@ -690,7 +696,7 @@ module dtf_top (
     .cfg_data    (east_cfg_data),
     .tile_id     (3'd6),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[31:28]),
+    .scan_in     (tile_scan_in[31:28]),
     .scan_out    (tile_scan_out[31:28])
   );
 
@@ -707,7 +713,7 @@ module dtf_top (
     .cfg_data    (east_cfg_data),
     .tile_id     (3'd7),
     .scan_en     (test_shift),
-    .scan_in     (scan_in[35:32]),
+    .scan_in     (tile_scan_in[35:32]),
     .scan_out    (tile_scan_out[35:32])
   );
 
