@@ -1,10 +1,9 @@
 Integration notes
 =================
 
-The engine is delivered as one hardened top level (``dtf_top``, about 680 by 113 um)
-that contains eight placed copies of the hardened fitter tile (``dtf_tile``) and 13
-SRAMs. It
-is meant to sit as a 6:1 strip between the front-end formatter on its south edge and the
+The engine is delivered as one hardened top level (``dtf_top``, 724.896 by 120.690 um)
+that contains eight placed copies of the hardened fitter tile (``dtf_tile``, 50.112 by
+96.93 um) and 13 SRAMs. It is meant to sit as a 6:1 strip between the front-end formatter on its south edge and the
 trigger-decision block on its north edge, with configuration and test reached from the
 west. Engine interface gives the ports, registers and behaviour, and Engine specification
 gives the floorplan, clocking and test structures that these notes refer to.

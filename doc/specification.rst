@@ -257,8 +257,8 @@ cycle  where the hit is
 4      flight in the channel, captured by the tile's input register
 =====  ===========================================================
 
-The longest flight is to T0 and T7, whose far edges lie 264 um from the centre's edge
-in the first cut (see Floorplan), so about 300 um from the seed registers. That is one
+The longest flight is to T0 and T7, whose far edges lie 224.6 um from the centre's edge
+(see Floorplan), so about 260 um from the seed registers. That is one
 buffered cycle on M4 and M6. An assertion in the RTL holds the five-cycle bound, and the
 flat timing run holds the path at the slow corner. The assertion passes in every bench
 run, and flat timing meets every path into the tiles (checks-1).
@@ -269,52 +269,57 @@ Floorplan
 ::
 
    west                                 north: cand_*                                    east
-   +-------------------------------------+------------+-------------------------------------+ 113
+   +-------------------------------------+------------+-------------------------------------+ 120.7
    | N channel: res_*, credits, scan_out |            | N channel: res_*, credits, scan_out |
-   +-------------------------------------+            +-------------------------------------+ 101
+   +-------------------------------------+            +-------------------------------------+ 108.8
    |   [ T0 ]  [ T1 ]  [ T2 ]  [ T3 ]    |   centre   |    [ T4 ]  [ T5 ]  [ T6 ]  [ T7 ]   |
-   +-------------------------------------+            +-------------------------------------+ 12
+   +-------------------------------------+            +-------------------------------------+ 11.9
    | S channel: seed_*, cfg_*, scan_in   |            | S channel: seed_*, cfg_*, scan_in   |
    +-------------------------------------+------------+-------------------------------------+ 0
-   0                                    270          402                                   672
+   0                                   230.7        494.2                                 724.9
    AHB, TAP, scan on the west edge       south: hit*, strip*, clk, rst_n          (um)
 
-The drawing and the table below are the first cut, from the estimated cell counts.
+====  =================  ====  =================
+tile  x (um)             tile  x (um)
+====  =================  ====  =================
+T0    6.048 to 56.160    T4    500.256 to 550.368
+T1    62.208 to 112.320  T5    556.416 to 606.528
+T2    118.368 to 168.480 T6    612.576 to 662.688
+T3    174.528 to 224.640 T7    668.736 to 718.848
+====  =================  ====  =================
 
-====  ===========  ====  ===========
-tile  x (um)       tile  x (um)
-====  ===========  ====  ===========
-T0    6 to 66      T4    408 to 468
-T1    72 to 132    T5    474 to 534
-T2    138 to 198   T6    540 to 600
-T3    204 to 264   T7    606 to 666
-====  ===========  ====  ===========
-
-The tiles span y = 12 to 101 um, between the two channels.
+The tiles span y = 11.88 to 108.81 um, between the two channels. The outline below was
+derived from the synthesized cell counts and has been fixed since RTL freeze, so a later
+netlist change moves no pin, tile or strap. The floorplan scripts take it as given and print
+the cells' share of the area at each run. The outline's goals are 4,860 um2 for a tile and
+87,500 um2 for the top.
 
 Tile
-   24,000 cells at 0.13 um2 are 3,120 um2 of cells. At 58% utilization that needs
-   3,120 / 0.58 = 5,380 um2. The tile is 89.1 um (330 rows of 0.27 um) high, which
-   makes it about 60 um wide, and we call it 60 by 89 um. Seed, config, clock, reset, scan-enable,
-   tile ID and scan-in pins are on the tile's south edge, and result, credit and scan-out
-   pins on its north edge.
+   The tile synthesizes to 14,666 cells, which are 2,629 um2 once every flop is a scan flop.
+   Its height is 359 rows of 0.27 um, 96.93 um, chosen so that the strip comes out at 6:1.
+   The core lies 1.08 um inside the die, so it is 94.77 um high, and 58% utilization asks
+   2,629 / 0.58 / 94.77 = 47.83 um of core width. With the margins that is 49.99 um, which
+   rounds up to 50.112 um in the 0.432 um steps where the sites meet the M3 and M5 tracks.
+   The tile is 50.112 by 96.93 um, 4,857 um2. Seed, config, clock, reset, scan-enable, tile
+   ID and scan-in pins are on its south edge, and result, credit and scan-out pins on its
+   north edge.
 
 Die
-   The tiles stand in one row in orientation R0, four on each side of the centre. One
-   side is 4 x 60 um of tiles and five 6 um gaps (at the die edge, between tiles and at
-   the centre), 270 um. Two sides and the 132 um centre give 672 um, which the plan
-   rounds up to a first cut of about 680 um. The height is 89 + 2 x 12 = 113 um, and
-   680 / 113 = 6.0 gives the 6:1 strip. The floorplan script derives the final outline
-   from the hardened tile and the synthesized cell area, rounds the height down to whole
-   rows so that no channel exceeds 12 um, and prints it. The final outline is 724.896 by 120.690 um.
+   The height is the tile and two channels of at most 12 um, rounded down to whole rows:
+   (96.93 + 24 - 2 x 1.08) / 0.27 gives 439 core rows, a core of 118.53 um and a die of
+   120.69 um, so each channel is 11.88 um. The tiles stand in one row in orientation R0,
+   four on each side of the centre, at a pitch of 56.16 um (a tile and a 6 um gap, rounded
+   up to 0.432 um steps) with 6.048 um gaps at the die edge and at the centre. One side is
+   therefore 6.048 + 3 x 56.16 + 50.112 + 6.048 = 230.688 um. Two sides and the 263.52 um
+   centre give 724.896 um, and the die is 724.896 by 120.69 um (87,488 um2, 6.01:1).
 
 Centre
-   The centre (132 by 113 um, 14,916 um2) holds all 13 SRAMs and all top-level cells
-   but the channel buffers. The SRAMs take 8 x 361.2 + 3 x 702.2 + 2 x 351.1 = 5,698 um2
-   and the 17,000 top cells 2,210 um2, which is (5,698 + 2,210) / 14,916 = 53% of the
-   centre. The floorplan script applies the 53% to the cells alone, in the area that the
-   SRAM block leaves with its pin channels and halos. Its centre width therefore follows
-   the synthesized cell count.
+   The centre (263.52 by 118.53 um) holds all 13 SRAMs and all top-level cells but the
+   channel buffers. The top synthesizes to 69,205 logic cells, 11,747 um2 with scan flops.
+   At the 53% start that is 22,164 um2, and the SRAM block with its pin channels and halos
+   takes 9,049 um2, so the centre needs (22,164 + 9,049) / 118.53 = 263.3 um of width, or
+   263.52 um in 0.432 um steps. The plan's first cut (17,000 top cells at 53% and a 132 um
+   centre) rested on the estimate, which synthesis exceeded four times over.
 
 The hit tables lie in two rows of four along the south side of the centre, next to the
 hit ports, and the doublet and neighbor lists form one row north of them. Each row is

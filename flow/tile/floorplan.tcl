@@ -10,14 +10,13 @@ read_constraints constraints/tile/tile.sdc
 source $platform/setRC.tcl
 
 # Outline
-# The height is fixed by the strip. The width gives the target utilization for the cells as they
-# will be once every flop is a scan flop, and is a whole number of 0.432 um steps, on the grid of
-# the sites and of the M3 and M5 tracks.
+# The outline is fixed at RTL freeze, so that a netlist change moves no pin or strap of the top. The
+# cells' share of the core is printed against the 58% start of the specification.
 set cell_area [area_with_scan]
 set core_height [expr {$die_height - 2 * $core_margin}]
-set core_width [expr {$cell_area / $target_utilization / $core_height}]
-set die_width [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]
-puts [format "outline: %.1f um2 of cells, die %.3f x %.3f um" $cell_area $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+puts [format "outline: %.1f um2 of cells, die %.3f x %.3f um, %.1f%% of the core" \
+  $cell_area $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

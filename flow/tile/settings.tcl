@@ -5,9 +5,9 @@
 # 12 um high, and its width is eight tiles, ten 6 um gaps and the centre, whose width is the top's
 # cell area at 53% plus the SRAM block over the centre's height. With 2,630 um2 of tile cells and
 # 11,740 um2 of top cells (scan flops counted), 359 rows give a tile of 50.1 x 96.93 um, a centre
-# of 263.5 um and a die of 724.9 x 120.69 um, which is 6.0:1. Each 1,000 um2 more at the top widens
-# the die by about 16 um (0.13 of aspect), and each row more or less moves it by 0.02 to 0.05.
+# of 263.5 um and a die of 724.9 x 120.69 um, which is 6.0:1. That outline is now fixed.
 set die_height [expr {359 * 0.27}]
+set die_width 50.112
 set core_margin 1.08
 set target_utilization 0.58
 set pin_layer M5

@@ -27,9 +27,9 @@ foreach inst [$block getInsts] {
 
 # Outline
 # The die is as high as a tile and its two channels, rounded down to whole rows so that no channel
-# exceeds 12 um. The centre spans the core's height, and its width gives the cells 53% of the area
-# that the SRAM block and its halo leave, or fits the block with 10 um of cells on each side if that
-# is wider. Four tiles and five gaps of at least 6 um lie on each side of it. Tiles and the centre
+# exceeds 12 um. The centre spans the core's height and has the fixed width of the settings, and the
+# cells' share of it is printed against the 53% start of the specification. Four tiles and five gaps
+# of at least 6 um lie on each side of it. Tiles and the centre
 # start on multiples of 0.432 um, where the sites meet the M5 tracks that the tile's pins lie on.
 set row 0.27
 set step 0.432
@@ -54,7 +54,6 @@ set sram_block_height [expr {2 * $height_128x64 + 2 * $sram_row_gap + $height_25
 set sram_area [expr {($sram_block_width + 2 * $macro_halo) * ($sram_block_height + 2 * $macro_halo)}]
 
 set area_width [expr {($cell_area / $centre_utilization + $sram_area) / $centre_height}]
-set centre_width [expr {ceil(max($area_width, $sram_block_width + 20.0) / $step) * $step}]
 set gap [expr {ceil($tile_gap / $step) * $step}]
 set tile_pitch [expr {ceil(($tile_width + $tile_gap) / $step) * $step}]
 set centre_x [expr {ceil(($gap + 3 * $tile_pitch + $tile_width + $tile_gap) / $step) * $step}]

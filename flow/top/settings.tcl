@@ -12,6 +12,8 @@ set aspect_ratio 6.0
 set aspect_tolerance 0.03
 set core_margin 1.08
 set centre_utilization 0.53
+# The centre's width was derived from the cell area at 53%, and is fixed since RTL freeze.
+set centre_width 263.520
 set macro_halo 1.0
 
 # SRAM block in the centre
@@ -21,6 +23,11 @@ set list_pin_channel 8.0
 set sram_gap 6.0
 set sram_row_gap 2.16
 set sram_south_margin 8.1
+
+# Bumps
+# One array at the bump pitch of the specification, centred on the die, with 16 um pads.
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # Signals route on M2 to M7, and M8 and M9 carry the supplies alone
 set routing_layers M2-M7
