@@ -24,6 +24,25 @@ def remove_rail(arguments):
         json.dump(report, file, indent=1)
 
 
+def pair_bumps(arguments):
+    """The bump pattern of the first routed layout: VDD at (25 + 50i, 25 + 50j) um and VSS 25 um east."""
+    with open(arguments.source) as file:
+        header = file.readline()
+        rows = [line.rstrip("\n").split(",") for line in file]
+    width = max(float(row[1]) for row in rows) + float(rows[0][3])
+    height = max(float(row[2]) for row in rows) + float(rows[0][3])
+    with open(arguments.target, "w") as file:
+        file.write(header)
+        x = 25.0
+        while x + 25.0 < width - 8.0:
+            y = 25.0
+            while y < height - 8.0:
+                file.write(f"VDD,{x:.3f},{y:.3f},16.0,5\n")
+                file.write(f"VSS,{x + 25.0:.3f},{y:.3f},16.0,5\n")
+                y += 50.0
+            x += 50.0
+
+
 def more_slvt(arguments):
     """Move logic cells to their SLVT twins, in file order, until they are the given share of the cells."""
     with open(arguments.source) as file:
@@ -104,6 +123,11 @@ def main():
     command.add_argument("target")
     command.add_argument("--rail", default="VSS")
     command.set_defaults(run=remove_rail)
+
+    command = commands.add_parser("pair-bumps", help="write the paired bump pattern over a bump table's outline")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.set_defaults(run=pair_bumps)
 
     command = commands.add_parser("more-slvt", help="move cells of a DEF to SLVT")
     command.add_argument("source")

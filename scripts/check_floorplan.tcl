@@ -225,6 +225,66 @@ set flow_level [[$tech findLayer $flow_top] getRoutingLevel]
 result layers [expr {![llength $above] && $flow_level <= $top_level}] \
   "flow routes $routing_layers, [llength $above] shapes above $top_layer (supplies $supply_layer) [lrange $above 0 3]"
 
+# Bumps of the top
+# Every pair of bumps, whatever their nets, stands at least the bump pitch apart, every pad lies on
+# the die, both rails have bumps, and each feed point of sign-off lies under a pad of its own net.
+if {$level eq "top"} {
+  set bumps {}
+  set table [open $::env(CHECK_BUMPS)]
+  gets $table
+  while {[gets $table line] >= 0} {
+    lassign [split $line ,] net x y pad
+    lappend bumps [list $net $x $y $pad]
+  }
+  close $table
+  set closest Inf
+  set outside 0
+  set counts [dict create VDD 0 VSS 0]
+  set die_width [microns [$die xMax]]
+  set die_height [microns [$die yMax]]
+  foreach bump $bumps {
+    lassign $bump net x y pad
+    dict incr counts $net
+    if {$x - $pad / 2 < 0 || $y - $pad / 2 < 0 || $x + $pad / 2 > $die_width || $y + $pad / 2 > $die_height} { incr outside }
+  }
+  for {set first 0} {$first < [llength $bumps]} {incr first} {
+    lassign [lindex $bumps $first] - x1 y1
+    for {set second [expr {$first + 1}]} {$second < [llength $bumps]} {incr second} {
+      lassign [lindex $bumps $second] - x2 y2
+      set closest [expr {min($closest, hypot($x2 - $x1, $y2 - $y1))}]
+    }
+  }
+  result bumps [expr {[llength $bumps] >= 2 && $closest >= $bump_pitch - 0.001 && !$outside && [dict get $counts VDD] && [dict get $counts VSS]}] \
+    [format "%d VDD and %d VSS bumps, closest pair %.2f um apart (at least %.0f), %d pads off the die" \
+      [dict get $counts VDD] [dict get $counts VSS] $closest $bump_pitch $outside]
+
+  set sources [open $::env(CHECK_BUMP_SOURCES)]
+  set source_text [read $sources]
+  close $sources
+  set points 0
+  set stray {}
+  foreach net {VDD VSS} {
+    set start [string first "sources.$net = \[" $source_text]
+    if {$start < 0} {
+      lappend stray "no $net list"
+      continue
+    }
+    set end [string first "\n\]" $source_text $start]
+    set list [string range $source_text $start $end]
+    foreach {- x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+      incr points
+      set under 0
+      foreach bump $bumps {
+        lassign $bump bump_net bump_x bump_y pad
+        if {$bump_net eq $net && abs($x - $bump_x) <= $pad / 2 && abs($y - $bump_y) <= $pad / 2} { set under 1 }
+      }
+      if {!$under} { lappend stray "$net ($x, $y)" }
+    }
+  }
+  result bump_joints [expr {$points > 0 && ![llength $stray]}] \
+    "$points feed points, [llength $stray] outside the pads of their net [lrange $stray 0 3]"
+}
+
 # Scan chains, traced through the placed or final netlist from the chain file of the placement
 if {$stage ne "floorplan"} {
   # Driver of a net ahead of any repair buffers

@@ -88,7 +88,8 @@ endef
 checks-selftest:
 	rm -rf $(CHECKS_SELFTEST)
 	mkdir -p $(CHECKS_SELFTEST)/constraints $(CHECKS_SELFTEST)/ir $(CHECKS_SELFTEST)/slvt/final $(CHECKS_SELFTEST)/slvt/place \
-	  $(CHECKS_SELFTEST)/chain/final $(CHECKS_SELFTEST)/chain/place $(CHECKS_SELFTEST)/hop/final $(CHECKS_SELFTEST)/hop/place
+	  $(CHECKS_SELFTEST)/chain/final $(CHECKS_SELFTEST)/chain/place $(CHECKS_SELFTEST)/hop/final $(CHECKS_SELFTEST)/hop/place \
+	  $(CHECKS_SELFTEST)/bumps/floorplan
 
 # Flat timing: the core clock period cut from 1,250 to 600 ps, which must fail setup by 500 ps or
 # more, and a tile parasitics file missing
@@ -123,4 +124,10 @@ checks-selftest:
 	$(call checks_expect_failure,final_slvt,CHECK_LOGS=$(CHECKS_SELFTEST)/slvt scripts/check_floorplan tile $(CHECKS_SELFTEST)/slvt final,^vt_mix +FAIL )
 	$(call checks_expect_failure,final_chain,CHECK_LOGS=$(CHECKS_SELFTEST)/chain scripts/check_floorplan tile $(CHECKS_SELFTEST)/chain final,^balance +FAIL )
 	$(call checks_expect_failure,final_hop,CHECK_LOGS=$(CHECKS_SELFTEST)/hop scripts/check_floorplan tile $(CHECKS_SELFTEST)/hop final,^hops +FAIL )
+
+# Bumps: the top's floorplan with the paired pattern of the first routed layout, VSS bumps 25 um east
+# of VDD bumps in the same rows
+	cp $(TOP)/floorplan/dtf_top.def $(CHECKS_SELFTEST)/bumps/floorplan/
+	python3 scripts/bad_inputs.py pair-bumps $(TOP)/floorplan/dtf_top.bumps.csv $(CHECKS_SELFTEST)/bumps/floorplan/dtf_top.bumps.csv
+	$(call checks_expect_failure,floorplan_bumps,CHECK_LOGS=$(CHECKS_SELFTEST)/bumps scripts/check_floorplan top $(CHECKS_SELFTEST)/bumps floorplan,^bumps +FAIL )
 	@echo "checks-selftest: pass, every check failed on its bad input"

@@ -1,7 +1,9 @@
-# Bump feed points of the top for sign-off, written to signoff/dtf_top.bumps.toml
-# VDD bumps lie at (25 + 50i, 25 + 50j) um and VSS bumps 25 um further east in the same rows, so
-# that both rails have a row 6 um from the hit tables, the densest power of the die. Each bump feeds
-# the M9 strap of its net through a 16 um pad, so it gives five points along that strap, 4 um apart.
+# Bump array of the top, written to signoff/dtf_top.bumps.toml for sign-off and to the floorplan
+# folder as a table for the floorplan checks
+# The bumps form one array at 50 um pitch, centred on the die, with VDD and VSS in a checkerboard,
+# so that no two bumps of any nets stand closer than 50 um. A pad is joined to every M9 strap of its
+# own net that it covers, along the pad's length, and those joints are the feed points.
+source flow/top/settings.tcl
 read_db build/top/floorplan/dtf_top.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -9,35 +11,62 @@ set die [$block getDieArea]
 set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 
-proc on_strap {net x y} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
+# Array
+set columns [expr {int(floor(($width - $bump_pad) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
+set first_x [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
+
+# M9 straps of each net, as x ranges with their y extent
+foreach net {VDD VSS} {
+  set straps($net) {}
+  foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      if {[$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax] && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} { return 1 }
+      lappend straps($net) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
   }
-  return 0
 }
 
-set lines {}
-foreach {net first_x} {VDD 25.0 VSS 50.0} {
-  set points {}
-  for {set x $first_x} {$x < $width - 8.0} {set x [expr {$x + 50.0}]} {
-    for {set y 25.0} {$y < $height - 8.0} {set y [expr {$y + 50.0}]} {
-      foreach step {-8 -4 0 4 8} {
-        set point_y [expr {$y + $step}]
-        if {![on_strap $net $x $point_y]} { error "no $net strap on M9 at ($x, $point_y)" }
-        lappend points [format {["M9", %.1f, %.1f]} $x $point_y]
+# Joints
+# Points stand every 2 um along a strap, from 1 um inside the pad's south edge to 1 um inside its
+# north edge, and only on straps that lie wholly under the pad.
+set half [expr {$bump_pad / 2}]
+set table [open build/top/floorplan/dtf_top.bumps.csv w]
+puts $table "net,x,y,pad,joints"
+foreach net {VDD VSS} { set points($net) {} }
+for {set column 0} {$column < $columns} {incr column} {
+  for {set row 0} {$row < $rows} {incr row} {
+    set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set x [expr {$first_x + $column * $bump_pitch}]
+    set y [expr {$first_y + $row * $bump_pitch}]
+    set joints 0
+    foreach strap $straps($net) {
+      lassign $strap west east south north
+      if {$west < $x - $half || $east > $x + $half} continue
+      if {$south > $y - $half || $north < $y + $half} continue
+      set strap_x [expr {($west + $east) / 2}]
+      for {set point_y [expr {$y - $half + 1.0}]} {$point_y <= $y + $half - 1.0 + 1e-6} {set point_y [expr {$point_y + 2.0}]} {
+        lappend points($net) [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        incr joints
       }
     }
+    if {$joints == 0} { error "no $net strap on M9 under the bump at ($x, $y)" }
+    puts $table [format "%s,%.3f,%.3f,%.1f,%d" $net $x $y $bump_pad $joints]
   }
-  lappend lines "sources.$net = \[\n  [join $points ",\n  "]\n\]"
-  puts "bumps: [expr {[llength $points] / 5}] $net bumps"
 }
+close $table
 
 set out [open signoff/dtf_top.bumps.toml w]
 puts $out "# Bump feed points of the top, written by flow/top/bumps.tcl from the floorplan ([format %.3f $width] x [format %.3f $height] um)"
+puts $out "# $columns x $rows bumps at [format %.0f $bump_pitch] um pitch from ([format %.3f $first_x], [format %.3f $first_y]) um, VDD where column plus row is even"
 puts $out "\[power\]"
-puts $out [join $lines \n]
+foreach net {VDD VSS} {
+  puts $out "sources.$net = \[\n  [join $points($net) ",\n  "]\n\]"
+}
 close $out
+foreach net {VDD VSS} {
+  puts "bumps: $net [llength $points($net)] joints"
+}
+puts "bumps: $columns x $rows at $bump_pitch um from ([format %.3f $first_x], [format %.3f $first_y]) um"

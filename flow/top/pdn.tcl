@@ -17,14 +17,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Whole die
-# The bumps lie on a 50 um grid for each rail, VDD at (25 + 50i, 25 + 50j) um and VSS 25 um further
-# in x and y. This offset centres a VDD strap on every x (M9) and y (M8) that ends in 5 um and a VSS
-# strap on every multiple of 10 um, so each bump has a strap of its own net through its middle.
-# flow/top/bumps.tcl checks that for every bump.
-set bump_offset 8.92
+# M8 and M9 carry the supplies alone, as wide straps with the least spacing that the deck allows for
+# them (1.8 um at 1 um). Each net then has a strap every 5.6 um, so every 16 um bump pad covers two
+# or three straps of its own net, and flow/top/bumps.tcl joins the pad to each of them along its
+# length. The specification derives the widths from the drop of the mesh.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $bump_offset
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $bump_offset
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 1.0
 
 # Vias
 # The kit's deck wants 45 nm between V6 cuts and wider spacing for V8 than the LEF states, so

@@ -65,7 +65,7 @@ $(TOP)/equiv.log: $(TOP)/place/dtf_top.v $(TOP)/synth/dtf_top.v $(TOP_RTL) $(TIL
 	grep -E 'Verdict' $@
 
 # Bump feed points for sign-off, a committed file that follows the outline
-signoff/dtf_top.bumps.toml: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl
+signoff/dtf_top.bumps.toml $(TOP)/floorplan/dtf_top.bumps.csv &: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl flow/top/settings.tcl
 	$(LAYOUT) flow/top/bumps.tcl > $(TOP)/floorplan/bumps.log 2>&1 || { tail -20 $(TOP)/floorplan/bumps.log; exit 1; }
 	grep -E '^bumps:' $(TOP)/floorplan/bumps.log
 
@@ -84,7 +84,7 @@ top-picture: runs/dtf_top_placed.png
 top-bumps: signoff/dtf_top.bumps.toml
 top: top-place top-report top-checks
 
-top-checks: $(TOP)/place/dtf_top.def
+top-checks: $(TOP)/place/dtf_top.def signoff/dtf_top.bumps.toml
 	scripts/check_floorplan top
 
 # The top's sign-off reads the constraints on the placed DEF before routing
