@@ -108,12 +108,12 @@ clean-tile:
 -include flow/tile/backend.mk
 -include flow/top/backend.mk
 
-# Sign-off: bench and design of every level, constraints of every level before routing
+# Sign-off: bench, mutants and coverage of every level, constraints of every level before routing
 tile-bench:
-	signoff run -j $(THREADS) signoff/dtf_tile.toml --only lock,design,bench,mutants --out build/signoff/dtf_tile.bench
+	signoff run -j $(THREADS) signoff/dtf_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/dtf_tile.bench
 
 top-bench:
-	signoff run -j $(THREADS) signoff/dtf_top.toml --only lock,design,bench,mutants --out build/signoff/dtf_top.bench
+	signoff run -j $(THREADS) signoff/dtf_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/dtf_top.bench
 
 bench: tile-bench top-bench
 
