@@ -15,6 +15,9 @@ include tools/gatesim.mk
 # build/ may be a link to a cache; a clean checkout gets a plain folder
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi; mkdir -p build)
 
+# The flow's thread count is pinned, since routing follows it. Sign-off's jobs change no result.
+SIGNOFF_JOBS ?= 4
+
 TILE := build/tile
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=

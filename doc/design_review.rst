@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was read against the requirements by engineers who had no part in it, working
+The plan was read against the requirements by working
 concrete cases through it step by step and recomputing its budgets. Findings 1 to 13 come
 from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
-plan. The fixes below are in Engine specification and Engine interface. A finding is
-closed when the run or test named under "covered by" passes. The bench figures are from the
-bench check of the sign-off command on commit 94ca992.
+plan, and findings 14 and 15 from a reading of the first full pass. The fixes below are in
+Engine specification and Engine interface. A finding is closed when the run or test named
+under "covered by" passes. The bench figures are from the bench check of the sign-off
+command on commit 94ca992.
 
 .. list-table::
    :header-rows: 1

@@ -95,8 +95,9 @@ top the scan enable is ``scan_en`` qualified by ``test_mode``. ``tile_chains`` i
 ``dtf_top.chains.json`` gives for each of the 32 tile chains the top ports, the tile and its
 own ports, and the tile chain's length and polarity. Tile ``k`` takes ``scan_in[4k+4]`` to
 ``scan_in[4k+7]`` on its ``scan_in[0]`` to ``scan_in[3]``, and its ``scan_out`` bits reach
-the same bits of ``scan_out`` through AND gates on the scan enable, so the top adds no
-inversion.
+the same bits of ``scan_out``, both through AND gates on the scan enable, so the top adds no
+inversion. Outside scan shift the tile chains' ports are therefore held apart from the
+tiles, and no path from a scan port is timed at the core clock.
 
 Clocks
 ------

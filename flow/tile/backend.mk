@@ -64,8 +64,9 @@ tile-final-views: $(TILE_FINAL)/views/dtf_tile.lef $(addprefix $(TILE_FINAL)/vie
 tile-backend: tile-gds tile-final-views
 
 # Whole sign-off of the routed tile
+# SIGNOFF_FLAGS may add --release or --record.
 tile-signoff: $(TILE_FINAL)/dtf_tile.def $(TILE_FINAL)/dtf_tile.gds
-	signoff run -j $(THREADS) signoff/dtf_tile.toml --out build/signoff/dtf_tile
+	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_tile
 
 # Routed layout picture for the README, a committed file drawn from the final DEF
 runs/dtf_tile_routed.png: $(TILE_FINAL)/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py
