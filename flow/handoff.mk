@@ -11,7 +11,7 @@ HANDOFF_TILE_VIEWS := $(TILE_FINAL)/views
 HANDOFF_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 HANDOFF_SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram_256x64.lef fakeram7_256x32.lef)
 
-.PHONY: handoff handoff-tile handoff-top handoff-selftest
+.PHONY: handoff handoff-tile handoff-top handoff-check handoff-pin-map handoff-selftest
 
 # Tile: final layout, netlist, parasitics and views as the back end wrote them
 HANDOFF_TILE_COPIES := $(addprefix $(HANDOFF_TILE)/,dtf_tile.gds dtf_tile.v dtf_tile.spef)
@@ -25,17 +25,54 @@ $(HANDOFF_TILE_VIEW_COPIES): $(HANDOFF_TILE)/%: $(HANDOFF_TILE_VIEWS)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Constraints of each mode, with the files that they source beside them
-HANDOFF_TILE_SDC := $(addprefix $(HANDOFF_TILE)/sdc/,$(addsuffix .sdc,$(HANDOFF_MODES)) tile.sdc)
-HANDOFF_TOP_SDC := $(addprefix $(HANDOFF_TOP)/sdc/,$(addsuffix .sdc,$(HANDOFF_MODES)) clocks.sdc ports.sdc crossings.sdc)
+# Constraints of each mode and corner, in plain SDC
+# The sign-off SDC counts port budgets from the clock arrival that its own helper measures. A timer
+# session reads it on the hand-off netlist and parasitics and writes it out as applied, with the arrival
+# at each reference register, and the generator turns that into delays from the clock port.
+HANDOFF_APPLIED := $(HANDOFF_LOGS)/applied
+HANDOFF_TIMER = openroad -no_splash -no_init -threads $(THREADS) -exit
+HANDOFF_KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+HANDOFF_SRAM_LIBS := $(addprefix $(HANDOFF_KIT_LIB)/,fakeram7_128x64.lib fakeram_256x64.lib fakeram7_256x32.lib)
+HANDOFF_TOP_MACRO_LEFS = $(HANDOFF_TILE)/dtf_tile.lef $(HANDOFF_SRAM_LEFS)
+HANDOFF_CONSTRAINT_SESSION := scripts/handoff_constraints.tcl flow/common/libraries.tcl flow/common/checks.tcl
+HANDOFF_MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_TILE_SDC := $(foreach name,$(HANDOFF_MODE_CORNERS),$(HANDOFF_TILE)/sdc/$(name).sdc)
+HANDOFF_TOP_SDC := $(foreach name,$(HANDOFF_MODE_CORNERS),$(HANDOFF_TOP)/sdc/$(name).sdc)
 
-$(HANDOFF_TILE)/sdc/%.sdc: constraints/tile/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# handoff_applied LEVEL, MACRO_LEFS, MACRO_LIBS: one timer session on the stem's mode and corner
+define handoff_applied
+@mkdir -p $(@D)
+HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+  HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+  HANDOFF_MACRO_LEFS="$(2)" HANDOFF_MACRO_LIBS="$(3)" HANDOFF_OUT=$(HANDOFF_APPLIED)/$(1)_$* \
+  $(HANDOFF_TIMER) scripts/handoff_constraints.tcl > $(HANDOFF_APPLIED)/$(1)_$*.log 2>&1 \
+  || { grep -v STA-1212 $(HANDOFF_APPLIED)/$(1)_$*.log | tail -20; exit 1; }
+endef
 
-$(HANDOFF_TOP)/sdc/%.sdc: constraints/top/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(HANDOFF_APPLIED)/dtf_tile_%.sdc $(HANDOFF_APPLIED)/dtf_tile_%.arrivals $(HANDOFF_APPLIED)/dtf_tile_%.ports: \
+	$(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_TILE)/dtf_tile.spef $(wildcard constraints/tile/*.sdc) $(HANDOFF_CONSTRAINT_SESSION)
+	$(call handoff_applied,dtf_tile,,)
+
+$(HANDOFF_APPLIED)/dtf_top_%.sdc $(HANDOFF_APPLIED)/dtf_top_%.arrivals $(HANDOFF_APPLIED)/dtf_top_%.ports: \
+	$(HANDOFF_TOP)/dtf_top.v $(HANDOFF_TOP)/dtf_top.spef $(HANDOFF_TILE)/dtf_tile.lef $(HANDOFF_TILE_VIEW_COPIES) \
+	$(wildcard constraints/top/*.sdc) $(HANDOFF_CONSTRAINT_SESSION)
+	$(call handoff_applied,dtf_top,$(HANDOFF_TOP_MACRO_LEFS),$(HANDOFF_TILE)/dtf_tile_$(word 2,$(subst _, ,$*)).lib $(HANDOFF_SRAM_LIBS))
+
+# handoff_sdc LEVEL, CONSTRAINTS: the plain SDC of the stem's mode and corner
+define handoff_sdc
+@mkdir -p $(@D)
+scripts/handoff_sdc.py --applied $(HANDOFF_APPLIED)/$(1)_$*.sdc --arrivals $(HANDOFF_APPLIED)/$(1)_$*.arrivals \
+  --ports $(HANDOFF_APPLIED)/$(1)_$*.ports --level $(1) --mode $(word 1,$(subst _, ,$*)) \
+  --corner $(word 2,$(subst _, ,$*)) --source $(2)/$(word 1,$(subst _, ,$*)).sdc --out $@
+endef
+
+$(HANDOFF_TILE)/sdc/%.sdc: $(HANDOFF_APPLIED)/dtf_tile_%.sdc $(HANDOFF_APPLIED)/dtf_tile_%.arrivals \
+	$(HANDOFF_APPLIED)/dtf_tile_%.ports scripts/handoff_sdc.py
+	$(call handoff_sdc,dtf_tile,constraints/tile)
+
+$(HANDOFF_TOP)/sdc/%.sdc: $(HANDOFF_APPLIED)/dtf_top_%.sdc $(HANDOFF_APPLIED)/dtf_top_%.arrivals \
+	$(HANDOFF_APPLIED)/dtf_top_%.ports scripts/handoff_sdc.py
+	$(call handoff_sdc,dtf_top,constraints/top)
 
 # Chain definitions traced through the final netlist
 # The placement's chain file comes after the netlist, because the placement stage writes it
@@ -96,11 +133,56 @@ handoff-tile: $(HANDOFF_TILE_FILES)
 handoff-top: $(HANDOFF_TOP_FILES)
 
 # Checksums of everything handed over
+# Files of an earlier hand-off that make no longer writes are taken out of the folder first.
 $(HANDOFF)/manifest.sha256: $(HANDOFF_TILE_FILES) $(HANDOFF_TOP_FILES)
+	for file in $(filter-out $^,$(wildcard $(HANDOFF_TILE)/sdc/*.sdc $(HANDOFF_TOP)/sdc/*.sdc)); do rm -v $$file; done
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > manifest.sha256.new
 	mv $@.new $@
 
-handoff: $(HANDOFF)/manifest.sha256
+handoff: $(HANDOFF)/manifest.sha256 handoff-check
+
+# Timing with nothing but the kit and the hand-off folder
+# Each level's netlist and parasitics are read with each mode's SDC at the slow and the fast corner, in
+# a timer session of its own. A message from reading the SDC, an endpoint without a constraint, a
+# loaded driver without parasitics or a negative slack fails the check.
+HANDOFF_CHECK := $(HANDOFF_LOGS)/check
+HANDOFF_CHECK_CORNERS := slow fast
+HANDOFF_CHECK_TIMER = sta -no_splash -no_init -threads $(THREADS) -exit
+HANDOFF_CHECK_LOGS := $(foreach level,dtf_tile dtf_top,$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK)/$(level)_$(mode)_$(corner).log)))
+
+# handoff_check LEVEL, MODE, CORNER, SDC, OUT: one session, whose log is kept whatever its verdict
+define handoff_check
+CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_FOLDER=$(HANDOFF) \
+  CHECK_KIT=$(PLATFORM_DIR) CHECK_OUT=$(5) $(HANDOFF_CHECK_TIMER) scripts/handoff_check.tcl
+endef
+
+$(HANDOFF_CHECK)/dtf_tile_%.log: $(HANDOFF_TILE)/sdc/%.sdc $(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_TILE)/dtf_tile.spef \
+	scripts/handoff_check.tcl
+	@mkdir -p $(@D)
+	-$(call handoff_check,dtf_tile,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$(HANDOFF_CHECK)/dtf_tile_$*) > $@ 2>&1
+
+$(HANDOFF_CHECK)/dtf_top_%.log: $(HANDOFF_TOP)/sdc/%.sdc $(HANDOFF_TOP)/dtf_top.v $(HANDOFF_TOP)/dtf_top.spef \
+	$(HANDOFF_TILE_VIEW_COPIES) scripts/handoff_check.tcl
+	@mkdir -p $(@D)
+	-$(call handoff_check,dtf_top,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$(HANDOFF_CHECK)/dtf_top_$*) > $@ 2>&1
+
+handoff-check: $(HANDOFF_CHECK_LOGS)
+	@status=0; \
+	for log in $^; do \
+	  echo "== $$(basename $$log .log)"; \
+	  grep -hE '^(sdc|setup_check|parasitics|setup|hold|inputs|netlist) +(pass|FAIL) ' $$log | grep -vE '^(netlist|parasitics) +pass' || true; \
+	  grep -q '^handoff_check: .*all checks passed' $$log || { tail -3 $$log; status=1; }; \
+	done; \
+	if [ $$status = 0 ]; then echo "handoff-check: pass"; else echo "handoff-check: FAIL"; exit 1; fi
+
+# Pin map of each level in the integration notes, from the final DEF
+# The text names the run that made each DEF, which PIN_MAP_TILE_RUN and PIN_MAP_TOP_RUN give, for
+# example "the build of commit 7372c8d".
+handoff-pin-map: $(TILE_FINAL)/dtf_tile.def $(TOP_FINAL)/dtf_top.def scripts/pin_map.py
+	@test -n "$(PIN_MAP_TILE_RUN)" -a -n "$(PIN_MAP_TOP_RUN)" || { echo "handoff-pin-map: set PIN_MAP_TILE_RUN and PIN_MAP_TOP_RUN"; exit 1; }
+	scripts/pin_map.py --def $(TILE_FINAL)/dtf_tile.def --level dtf_tile --run "$(PIN_MAP_TILE_RUN)" --doc doc/integration.rst
+	scripts/pin_map.py --def $(TOP_FINAL)/dtf_top.def --level dtf_top --run "$(PIN_MAP_TOP_RUN)" --doc doc/integration.rst
 
 # Bad inputs, on which each generator must fail with the message given
 HANDOFF_BAD := $(HANDOFF)/selftest
@@ -115,7 +197,7 @@ define expect_failure
 @echo "handoff $(1): failed as expected" && sed 's/^/  /' $(HANDOFF_BAD)/$(1).log
 endef
 
-handoff-selftest: $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf_tile.def $(TILE)/place/dtf_tile.chains.json \
+handoff-selftest: $(HANDOFF_TILE)/sdc/func_slow.sdc scripts/handoff_check.tcl $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf_tile.def $(TILE)/place/dtf_tile.chains.json \
 	scripts/chain_defs.py scripts/tap_table.py rtl/top/jtag_tap.sv doc/interface.rst
 	@mkdir -p $(HANDOFF_BAD)
 	$(call expect_failure,chains_missing,chain_defs: .*none.chains.json: .*No such file,scripts/chain_defs.py \
@@ -144,3 +226,10 @@ handoff-selftest: $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf_tile.def $(TILE)/pl
 	@sed -E "s/(ID_VALUE += 32'h)1047_1001/\11047_2001/" rtl/top/jtag_tap.sv > $(HANDOFF_BAD)/jtag_tap_idcode.sv
 	$(call expect_failure,tap_idcode,tap_table: .*IDCODE reads 0x10472001 in the RTL,scripts/tap_table.py \
 	  --rtl $(HANDOFF_BAD)/jtag_tap_idcode.sv --doc doc/interface.rst --out $(HANDOFF_BAD)/tap_idcode.txt)
+	@sed 's/^set_load .*/&\nset_input_delay 100 -clock clk -max [get_ports {hit0_valid}]/' \
+	  $(HANDOFF_TILE)/sdc/func_slow.sdc > $(HANDOFF_BAD)/port_missing.sdc
+	$(call expect_failure,sdc_port_missing,^sdc +FAIL .*port .hit0_valid. not found,\
+	  $(call handoff_check,dtf_tile,func,slow,$(HANDOFF_BAD)/port_missing.sdc,$(HANDOFF_BAD)/port_missing))
+	@grep -v '^set_output_delay .*res_data' $(HANDOFF_TILE)/sdc/func_slow.sdc > $(HANDOFF_BAD)/output_unconstrained.sdc
+	$(call expect_failure,sdc_output_unconstrained,^setup_check +FAIL .*unconstrained endpoints.*res_data,\
+	  $(call handoff_check,dtf_tile,func,slow,$(HANDOFF_BAD)/output_unconstrained.sdc,$(HANDOFF_BAD)/output_unconstrained))
