@@ -32,28 +32,101 @@ file                           content                                          
                                and scan-enable trees, without fill and taps
 ``LEVEL.spef``                 parasitics of the final layout, one RC corner    ``extract_parasitics`` in ``finish.tcl``
                                from the kit's extraction rules
-``sdc/MODE.sdc``               constraints of ``func``, ``shift``, ``bist``     copies of ``constraints/LEVEL/``
-                               and ``jtag``, with the files that they source
+``sdc/MODE_CORNER.sdc``        plain SDC of ``func``, ``shift``, ``bist`` and   ``scripts/handoff_sdc.py``, from the
+                               ``jtag`` at the slow, typical and fast corners   sign-off SDC as a timer applies it to the
+                                                                                final netlist and SPEF
+                                                                                (``scripts/handoff_constraints.tcl``)
 ``LEVEL.chains.json``          scan chain definitions                           ``scripts/chain_defs.py``
 ``dtf_top.tap.txt``            TAP instruction table                            ``scripts/tap_table.py``
 =============================  ===============================================  ==========================================
 
 The timing models carry no port drivers or loads of their own, so the chip's constraints
 must supply them. Every top-level model passes through SRAM views that are
-typical only, so its arcs through an SRAM are estimates at the slow and fast corners. The
-port delays in the SDC files count from the mean clock arrival at the registers, which the
-procedure ``at_mean_arrival`` finds in the layout. It comes from the sign-off installation
-(``/opt/signoff/sdc.tcl``), so a tool that reads these SDC files must have that file too.
+typical only, so its arcs through an SRAM are estimates at the slow and fast corners.
 
 The kit has no layout for its fakeram macros, only LEF and Liberty, so the top's GDS holds
 no layout of the SRAMs. A chip that uses real memories must put in layouts of the same
 footprint and pins.
 
-Both generated files begin with a line that names their generator and inputs. The
+Every generated file begins with a line that names its generator and inputs. The
 generators stop with an error rather than write a file that disagrees with its sources, and
 ``make handoff-selftest`` feeds them bad inputs (a missing, a cut-short and a reordered chain
 file, a TAP code missing from Engine interface or added to it, a changed IDCODE) and
-checks that each is refused.
+checks that each is refused. It also gives the timing check an SDC that names a port the
+tile doesn't have and one without the delays of ``res_data``, which must fail on the read and
+on the unconstrained outputs.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SDC files stand alone. They name only ports, clocks, library cells and
+instances of the hand-off netlist, and source nothing. Times are in ps and loads in fF, as in
+the kit's Liberty. Each file holds the clocks, uncertainty, derates, the mode's case
+analysis, port drivers and loads, port delays and the crossing bounds of the sign-off SDC.
+
+The port budgets of the specification count from the clock arrival at the block's port
+registers, which the block's own clock tree sets. Plain SDC counts port delays from the
+clock edge at the clock port, so every delay in a hand-off file is the budget plus that
+arrival. The arrival changes with the corner, which is why there is a file for each corner.
+Each file states the arrival it assumes in its header, with the register it was taken at.
+An input's ``-max`` adds the late (derated) arrival and its ``-min`` the early one, and an
+output's ``-max`` takes off the early arrival and its ``-min`` the late one. For example,
+the top's hit inputs have a 560 ps budget on ``clk``, so ``func_slow.sdc`` gives them
+``set_input_delay 982.8 -clock clk -max``. The arrivals in the functional mode are these
+(ps, early and late, the build of commit 7372c8d for the tile and a09e60f for the top):
+
+=========  ========  =============  =============  =============
+level      clock     slow           typical        fast
+=========  ========  =============  =============  =============
+dtf_tile   ``clk``   147.8, 179.6   110.4, 131.0   88.8, 106.4
+dtf_top    ``clk``   361.1, 422.8   274.0, 316.2   225.4, 257.6
+dtf_top    ``hclk``  195.8, 223.7   146.9, 168.1   121.3, 138.7
+dtf_top    ``tck``   193.9, 221.7   145.9, 166.7   120.5, 137.6
+=========  ========  =============  =============  =============
+
+A chip that balances its tree to the engine's port registers, as the Clocks section asks,
+sees the same arrival at its own registers, and the budgets then hold between them. Plain
+port delays get no clock reconvergence credit for the part of the tree that the port
+register shares with the reference register, so a port path reads up to a few ps worse with
+these files than with the sign-off SDC.
+
+``make handoff-check`` reads each level's netlist and SPEF from the hand-off folder with each
+mode's file at the slow and the fast corner, in a timer session of its own (``sta``,
+``scripts/handoff_check.tcl``) that loads nothing but the kit's Liberty, the kit's SRAM
+views and, at the top, the tile's Liberty from the hand-off folder. A check fails on any
+message while the SDC is read, on an endpoint that ``check_setup`` reports unconstrained, on
+a loaded driver without parasitics or on a negative slack. The check of the build of commit
+7372c8d (tile) and a09e60f (top) gave these worst slacks, in ps, with the sign-off runs
+tile-signoff-2 and top-signoff-2 in parentheses:
+
+=========  =============  ===============  =============  ===============  ============
+level      mode           setup, slow      hold, slow     setup, fast      hold, fast
+=========  =============  ===============  =============  ===============  ============
+dtf_tile   func, bist,    +28.3 (+38.2)    +28.8 (+27.5)  +117.0 (+127.2)  +6.2 (+6.6)
+           jtag
+dtf_tile   shift          +304.1 (+332.9)  +34.8 (+27.5)  +390.5 (+406.1)  +8.1 (+6.6)
+dtf_top    func, jtag     +13.0 (+17.0)    +32.9 (+31.5)  +294.1 (+287.0)  +8.0 (+6.8)
+dtf_top    bist           +14.3 (+17.1)    +34.6 (+31.5)  +293.3 (+287.0)  +8.0 (+6.8)
+dtf_top    shift          +111.0 (+137.0)  +39.4 (+31.5)  +454.3 (+460.7)  +9.0 (+6.8)
+=========  =============  ===============  =============  ===============  ============
+
+The figures differ from sign-off's mainly because sign-off extracts its own parasitics, while
+the hand-off SPEF is the router's extraction. On the same SPEF, the sign-off SDC and the
+hand-off file agree. The top's functional mode reads +13.0 ps setup and +32.9 ps hold at
+the slow corner with either. The tile's worst setup with the sign-off SDC is +29.6 ps on an
+internal path, and the hand-off file puts the ``seed_credit`` output path below it at
++28.3 ps, which is the reconvergence credit described above.
+
+The ``check_setup`` part of the check fails in ``shift`` at both levels (4,827 endpoints in
+the tile, 9,639 at the top) and in ``bist`` at the top (192 endpoints), where scan inputs
+and other endpoints are reported unconstrained. The cause is the kit's clock gate cells,
+whose clock arc carries the condition ``(ENA) + (!ENA * SE)``. With the test enable held by
+case analysis, the timer disables that arc, and the registers behind each gate lose their
+clock. Sign-off reads a copy of the sequential Liberty without the condition, and read with
+that copy the tile's shift mode has no unconstrained endpoint. The top's ``bist`` mode was
+not read with that copy. The hand-off ships no changed kit file, so these checks stay
+listed as failures, and the slacks of those modes above leave out the registers behind the
+clock gates.
 
 Chain definitions
 ~~~~~~~~~~~~~~~~~
@@ -138,7 +211,8 @@ Ports
 
 Budgets are the external delay at the port, as maximum input and output delay with a
 minimum of 0, in the modes ``func``, ``bist`` and ``jtag`` unless the table says
-otherwise. The constraints drive each input with ``BUFx4_ASAP7_75t_R`` and load each
+otherwise. They count from the clock arrival at the port registers, which the hand-off SDC
+adds to each delay (Hand-off constraints above). The constraints drive each input with ``BUFx4_ASAP7_75t_R`` and load each
 output with 10 fF.
 
 ================  ===================================  =====  ==========  ========  ========
@@ -157,9 +231,141 @@ scan              ``scan_en``, ``scan_in[35:0]``,      west   ``clk`` in  4 ns  
                   ``scan_out[35:0]``                          shift
 ================  ===================================  =====  ==========  ========  ========
 
-The stream and clock pins sit in the middle of their edges, over the centre region.
-``jtag_tdo`` and ``jtag_tdo_en`` are launched on the falling edge of ``tck``. The east
-edge has no pins. Pin counts and the floorplan are in Engine specification (Floorplan).
+``jtag_tdo`` and ``jtag_tdo_en`` are launched on the falling edge of ``tck``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The pin tables below come from each level's final DEF (``make handoff-pin-map``). The top's
+signal pins are on M4 along the west edge and on M5 along the south and north edges, and the
+tile's are on M5. The stream and clock pins sit in the middle of the south and north edges,
+over the centre region.
+
+.. Generated by scripts/pin_map.py from build/top/final/dtf_top.def, the build of commit a09e60f.
+
+``dtf_top`` measures 724.896 by 120.690 um, with its origin at the south-west corner, and has
+602 signal pins. Positions are pin centres in um, counted from the west end of the south and
+north edges and from the south end of the west and east edges.
+
+West edge, 167 pins:
+
+================  =========  =====  ====  =======  =======
+pin or bus        direction  layer  pins  from     to
+================  =========  =====  ====  =======  =======
+scan_in[35:0]     input      M4     36    1.596    11.964
+scan_en           input      M4     1     10.812   10.812
+jtag_tck          input      M4     1     12.252   12.252
+jtag_trst_n       input      M4     1     12.540   12.540
+jtag_tms          input      M4     1     12.828   12.828
+jtag_tdi          input      M4     1     13.116   13.116
+hclk              input      M4     1     13.404   13.404
+hresetn           input      M4     1     13.692   13.692
+ahb_hsel          input      M4     1     13.980   13.980
+ahb_hready        input      M4     1     14.268   14.268
+ahb_htrans[1:0]   input      M4     2     14.556   14.844
+ahb_hwrite        input      M4     1     15.132   15.132
+ahb_hsize[2:0]    input      M4     3     15.420   15.996
+ahb_haddr[11:0]   input      M4     12    16.284   19.452
+ahb_hwdata[31:0]  input      M4     32    19.740   28.668
+ahb_hrdata[31:0]  output     M4     32    98.652   107.580
+ahb_hresp         output     M4     1     107.868  107.868
+ahb_hreadyout     output     M4     1     108.156  108.156
+jtag_tdo_en       output     M4     1     108.444  108.444
+jtag_tdo          output     M4     1     108.732  108.732
+scan_out[35:0]    output     M4     36    109.020  119.100
+================  =========  =====  ====  =======  =======
+
+South edge, 305 pins:
+
+================  =========  =====  ====  =======  =======
+pin or bus        direction  layer  pins  from     to
+================  =========  =====  ====  =======  =======
+hit0_valid        input      M5     1     304.092  304.092
+hit0_last         input      M5     1     304.476  304.476
+hit0_ready        output     M5     1     304.860  304.860
+hit0_data[63:0]   input      M5     64    305.244  329.436
+hit2_valid        input      M5     1     329.820  329.820
+hit2_last         input      M5     1     330.204  330.204
+hit2_ready        output     M5     1     330.588  330.588
+hit2_data[63:0]   input      M5     64    330.972  355.164
+rst_n             input      M5     1     355.548  355.548
+clk               input      M5     1     355.932  355.932
+strip_valid       input      M5     1     356.316  356.316
+strip_last        input      M5     1     356.700  356.700
+strip_ready       output     M5     1     357.084  357.084
+strip_data[31:0]  input      M5     32    357.468  369.372
+hit1_valid        input      M5     1     369.756  369.756
+hit1_last         input      M5     1     370.140  370.140
+hit1_ready        output     M5     1     370.524  370.524
+hit1_data[63:0]   input      M5     64    370.908  395.100
+hit3_valid        input      M5     1     395.484  395.484
+hit3_last         input      M5     1     395.868  395.868
+hit3_ready        output     M5     1     396.252  396.252
+hit3_data[63:0]   input      M5     64    396.636  420.828
+================  =========  =====  ====  =======  =======
+
+North edge, 130 pins:
+
+================  =========  =====  ====  =======  =======
+pin or bus        direction  layer  pins  from     to
+================  =========  =====  ====  =======  =======
+cand_valid        output     M5     1     337.692  337.692
+cand_ready        input      M5     1     338.076  338.076
+cand_data[127:0]  output     M5     128   338.460  387.228
+================  =========  =====  ====  =======  =======
+
+The east edge has no signal pins.
+
+``VDD`` (power) has 71 shapes (71 on M9).
+``VSS`` (ground) has 72 shapes (72 on M9).
+
+.. End of the pin map of dtf_top.
+
+The tile's pins face the top's channels, with its inputs on the south edge and its results
+on the north edge.
+
+.. Generated by scripts/pin_map.py from build/tile/final/dtf_tile.def, the build of commit 7372c8d.
+
+``dtf_tile`` measures 50.112 by 96.930 um, with its origin at the south-west corner, and has 124
+signal pins. Positions are pin centres in um, counted from the west end of the south and north
+edges and from the south end of the west and east edges.
+
+The west edge has no signal pins.
+
+South edge, 70 pins:
+
+===============  =========  =====  ====  ======  ======
+pin or bus       direction  layer  pins  from    to
+===============  =========  =====  ====  ======  ======
+cfg_data[15:0]   input      M5     16    1.884   12.636
+scan_in[3:0]     input      M5     4     7.932   42.876
+cfg_addr[5:0]    input      M5     6     13.308  16.668
+cfg_valid        input      M5     1     17.340  17.340
+tile_id[2:0]     input      M5     3     18.012  20.028
+rst_n            input      M5     1     20.700  20.700
+scan_en          input      M5     1     21.372  21.372
+seed_valid       input      M5     1     22.044  22.044
+seed_data[35:0]  input      M5     36    22.716  48.252
+clk              input      M5     1     25.404  25.404
+===============  =========  =====  ====  ======  ======
+
+North edge, 54 pins:
+
+==============  =========  =====  ====  ======  ======
+pin or bus      direction  layer  pins  from    to
+==============  =========  =====  ====  ======  ======
+res_data[47:0]  output     M5     48    2.172   46.236
+scan_out[3:0]   output     M5     4     8.220   42.780
+res_valid       output     M5     1     47.100  47.100
+seed_credit     output     M5     1     47.964  47.964
+==============  =========  =====  ====  ======  ======
+
+The east edge has no signal pins.
+
+``VDD`` (power) has 18 shapes (18 on M6).
+``VSS`` (ground) has 18 shapes (18 on M6).
+
+.. End of the pin map of dtf_tile.
 
 Power and bumps
 ---------------
