@@ -116,16 +116,14 @@ the slow corner with either. The tile's worst setup with the sign-off SDC is +29
 internal path, and the hand-off file puts the ``seed_credit`` output path below it at
 +28.3 ps, which is the reconvergence credit described above.
 
-The ``check_setup`` part of the check fails in ``shift`` at both levels (4,827 endpoints in
-the tile, 9,639 at the top) and in ``bist`` at the top (192 endpoints), where scan inputs
-and other endpoints are reported unconstrained. The cause is the kit's clock gate cells,
-whose clock arc carries the condition ``(ENA) + (!ENA * SE)``. With the test enable held by
-case analysis, the timer disables that arc, and the registers behind each gate lose their
-clock. Sign-off reads a copy of the sequential Liberty without the condition, and read with
-that copy the tile's shift mode has no unconstrained endpoint. The top's ``bist`` mode was
-not read with that copy. The hand-off ships no changed kit file, so these checks stay
-listed as failures, and the slacks of those modes above leave out the registers behind the
-clock gates.
+The kit's clock gate cells carry the condition ``(ENA) + (!ENA * SE)`` on their clock arc.
+With the test enable held by case analysis, as in ``shift``, the timer drops that arc, and
+the registers behind each gate lose their clock and show up as unconstrained endpoints
+(4,827 in the tile's ``shift`` mode with the kit's own views). The check therefore reads
+run-time copies of the kit's sequential Liberty with that condition removed, which make
+writes beside its logs, and with them every mode of both levels is fully constrained. A
+chip team that times the engine with the kit's views in OpenSTA needs the same copy. The
+hand-off ships no changed kit file.
 
 Chain definitions
 ~~~~~~~~~~~~~~~~~
@@ -371,10 +369,14 @@ Power and bumps
 ---------------
 
 The engine has one supply pair, VDD and VSS, with no power domains. The top brings them
-out as M9 straps for bumps on a 50 um grid over the outline, VDD and VSS in the same rows
-and offset by 25 um in x (28 bumps of each rail, positions in Engine specification,
-Layers and power, and in ``signoff/dtf_top.bumps.toml``). The IR-drop budget of the block runs from the bumps to the cells and
-assumes a bump on each grid point. Drop before the bumps is the chip's.
+out as M9 straps, 1.8 um wide with a strap of each net every 5.6 um, for one bump array at
+50 um pitch centred on the die: 15 columns at x = 12.448 + 50i um and three rows at
+y = 10.345, 60.345 and 110.345 um, VDD where column plus row is even and VSS elsewhere, so
+23 VDD and 22 VSS bumps, and no two bumps of any nets closer than 50 um. Each 16 um pad is
+joined to the two or three M9 straps of its own net that it covers, along its whole length.
+``build/top/floorplan/dtf_top.bumps.csv`` lists the sites and ``signoff/dtf_top.bumps.toml``
+the joints. The IR-drop budget of the block runs from the bumps to the cells and assumes a
+bump on each site. Drop before the bumps is the chip's.
 
 The 13 SRAMs count at 20.4 mW together. At the sustained workload the engine takes
 130.7 mW, of which 108.5 mW is in the tiles and SRAMs, and one tile alone 7.29 mW (sign-off

@@ -154,16 +154,25 @@ HANDOFF_CHECK_LOGS := $(foreach level,dtf_tile dtf_top,$(foreach mode,$(HANDOFF_
 # handoff_check LEVEL, MODE, CORNER, SDC, OUT: one session, whose log is kept whatever its verdict
 define handoff_check
 CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(4) CHECK_FOLDER=$(HANDOFF) \
-  CHECK_KIT=$(PLATFORM_DIR) CHECK_OUT=$(5) $(HANDOFF_CHECK_TIMER) scripts/handoff_check.tcl
+  CHECK_KIT=$(PLATFORM_DIR) CHECK_SEQ_COPIES=$(HANDOFF_SEQ_COPIES) CHECK_OUT=$(5) $(HANDOFF_CHECK_TIMER) scripts/handoff_check.tcl
 endef
 
+# Sequential views without the clock gates' arc condition, for the check alone
+HANDOFF_SEQ_COPIES := $(HANDOFF_CHECK)/liberty
+HANDOFF_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,$(HANDOFF_SEQ_COPIES)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF_SEQ_LIBS): $(HANDOFF_SEQ_COPIES)/%: $(PLATFORM_DIR)/lib/NLDM/%
+	@mkdir -p $(@D)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+	! grep -q '(!ENA \* SE)' $@
+
 $(HANDOFF_CHECK)/dtf_tile_%.log: $(HANDOFF_TILE)/sdc/%.sdc $(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_TILE)/dtf_tile.spef \
-	scripts/handoff_check.tcl
+	scripts/handoff_check.tcl $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
 	-$(call handoff_check,dtf_tile,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$(HANDOFF_CHECK)/dtf_tile_$*) > $@ 2>&1
 
 $(HANDOFF_CHECK)/dtf_top_%.log: $(HANDOFF_TOP)/sdc/%.sdc $(HANDOFF_TOP)/dtf_top.v $(HANDOFF_TOP)/dtf_top.spef \
-	$(HANDOFF_TILE_VIEW_COPIES) scripts/handoff_check.tcl
+	$(HANDOFF_TILE_VIEW_COPIES) scripts/handoff_check.tcl $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
 	-$(call handoff_check,dtf_top,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$(HANDOFF_CHECK)/dtf_top_$*) > $@ 2>&1
 

@@ -496,8 +496,9 @@ def tile_connections(netlist, tile_definition, enable_source):
             what = f"{name} scan_in[{bit}]"
             in_inversions, gate = follow_to(netlist, netlist.net(name, f"scan_in[{bit}]"),
                                                ("port", f"scan_in[{port}]"), what)
-            if gate:
-                raise ChainError(f"{what}: passes gate {gate[0]}")
+            if gate and gate[1] != enable_source:
+                raise ChainError(f"{what}: gate {gate[0]} is not on the scan enable")
+            in_gate = gate
             what = f"scan_out[{port}]"
             out_inversions, gate = follow_to(netlist, f"scan_out[{port}]", ("pin", name, f"scan_out[{bit}]"), what)
             if gate and gate[1] != enable_source:
@@ -515,6 +516,7 @@ def tile_connections(netlist, tile_definition, enable_source):
                 "length": local["length"],
                 "lockup_latch_count": local["lockup_latch_count"],
                 "inverting": inverting,
+                "scan_in_gate": f"{netlist.cell(in_gate[0])} {in_gate[0]}, on the scan enable" if in_gate else None,
                 "scan_out_gate": f"{netlist.cell(gate[0])} {gate[0]}, on the scan enable" if gate else None,
             })
     return connections

@@ -54,10 +54,19 @@ if {[llength $missing]} {
   finish
 }
 
+# The kit's clock gates carry the condition (ENA) + (!ENA * SE) on their clock arc, which the
+# timer drops when the test enable is held by case analysis, and every register behind a gate
+# then loses its clock. The sequential views are therefore read from run-time copies without
+# that condition, which make writes beside the logs.
 set libraries {}
 foreach vt {RVT LVT SLVT} {
   foreach {group release suffix} {INVBUF 220122 .gz AO 211120 .gz OA 211120 .gz SIMPLE 211120 .gz SEQ 220123 {}} {
-    lappend libraries $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${release}.lib$suffix
+    set library asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${release}.lib$suffix
+    if {$group eq "SEQ"} {
+      lappend libraries $::env(CHECK_SEQ_COPIES)/$library
+    } else {
+      lappend libraries $kit/lib/NLDM/$library
+    }
   }
 }
 if {$level eq "dtf_top"} {
