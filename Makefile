@@ -52,8 +52,8 @@ $(TILE)/floorplan/dtf_tile.def $(TILE)/floorplan/dtf_tile.odb &: $(TILE)/floorpl
 	$(LAYOUT) flow/tile/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep -E '^(outline|scan|macros|supplies):' $(@D)/floorplan.log
 
-$(TILE)/place/inputs.sha: $(TILE)/floorplan/dtf_tile.odb $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/place.tcl \
-	constraints/tile/tile.sdc FORCE
+$(TILE)/place/inputs.sha: $(TILE)/floorplan/dtf_tile.odb $(COMMON_FLOW) flow/common/spares.tcl flow/tile/settings.tcl \
+	flow/tile/place.tcl constraints/tile/tile.sdc FORCE
 	$(content_stamp)
 
 $(TILE)/place/dtf_tile.def $(TILE)/place/dtf_tile.odb $(TILE)/place/dtf_tile.v &: $(TILE)/place/inputs.sha

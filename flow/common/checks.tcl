@@ -35,8 +35,28 @@ proc check_unconstrained {{mode ""}} {
     }
     if {![llength $rest]} { set text [string map [list $line ""] $text] }
   }
+
+  # Spare flops have their clock pins tied off on purpose, so a clock pin is passed over when a tie
+  # cell drives it. Any other unclocked register stops the stage.
+  set tied {}
+  foreach {line count names} [regexp -all -inline {Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.\n((?:  \S+\n?)+)} $text] {
+    set rest {}
+    foreach name $names {
+      set inst [[ord::get_db_block] findInst [file dirname $name]]
+      set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm [file tail $name]] getNet]}]
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+        lappend tied $name
+      } else {
+        lappend rest $name
+      }
+    }
+    if {![llength $rest]} { set text [string map [list $line ""] $text] }
+  }
+
   if {[regexp -line {^Warning: There (is|are) .*$} $text]} { error "timing setup$label is not clean:\n$text" }
   if {[llength $unloaded]} { puts "constraints: inputs that drive nothing$label: [join $unloaded {, }]" }
+  if {[llength $tied]} { puts "constraints: [llength $tied] spare flops with their clocks tied off$label" }
   puts "constraints: every endpoint constrained, every register clocked$label"
 }
 

@@ -10,6 +10,7 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
 
 global_placement -timing_driven -density $place_density -skip_io
+source flow/common/spares.tcl
 
 # Scan chains in placement order
 set flops [lmap inst [[ord::get_db_block] getInsts] {

@@ -23,3 +23,7 @@ set modes {func shift bist jtag}
 set place_density 0.68
 set max_hop 40.0
 set chain_count 4
+
+# Spare cell groups, about 1% of the tile's own cells, over the whole core
+set spare_share 0.01
+set spare_region ""

@@ -42,6 +42,7 @@ proc join_centre {} {
 }
 
 global_placement -timing_driven -density $place_density -skip_io
+source flow/common/spares.tcl
 
 # Scan chains in placement order
 # The chains follow legal positions, because global placement leaves cells over the macros' edges.

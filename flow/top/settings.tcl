@@ -39,3 +39,7 @@ set place_density 0.62
 set chain_count 4
 set stitch_hop 30.0
 set max_hop 40.0
+
+# Spare cell groups, about 1% of the top's own cells, in the centre's fence around the SRAMs
+set spare_share 0.01
+set spare_region centre

@@ -39,7 +39,7 @@ $(TOP)/floorplan/dtf_top.def $(TOP)/floorplan/dtf_top.odb &: $(TOP)/floorplan/in
 
 # Placement: global placement, scan chains, port buffers, repair, legal placement
 $(TOP)/place/inputs.sha: $(TOP)/floorplan/dtf_top.odb $(TOP_FLOW) $(TOP_VIEWS) $(TOP_SDC) flow/common/scan_stitch.tcl \
-	flow/top/scan_chains.tcl flow/top/place.tcl FORCE
+	flow/common/spares.tcl flow/top/scan_chains.tcl flow/top/place.tcl FORCE
 	$(content_stamp)
 
 $(TOP)/place/dtf_top.def $(TOP)/place/dtf_top.odb $(TOP)/place/dtf_top.v $(TOP)/place/dtf_top.chains.json &: \
