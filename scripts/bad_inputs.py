@@ -88,6 +88,40 @@ def move_flop(arguments):
     print(f"{name} moved {arguments.microns} um in {arguments.target}")
 
 
+def drop_spares(arguments):
+    """Take spare groups out of a DEF, with their tie nets, keeping the first few groups."""
+    spare = re.compile(r"^\s*- spare_(\d+)_\S+ ")
+    with open(arguments.source) as file:
+        lines = file.readlines()
+    kept = []
+    section = None
+    skipping = False
+    removed = {"COMPONENTS": 0, "NETS": 0}
+    for line in lines:
+        words = line.split()
+        if words and words[0] in ("COMPONENTS", "NETS"):
+            section = words[0]
+        elif words[:2] in (["END", "COMPONENTS"], ["END", "NETS"]):
+            section = None
+        if section and not skipping and (match := spare.match(line)) and int(match.group(1)) >= arguments.keep:
+            removed[section] += 1
+            skipping = not line.rstrip().endswith(";")
+            continue
+        if skipping:
+            skipping = not line.rstrip().endswith(";")
+            continue
+        kept.append(line)
+    for index, line in enumerate(kept):
+        words = line.split()
+        if len(words) == 3 and words[0] in removed and words[2] == ";":
+            kept[index] = f"{words[0]} {int(words[1]) - removed[words[0]]} ;\n"
+    if not removed["COMPONENTS"]:
+        raise SystemExit(f"no spare cells beyond group {arguments.keep} in {arguments.source}")
+    with open(arguments.target, "w") as file:
+        file.writelines(kept)
+    print(f"{removed['COMPONENTS']} spare cells and {removed['NETS']} nets taken out of {arguments.target}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(required=True)
@@ -123,6 +157,12 @@ def main():
     command.add_argument("--chains", required=True)
     command.add_argument("--microns", type=float, required=True)
     command.set_defaults(run=move_flop)
+
+    command = commands.add_parser("drop-spares", help="take spare groups out of a DEF")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--keep", type=int, default=0, help="groups kept, counted from the first")
+    command.set_defaults(run=drop_spares)
 
     arguments = parser.parse_args()
     arguments.run(arguments)

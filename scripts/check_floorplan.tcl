@@ -362,6 +362,52 @@ if {$stage ne "floorplan"} {
   result hops [expr {$longest_hop <= $max_hop}] [format "longest flop-to-flop hop %.1f um, at most %.0f" $longest_hop $max_hop]
 }
 
+# Spare cells
+# Groups are found by their names (spare_NN_*). Each holds the same mix as the first, with every
+# input on a tie cell's net, no output driving anything, and at the top every cell in the centre.
+# Together they are the level's spare share of its planned size, within a quarter either way. The
+# planned size counts synthesized cells, as the flow does when it sizes the groups, because repair
+# and the clock tree add buffers later (about 40% more cells at the top).
+if {$stage ne "floorplan"} {
+  set limits [open signoff/dtf_$level.limits.toml]
+  regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> planned_cells
+  close $limits
+  set spare_groups [dict create]
+  set tied_off 1
+  set driving {}
+  set spare_astray {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_(\S+)$} [$inst getName] -> group role]} continue
+    set master [[$inst getMaster] getName]
+    dict lappend spare_groups $group "$role $master"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied_off 0 }
+      } elseif {[$iterm isOutputSignal] && $net ne "NULL" && ![string match TIE* $master]} {
+        lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+    if {$level eq "top" && ![inside [$inst getBBox] $centre_boxes]} { lappend spare_astray [$inst getName] }
+  }
+  set spare_count 0
+  set mixed {}
+  set first_mix [lsort [lindex [dict values $spare_groups] 0]]
+  dict for {group members} $spare_groups {
+    incr spare_count [llength $members]
+    if {[lsort $members] ne $first_mix} { lappend mixed $group }
+  }
+  set share [expr {double($spare_count) / $planned_cells}]
+  set in_share [expr {abs($share / $spare_share - 1) <= 0.25}]
+  result spares [expr {[dict size $spare_groups] && $in_share && ![llength $mixed] && $tied_off && ![llength $driving] \
+      && ![llength $spare_astray]}] \
+    [format "%d groups, %d cells, %.2f%% of %d planned (%.0f%% within a quarter), %d groups off the first mix %s, inputs %s, %d outputs in use %s%s" \
+      [dict size $spare_groups] $spare_count [expr {100 * $share}] $planned_cells [expr {100 * $spare_share}] [llength $mixed] \
+      [lrange $mixed 0 3] [expr {$tied_off ? "tied" : "not all tied"}] [llength $driving] [lrange $driving 0 3] \
+      [expr {$level eq "top" ? ", [llength $spare_astray] cells outside the centre [lrange $spare_astray 0 3]" : ""}]]
+}
+
 if {$failures} {
   puts "check_floorplan: $failures checks failed"
   exit 1

@@ -123,4 +123,14 @@ checks-selftest:
 	$(call checks_expect_failure,final_slvt,CHECK_LOGS=$(CHECKS_SELFTEST)/slvt scripts/check_floorplan tile $(CHECKS_SELFTEST)/slvt final,^vt_mix +FAIL )
 	$(call checks_expect_failure,final_chain,CHECK_LOGS=$(CHECKS_SELFTEST)/chain scripts/check_floorplan tile $(CHECKS_SELFTEST)/chain final,^balance +FAIL )
 	$(call checks_expect_failure,final_hop,CHECK_LOGS=$(CHECKS_SELFTEST)/hop scripts/check_floorplan tile $(CHECKS_SELFTEST)/hop final,^hops +FAIL )
+
+# Spare cells: the tile's final DEF with every spare group taken out, and with half of them left
+	mkdir -p $(CHECKS_SELFTEST)/no_spares/final $(CHECKS_SELFTEST)/no_spares/place $(CHECKS_SELFTEST)/few_spares/final \
+	  $(CHECKS_SELFTEST)/few_spares/place
+	cp $(TILE)/place/dtf_tile.chains.json $(CHECKS_SELFTEST)/no_spares/place/
+	cp $(TILE)/place/dtf_tile.chains.json $(CHECKS_SELFTEST)/few_spares/place/
+	python3 scripts/bad_inputs.py drop-spares $(TILE)/final/dtf_tile.def $(CHECKS_SELFTEST)/no_spares/final/dtf_tile.def
+	python3 scripts/bad_inputs.py drop-spares $(TILE)/final/dtf_tile.def $(CHECKS_SELFTEST)/few_spares/final/dtf_tile.def --keep 7
+	$(call checks_expect_failure,final_no_spares,CHECK_LOGS=$(CHECKS_SELFTEST)/no_spares scripts/check_floorplan tile $(CHECKS_SELFTEST)/no_spares final,^spares +FAIL  0 groups)
+	$(call checks_expect_failure,final_few_spares,CHECK_LOGS=$(CHECKS_SELFTEST)/few_spares scripts/check_floorplan tile $(CHECKS_SELFTEST)/few_spares final,^spares +FAIL  7 groups)
 	@echo "checks-selftest: pass, every check failed on its bad input"
