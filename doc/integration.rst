@@ -225,6 +225,52 @@ decodes is missing from Engine interface, when the document lists a code that th
 leaves to BYPASS as anything but BYPASS, or when a length, the IDCODE value or Capture-IR
 differ.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs. They come in groups of eleven cells that
+stand side by side in one row, about 3.9 um long. In group ``NN`` the cells are these:
+
+=========================  ================================  =====  ==========================
+cell                       instances                         count  inputs on
+=========================  ================================  =====  ==========================
+``NAND2x1_ASAP7_75t_R``    ``spare_NN_nand2_0``, ``_1``      2      ``spare_NN_high``
+``NOR2x1_ASAP7_75t_R``     ``spare_NN_nor2_0``, ``_1``       2      ``spare_NN_low``
+``INVx2_ASAP7_75t_R``      ``spare_NN_inv_0``, ``_1``        2      ``spare_NN_low``
+``BUFx2_ASAP7_75t_R``      ``spare_NN_buf_0``                1      ``spare_NN_low``
+``AOI22x1_ASAP7_75t_R``    ``spare_NN_aoi22_0``              1      ``spare_NN_high``
+``DFFHQNx1_ASAP7_75t_R``   ``spare_NN_flop_0``               1      ``spare_NN_low`` (D, CLK)
+``TIELOx1_ASAP7_75t_R``    ``spare_NN_tie_low``              1      drives ``spare_NN_low``
+``TIEHIx1_ASAP7_75t_R``    ``spare_NN_tie_high``             1      drives ``spare_NN_high``
+=========================  ================================  =====  ==========================
+
+No output of a spare drives anything, so the spares take no part in the function. The gates
+and tie cells are marked dont_touch in the database, and every spare is fixed in place. The
+flop is a plain flop, not a scan flop, so it belongs to no chain, and its clock pin is tied
+low, so no clock tree reaches it. The flow's check for unclocked registers passes over a
+clock pin that a tie cell drives, which only the spare flops have, and prints their count.
+
+=========  ======  =====  ====================================================================
+level      groups  cells  where
+=========  ======  =====  ====================================================================
+dtf_tile   14      154    over the core, in three columns starting at x = 7.1, 23.1 and 39.1 um
+                          and five rows at y = 10.5, 29.4, 48.3, 67.2 and 86.1 um (the
+                          position at 39.1, 86.1 um is left out)
+dtf_top    64      704    in the centre's fence around the SRAM block: 28 on its west side
+                          (x = 237 to 303 um), 28 on its east side (x = 418 to 487 um), 5 in
+                          the band north of the SRAMs (y = 109.4 um) and 4 south of them
+                          (y = 4.3 um)
+=========  ======  =====  ====================================================================
+
+Every tile copy has its own 14 groups, so the engine holds 176 groups in all. The groups of a
+level are about 1% of its synthesized cells (the count that the planned sizes of 15,000 and
+70,000 cells use). Repair and the clock trees add cells later, so against the final layouts
+the spares are 0.94% of the tile's 16,333 cells and 0.71% of the top's 98,798. The exact
+place of each group is in the level's DEF and in its placement log (lines ``spares:``).
+
+To use a spare, move its inputs from the tie net to the new signals, connect its output,
+and route the changed nets again. Cells and base layers stay where they are.
+
 Estimates
 ---------
 

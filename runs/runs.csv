@@ -24,3 +24,5 @@ top-route-4,2026-12-22,dtf_top,routed with ECO margin 30 ps (flow),15.2,0.0,8.0,
 top-signoff-2,2026-12-22,dtf_top,whole sign-off (OPEN on size),17.0,0.0,6.8,,0,14811,98093
 checks-1,2026-12-22,both,flat timing and own checks,3.5,0.0,6.8,,,,
 ci-2,2026-12-22,both,CI on a clean clone (pass),,,,,,,
+spares-1,2026-12-22,dtf_tile,routed with spare cells (sign-off subset),25.4,0.0,7.1,,,2824.8,16333
+spares-1,2026-12-22,dtf_top,routed with spare cells (sign-off subset),-43.9,-102.1,7.0,,,14992,98798
