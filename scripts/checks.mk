@@ -130,4 +130,14 @@ checks-selftest:
 	cp $(TOP)/floorplan/dtf_top.def $(CHECKS_SELFTEST)/bumps/floorplan/
 	python3 scripts/bad_inputs.py pair-bumps $(TOP)/floorplan/dtf_top.bumps.csv $(CHECKS_SELFTEST)/bumps/floorplan/dtf_top.bumps.csv
 	$(call checks_expect_failure,floorplan_bumps,CHECK_LOGS=$(CHECKS_SELFTEST)/bumps scripts/check_floorplan top $(CHECKS_SELFTEST)/bumps floorplan,^bumps +FAIL )
+
+# Spare cells: the tile's final DEF with every spare group taken out, and with half of them left
+	mkdir -p $(CHECKS_SELFTEST)/no_spares/final $(CHECKS_SELFTEST)/no_spares/place $(CHECKS_SELFTEST)/few_spares/final \
+	  $(CHECKS_SELFTEST)/few_spares/place
+	cp $(TILE)/place/dtf_tile.chains.json $(CHECKS_SELFTEST)/no_spares/place/
+	cp $(TILE)/place/dtf_tile.chains.json $(CHECKS_SELFTEST)/few_spares/place/
+	python3 scripts/bad_inputs.py drop-spares $(TILE)/final/dtf_tile.def $(CHECKS_SELFTEST)/no_spares/final/dtf_tile.def
+	python3 scripts/bad_inputs.py drop-spares $(TILE)/final/dtf_tile.def $(CHECKS_SELFTEST)/few_spares/final/dtf_tile.def --keep 7
+	$(call checks_expect_failure,final_no_spares,CHECK_LOGS=$(CHECKS_SELFTEST)/no_spares scripts/check_floorplan tile $(CHECKS_SELFTEST)/no_spares final,^spares +FAIL  0 groups)
+	$(call checks_expect_failure,final_few_spares,CHECK_LOGS=$(CHECKS_SELFTEST)/few_spares scripts/check_floorplan tile $(CHECKS_SELFTEST)/few_spares final,^spares +FAIL  7 groups)
 	@echo "checks-selftest: pass, every check failed on its bad input"
