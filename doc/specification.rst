@@ -520,29 +520,56 @@ M7. Its straps cross the tiles' M6 supply straps at right angles and join them b
 vias. Top-level M6 there would run alongside the tiles' own M6 and short against them.
 M8 and M9 carry power only.
 
-VDD and VSS bumps each lie on a 50 um grid over the outline, offset from each other by
-25 um in x, and feed the M9 straps. VDD sits at (25 + 50i, 25 + 50j) um and VSS at
-(50 + 50i, 25 + 50j) um, so both rails have a row 6 um from the hit tables on the south
-side, where the power is densest. The final outline of 724.9 by 120.7 um takes
-14 x 2 = 28 bumps of each rail. A first placement with VSS also offset by 25 um in y put
-the hit tables 31 um from the nearest VSS bump, and VSS dropped 2.76% there.
+Bumps
+~~~~~
+
+The bumps form one array at the 50 um bump pitch over the outline, centred on the die:
+15 columns at x = 12.448 + 50i um and three rows at y = 10.345, 60.345 and 110.345 um, with
+VDD where column plus row is even and VSS elsewhere. That gives 23 VDD and 22 VSS bumps, and
+no two bumps of any nets stand closer than 50 um. The floorplan check measures the smallest
+distance over all pairs of bumps, whatever their nets, since a rule written per net passes a
+pattern in which the other rail's bumps sit 25 um away. The first routed layout had exactly
+that pattern (VSS 25 um east of VDD in the same rows), and the check fails on it.
+
+A bump's current enters the mesh through its pad's joints to the M9 straps of its net, and
+with a single strap under the pad about 1.2% of drop arose at that joint alone. The M8 and
+M9 straps are therefore 1.8 um wide, the most that the deck's 2 um width limit leaves room
+for, at the least spacing that it allows for such wide straps (1 um), so each net has a strap
+every 5.6 um. A 16 um pad then covers two or three straps of its net and is joined to each
+along its length, with a feed point every 2 um.
+
+We sized the straps with a resistor model of the M8/M9 mesh (``scripts/grid_estimate.py``):
+each strap cut into 1 um segments at 0.401 ohm a square, V8 arrays at every crossing of one
+net, the workload's power of every instance on its nearest M8 strap, and the bumps holding
+the straps under their pads at the supply. On the layout and power of run top-signoff-2 it
+reads:
+
+=================================================  ===============  ===============
+bumps and straps                                   VDD              VSS
+=================================================  ===============  ===============
+28 + 28 bumps 25 um apart, 1.6 um straps at 10 um  1.75%            1.65%
+45 bumps at 50 um, 1.6 um straps at 10 um          3.31%            3.25%
+45 bumps at 50 um, 1.8 um straps at 5.6 um         1.35%            1.39%
+=================================================  ===============  ===============
+
+For the first row, sign-off read 1.66% and 1.48%, so the model reads a little high. Its
+worst point lies in the centre at x = 368 um, between the hit tables, and hardly moves with
+the tiles' power, since the tiles lie under their own bumps.
 
 IR drop
 ~~~~~~~
 
 The limit is 3% static drop per rail at 1.25 times the sustained workload's power. Static
-drop scales with current, and at the workload's power the limit is 3 / 1.25 = 2.4%.
-The drops of the two levels add, and we share the 2.4% as 1.9% to the top and 0.5% to
-the tile.
+drop scales with current, and at the workload's power the limit is 3 / 1.25 = 2.4%. The
+drops of the two levels add, and we share the 2.4% as 2.0% to the top and 0.4% to the tile.
 
-The top gets the larger share because of the SRAMs. They count at 2.0 mW (256x64),
-1.5 mW (128x64) and 1.2 mW (256x32), and the 13 of them take
-3 x 2.0 + 8 x 1.5 + 2 x 1.2 = 20.4 mW in 5,698 um2 of macro, about 3.6 W/mm2, all fed
-through the top's grid. A hardened tile's own drop is a few tenths of a percent. We
-check the top's drop first over the tiles and over the SRAM block. The logic's power
-comes from the workload run's activity. The routed layout drops 1.66% (VDD) and 1.48%
-(VSS) at the top and 0.21% and 0.22% in the tile, which gives 2.33% on VDD at 1.25 times
-the power (sign-off runs dtf_top and dtf_tile and ``make ir-sum``, 2026-12-22).
+The top gets the larger share because of the SRAMs and the centre. Sign-off counts each
+SRAM at its Liberty power (2.29 mW each in the workload, 29.8 mW for the 13) plus the
+specification's 2.0 mW (256x64), 1.5 mW (128x64) and 1.2 mW (256x32), which add
+3 x 2.0 + 8 x 1.5 + 2 x 1.2 = 20.4 mW, so 50.2 mW in 5,698 um2 of macro. Each tile counts at
+the power of its own sign-off run. In run top-signoff-2 that was 7.29 mW a tile, 58.3 mW for
+eight, which with the SRAMs makes the 108.5 mW of macro power in the top's report. The
+tile's share of 0.4% leaves room for a tile at about 1.8 times its present drop.
 
 Cells
 ~~~~~
