@@ -20,7 +20,7 @@ TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 TILE_PARAMS ?=
 
 .PHONY: all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
-	bench tile-bench top-bench early tile-early top-early ci-stages clean-tile FORCE
+	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
 
@@ -111,6 +111,9 @@ clean-tile:
 # Sign-off: bench and design of every level, constraints of every level before routing
 tile-bench:
 	signoff run -j $(THREADS) signoff/dtf_tile.toml --only lock,design,bench,mutants --out build/signoff/dtf_tile.bench
+
+tile-bench-selftest:
+	tests/tile/bench_selftest.sh build/tile_bench_selftest
 
 top-bench:
 	signoff run -j $(THREADS) signoff/dtf_top.toml --only lock,design,bench,mutants --out build/signoff/dtf_top.bench

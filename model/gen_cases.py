@@ -555,11 +555,13 @@ def summary(case):
 # Tile unit cases
 #
 # These drive one tile on its own ports, each under tests/cases/tile_unit/NAME:
-#   stim.txt    "I ID" for the tile_id pins, then in order "R CYCLES" a core reset,
+#   stim.txt    "I ID" for the tile_id pins, then in order "R CYCLES KEPT" a core reset,
 #               "C GAP ADDR DATA" a configuration bus cycle, "B GAP DATA" a seed beat (a
 #               header beat waits for a credit) and "D BEATS" to wait until BEATS result
 #               beats have arrived and both seed buffers are free. GAP counts the idle
-#               cycles before the bus cycle or beat.
+#               cycles before the bus cycle or beat, and a GAP of 0 right after a reset
+#               puts the access in the first cycle that the tile takes. KEPT is the count
+#               of result beats before the reset, of which any tail may be lost in it.
 #   expect.txt  "E DATA" the result beats in order
 
 SUM_ONE = 1 << 14
@@ -581,8 +583,8 @@ class TileCase:
         self.strip_phi = [set() for _ in range(4)]
         self.seeds = 0
 
-    def reset(self):
-        self.lines.append("R 8")
+    def reset(self, cycles=8):
+        self.lines.append(f"R {cycles} {len(self.expected)}")
         self.tile.reset()
 
     def bus(self, address, data, gap=0):
@@ -607,8 +609,9 @@ class TileCase:
             self.bus(rng.randrange(model.TILE_REGISTERS, model.TILE_SELECT), rng.getrandbits(16))
         assert self.tile.registers == saved
 
-    def seed(self, inner, middle, outer, gaps=None):
-        """A seed from four inner and four outer (phi, z) or None, and the two middle hits."""
+    def seed(self, inner, middle, outer, gaps=None, beats_sent=None):
+        """A seed from four inner and four outer (phi, z) or None, and the two middle hits.
+        With beats_sent, only that many beats go out and a reset must follow."""
         rng = self.rng
         inner_mask = sum(1 << i for i, hit in enumerate(inner) if hit is not None)
         outer_mask = sum(1 << o for o, hit in enumerate(outer) if hit is not None)
@@ -618,8 +621,10 @@ class TileCase:
         beats = [header] + [0 if hit is None else tile_hit(*hit) for hit in hits]
         if gaps is None:
             gaps = [rng.choice((0, 0, 0, 0, 1, 2, 4)) for _ in beats]
-        for beat, gap in zip(beats, gaps):
+        for beat, gap in list(zip(beats, gaps))[:beats_sent]:
             self.lines.append(f"B {gap} {beat:09x}")
+        if beats_sent is not None:
+            return
         self.expected += self.tile.fit_seed(beats)
         self.seeds += 1
 
@@ -656,7 +661,7 @@ def tile_track(rng, pixel, z_span=1500):
     return [(phi + round(slope * (r - pixel[0])), z + round(tanl * (r - pixel[0]))) for r in pixel]
 
 
-def track_seed(case, pixel, wide=False):
+def track_seed(case, pixel, wide=False, full=False, gaps=None, beats_sent=None):
     """Four inner and four outer hits around one track, or anywhere when wide."""
     rng = case.rng
     if wide:
@@ -665,10 +670,11 @@ def track_seed(case, pixel, wide=False):
         track = tile_track(rng, pixel)
         hits = [[(min(max(track[k][0] + rng.randrange(-150, 150), 0), 65535),
                   track[k][1] + rng.randrange(-60, 60)) for _ in range(4)] for k in range(4)]
-    inner_mask = rng.choice((15, 15, 15, rng.randrange(1, 16)))
-    outer_mask = rng.choice((15, 15, 15, rng.randrange(1, 16)))
+    inner_mask = 15 if full else rng.choice((15, 15, 15, rng.randrange(1, 16)))
+    outer_mask = 15 if full else rng.choice((15, 15, 15, rng.randrange(1, 16)))
     case.seed([hits[0][i] if (inner_mask >> i) & 1 else None for i in range(4)], [hits[1][0], hits[2][0]],
-              [hits[3][o] if (outer_mask >> o) & 1 else None for o in range(4)])
+              [hits[3][o] if (outer_mask >> o) & 1 else None for o in range(4)], gaps=gaps,
+              beats_sent=beats_sent)
 
 
 def distinct_values(rng, pixel, strip):
@@ -820,8 +826,8 @@ def tile_unit(name, seed, tile_id):
 
     # Reset values, with writes that no select allowed
     case.reset()
-    for _ in range(6):
-        case.bus(rng.randrange(model.TILE_REGISTERS), rng.getrandbits(16), gap=rng.randrange(3))
+    for n in range(6):
+        case.bus(rng.randrange(model.TILE_REGISTERS), rng.getrandbits(16), gap=rng.randrange(3) if n else 0)
     for _ in range(4):
         track_seed(case, PIXEL_RADII)
     case.seed([(100, 5), None, None, None], [(200, 10), (300, 20)], [None] * 4)
@@ -860,9 +866,21 @@ def tile_unit(name, seed, tile_id):
         strip_fits(case, [strip_targets(rng, radius) for radius in radii])
         case.drain()
 
-    # Reset values again, after a reset with no traffic
+    # Reset in mid-traffic: two seeds fitting, a third waiting for its credit and a fourth
+    # cut off after five beats. The registers still hold the strip values.
+    for _ in range(3):
+        track_seed(case, PIXEL_RADII, full=True, gaps=[0] * model.SEED_BEATS)
+    track_seed(case, PIXEL_RADII, full=True, gaps=[0] * model.SEED_BEATS, beats_sent=5)
     case.reset()
-    case.bus(rng.randrange(model.TILE_REGISTERS), rng.getrandbits(16), gap=2)
+    track_seed(case, PIXEL_RADII, gaps=[0] * model.SEED_BEATS)
+    track_seed(case, PIXEL_RADII)
+    case.drain()
+
+    # Reset values again, after a reset with no traffic, and a write in its first cycle
+    case.reset()
+    register = rng.randrange(model.TILE_REGISTERS)
+    case.bus(model.TILE_SELECT, case.tile.tile_id, gap=0)
+    case.bus(register, rng.getrandbits(16))
     for _ in range(3):
         track_seed(case, PIXEL_RADII)
     case.drain()
@@ -876,7 +894,19 @@ def tile_unit(name, seed, tile_id):
     return case
 
 
-TILE_BUILDERS = [lambda: tile_unit("tile5", 11, 5), lambda: tile_unit("tile2", 12, 2)]
+def tile_workload(name, seed, tile_id, seeds):
+    """Seeds of 4x4 hits on tracks, offered back to back from the first cycle after reset,
+    with the reset coefficients. The tile fits at its full rate from the first fit on."""
+    case = TileCase(name, seed, tile_id)
+    case.reset()
+    for _ in range(seeds):
+        track_seed(case, PIXEL_RADII, full=True, gaps=[0] * model.SEED_BEATS)
+    case.drain()
+    return case
+
+
+TILE_BUILDERS = [lambda: tile_unit("tile5", 11, 5), lambda: tile_unit("tile2", 12, 2),
+                 lambda: tile_workload("workload", 13, 6, 300)]
 
 
 def write_tile_case(case, root):
