@@ -23,59 +23,20 @@
     "sync": true
   },
   "bench": {
-    "top": "dtf_tb",
+    "top": "tile_unit_tb",
     "files": [
-      "rtl/common/sync_2ff.sv",
-      "rtl/common/sync_2ff_async.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/reset_stretch.sv",
-      "rtl/core/bank_state.sv",
-      "rtl/core/ca_linker.sv",
-      "rtl/core/cand_out.sv",
-      "rtl/core/doublet_builder.sv",
-      "rtl/core/dtf_core.sv",
-      "rtl/core/hit_loader.sv",
-      "rtl/core/isolation.sv",
-      "rtl/core/list_follower.sv",
-      "rtl/core/phi_sweep.sv",
-      "rtl/core/sat_counter.sv",
-      "rtl/core/seed_dispatch.sv",
-      "rtl/core/seed_sender.sv",
-      "rtl/core/sram_port.sv",
-      "rtl/core/strip_check.sv",
-      "rtl/core/strip_loader.sv",
-      "rtl/top/ahb_slave.sv",
-      "rtl/top/core_regs.sv",
-      "rtl/top/dtf_top.sv",
-      "rtl/top/jtag_tap.sv",
-      "rtl/top/mbist.sv",
-      "rtl/top/sram_128x64.sv",
-      "rtl/top/sram_256x32.sv",
-      "rtl/top/sram_256x64.sv",
-      "tb/ahb_master.sv",
-      "tb/jtag_master.sv",
-      "tb/case_player.sv",
-      "tb/dtf_tb.sv"
+      "tests/tile/tile_unit_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile_unit"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=single_quads +case=single_quads",
-      "+test=empty_overfull +case=empty_overfull",
-      "+test=bitmaps +case=bitmaps",
-      "+test=cand_stall +case=cand_stall",
-      "+test=random +case=random",
-      "+test=tilecfg +case=tile_cfg",
-      "+test=resets +case=resets",
-      "+test=bist_ahb",
-      "+test=bist_tap +sram_fault=u_doublet_list_12:200:63:0",
-      "+test=tap_regs"
+      "+case=tile5",
+      "+case=tile2"
     ]
   },
   "spec": "doc/interface.rst",

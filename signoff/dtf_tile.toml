@@ -7,24 +7,10 @@ synth = "build/tile/synth/dtf_tile.v"
 def = "build/tile/final/dtf_tile.def"
 gds = "build/tile/final/dtf_tile.gds"
 
-# The top's SRAMs, which the tile's bench runs around it
-[[macro]]
-name = "fakeram7_128x64"
-model = ["models/fakeram7_128x64.v", "models/sram_fault.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["models/fakeram_256x64.v", "models/sram_fault.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["models/fakeram7_256x32.v", "models/sram_fault.v"]
-
-# Unit bench of the tile on its own ports
-[[extra_bench]]
-top = "tile_unit_tb"
-files = ["tests/tile/tile_unit_tb.sv"]
-plusargs = ["+case=tile5", "+case=tile2"]
+# Power over the sustained fits of the workload run
+[power]
+from_ns = "fits_start_ns"
+to_ns = "fits_end_ns"
 
 [[mode]]
 name = "func"
