@@ -186,6 +186,8 @@ module tile_unit_tb;
   // Inputs that no valid qualifies carry pseudo-random values, so that a register that
   // loads without its valid is seen. The workload holds them instead, as the top does,
   // so that its activity stays that of the fits. During a reset the valids are random too.
+  // Every input changes on the falling edge, so that a netlist simulated without delays
+  // samples it at the same rising edge as the RTL.
   logic [63:0] noise = 64'h9E37_79B9_7F4A_7C15;
   logic        in_reset = 1'b0;
 
@@ -196,7 +198,7 @@ module tile_unit_tb;
   endtask
 
   task automatic cycle_idle();
-    @(posedge clk);
+    @(negedge clk);
     next_noise();
     seed_valid <= in_reset && noise[62];
     cfg_valid  <= in_reset && noise[63];
@@ -236,7 +238,7 @@ module tile_unit_tb;
 
   task automatic bus_cycle(input int gap, input logic [5:0] address, input logic [15:0] data);
     idle(gap);
-    @(posedge clk);
+    @(negedge clk);
     next_noise();
     seed_valid <= 1'b0;
     seed_data  <= noise[35:0];
@@ -257,7 +259,7 @@ module tile_unit_tb;
         finish_run();
       end
     end
-    @(posedge clk);
+    @(negedge clk);
     next_noise();
     seed_valid <= 1'b1;
     seed_data  <= data;
