@@ -876,6 +876,14 @@ def tile_unit(name, seed, tile_id):
     track_seed(case, PIXEL_RADII)
     case.drain()
 
+    # Reset with both seed buffers full, right after the second one's last beat
+    for _ in range(2):
+        track_seed(case, PIXEL_RADII, full=True, gaps=[0] * model.SEED_BEATS)
+    case.reset()
+    track_seed(case, PIXEL_RADII, gaps=[0] * model.SEED_BEATS)
+    track_seed(case, PIXEL_RADII)
+    case.drain()
+
     # Reset values again, after a reset with no traffic, and a write in its first cycle
     case.reset()
     register = rng.randrange(model.TILE_REGISTERS)
