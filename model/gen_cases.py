@@ -876,11 +876,13 @@ def tile_unit(name, seed, tile_id):
     track_seed(case, PIXEL_RADII)
     case.drain()
 
-    # Reset with both seed buffers full, right after the second one's last beat
+    # Reset with both seed buffers full, right after the second one's last beat. A seed
+    # with no fit follows alone, so that buffer 1 is next to fit while nothing is loading.
     for _ in range(2):
         track_seed(case, PIXEL_RADII, full=True, gaps=[0] * model.SEED_BEATS)
     case.reset()
-    track_seed(case, PIXEL_RADII, gaps=[0] * model.SEED_BEATS)
+    case.seed([(100, 5), None, None, None], [(200, 10), (300, 20)], [None] * 4, gaps=[0] * model.SEED_BEATS)
+    case.drain()
     track_seed(case, PIXEL_RADII)
     case.drain()
 
