@@ -158,16 +158,16 @@ sign-off run also plants mutants in the RTL, and the bench must catch the share 
 limits ask for. A surviving mutant gets a better test. The design is never changed to
 remove one.
 
-Tile unit bench
-~~~~~~~~~~~~~~~
+Tile bench
+~~~~~~~~~~
 
 The top's bench sees a tile only through candidates. In the top's cases the model makes
 289 candidates from 18,414 fits, and ``z0`` sits at its clamp in 86% of the fits, so many
-tile mutants survived that bench. The tile therefore has a bench of its own,
+tile mutants survived that bench. The tile's design bench is therefore a bench of its own,
 ``tile_unit_tb`` (``tests/tile/``), which drives one ``dtf_tile`` on its ports. Its cases
 in ``tests/cases/tile_unit/`` are written by ``model/gen_cases.py`` from the reference
-model. The bench runs twice, as tile 5 and as tile 2, whose numbers differ in every bit.
-Each run does the following:
+model. It has three runs. ``case=tile5`` and ``case=tile2`` run as tile 5 and as tile 2,
+whose numbers differ in every bit, and each does the following:
 
 * fits seeds with the reset values, after writes that no select allowed;
 * writes all 23 registers with distinct values, through its own select and the all-tiles
@@ -176,37 +176,56 @@ Each run does the following:
   below it, so that an error of one in any product changes the result;
 * drives ``phi0``, ``kappa``, ``z0``, ``tanl`` and ``kink`` to both sides of each limit,
   and each strip extrapolation over its whole range;
+* resets the tile in mid-traffic twice, once with two seeds fitting, one waiting for a
+  credit and one cut off after five beats, and once with both seed buffers full, followed
+  by a seed with no fit alone, so that a full flag left set by the reset would be fitted;
 * resets with no traffic and fits with the reset values again.
+
+The third run, ``test=workload``, offers 300 seeds of 4x4 hits back to back with the
+reset values, each header as soon as a credit returns. Every fit must follow the one
+before by exactly two cycles, and the run prints ``FIGURE tile_fits_per_crossing``, the
+fits of one 360-cycle slot (180 at full rate). Its first and last fit bound the window in
+which the tile's power is taken.
 
 Every result beat is compared in order with the model's. In every cycle the bench also
 checks that ``res_data`` is zero while ``res_valid`` is low, that beat 1 follows beat 0,
-and that no credit comes without a seed. Inputs that no valid qualifies carry
-pseudo-random values. Seeds come as soon as a credit allows, with full and partial masks,
-gaps between beats, and a few with no fit. A run takes about 10 us of simulated time. It
-was seen to fail when ``+flip_expected=700`` inverted one bit of expected beat 700
-(``result beat 700 is fffffd2b0448, expected fffffd2b0449``) and when a case had no files.
+that no credit comes without a seed, and that ``seed_credit`` and ``res_valid`` are low
+from the second cycle of a reset on. The result beats that arrive before a reset must be
+the first of those expected, and the rest count as lost. The valids are random during a
+reset, and the access after each reset comes in the first cycle that the tile takes,
+one cycle after it samples ``rst_n`` high. Outside the workload, inputs that no valid
+qualifies carry pseudo-random values. Every input changes on the falling clock edge, so
+that the netlists, simulated without delays, sample it as the RTL does. A run takes 10 to
+12 us of simulated time. ``make tile-bench-selftest`` shows each check failing on a bad
+input: an inverted bit of expected beat 700, a seed held back in the workload, a reset
+case that keeps too few beats, and a copy of the tile whose output registers ignore the
+reset.
 
-The tile's mutant check (``signoff run -j 4 signoff/dtf_tile.toml --only
-lock,design,bench,mutants``, default draw) gave these figures:
+The tile's function checks (``signoff run -j 4 signoff/dtf_tile.toml --only
+lock,design,bench,coverage,mutants``) gave these figures for the design bench:
 
-=========================  ===========  =================
-benches                    all (of 30)  control (of 20)
-=========================  ===========  =================
-top bench alone            22           17
-top and unit bench         28           20
-=========================  ===========  =================
+=================================  ===========  =================
+design bench                       all (of 30)  control (of 20)
+=================================  ===========  =================
+top bench (tile-signoff-2)         22           17
+tile bench (tile-bench-1)          28           20
+tile bench, ``--seed 2``           28           20
+=================================  ===========  =================
 
-At a release only the design's own bench counts, and there the figure stays at 22. The
-two survivors cannot be caught by any legal input:
+The survivors cannot be caught by a test that a correct tile passes:
 
 * ``seed_buffers.sv`` line 52, buffer 1, outer slot 3, ``beat == 4'(h + 1)`` stuck at 1.
   The register then loads every beat of the seed, but beat 10 is the last, and the credit
   rule keeps the next load out of the buffer until its last fit has read it. The proof,
   which knows no credit rule, finds a difference, but only a sender that broke the rule
   could show it.
-* ``fit_engine.sv`` line 284, the limit 32767 of ``kink`` turned into 32765. A kink of
-  32766 then reads 32767, but ``kink`` leaves the tile only through ``chi2``, which is 511
-  for both. The proof ends undecided, with the multiplier between them.
+* ``fit_engine.sv`` lines 284 and 285, the limit 32767 of ``kink`` or the value it
+  saturates to changed (32765 or 32735). ``kink`` leaves the tile only through ``chi2``,
+  and every ``kink`` above 181 gives a ``chi2`` of 511. The proof ends undecided, with the
+  multiplier between them.
+* ``clock_gate.sv``, the clock of register 2's gate inverted (second draw). The register
+  then takes a write half a cycle early, which only a fit in flight at that edge could see,
+  and Engine interface leaves open which fit sees a write first.
 
 Equivalence and timing
 ----------------------
@@ -283,14 +302,16 @@ item                                       status (run)
 =========================================  ==============================================
 reference model and cases                  done, ``--selftest`` 0 failures
 testbench, eleven runs on the RTL          pass, 16 of 16 items (top-signoff-2)
-tile unit bench                            pass, two runs (mutants-2)
+tile bench, the tile's design bench        pass, three runs (tile-bench-1)
 assertions in the RTL                      pass in every bench run
-bench on synthesized and final netlists    pass, 22 of 22 (top-signoff-2, tile-signoff-2)
+bench on synthesized and final netlists    top pass, 22 of 22 (top-signoff-2), tile pass,
+                                           6 of 6 (tile-bench-1)
 scan shift simulation                      pass, 36 chains, final netlists (gatesim-2)
 BIST simulation                            pass, names an injected fault (gatesim-2)
 four-state simulation                      pass, final netlists and RTL (gatesim-2)
-coverage                                   pass at both levels (top-signoff-2, tile-signoff-2)
-mutants                                    top passes, tile 28 of 30 (mutants-2)
+coverage                                   pass at both levels (top-signoff-2, tile-bench-1)
+mutants                                    top passes, tile 28 of 30 and 20 of 20 with its
+                                           own bench alone (tile-bench-1)
 equivalence in CI                          pass, both placed netlists (ci-2)
 flat timing                                see checks-1
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
