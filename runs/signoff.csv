@@ -1,7 +1,6 @@
 name,figure,value
 dtf_tile,bench_cycles,9598
 dtf_tile,bench_fits_end_ns,12042
-dtf_tile,bench_fits_per_crossing,1440
 dtf_tile,bench_fits_start_ns,44
 dtf_tile,bench_tile_fits_per_crossing,180
 dtf_tile,cell_area_um2,2809.55
