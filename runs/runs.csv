@@ -24,4 +24,4 @@ top-route-4,2026-12-22,dtf_top,routed with ECO margin 30 ps (flow),15.2,0.0,8.0,
 top-signoff-2,2026-12-22,dtf_top,whole sign-off (OPEN on size),17.0,0.0,6.8,,0,14811,98093
 checks-1,2026-12-22,both,flat timing and own checks,3.5,0.0,6.8,,,,
 ci-2,2026-12-22,both,CI on a clean clone (pass),,,,,,,
-tile-bench-1,2026-12-22,dtf_tile,tile bench as design bench (function and gate level pass),,,,,,,
+tile-bench-1,2026-12-22,dtf_tile,whole sign-off with its own bench and --release (PASS),38.2,0.0,6.6,,0,2809.6,
