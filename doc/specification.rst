@@ -568,8 +568,12 @@ SRAM at its Liberty power (2.29 mW each in the workload, 29.8 mW for the 13) plu
 specification's 2.0 mW (256x64), 1.5 mW (128x64) and 1.2 mW (256x32), which add
 3 x 2.0 + 8 x 1.5 + 2 x 1.2 = 20.4 mW, so 50.2 mW in 5,698 um2 of macro. Each tile counts at
 the power of its own sign-off run. In run top-signoff-2 that was 7.29 mW a tile, 58.3 mW for
-eight, which with the SRAMs makes the 108.5 mW of macro power in the top's report. The
-tile's share of 0.4% leaves room for a tile at about 1.8 times its present drop.
+eight, which with the SRAMs makes the 108.5 mW of macro power in the top's report. That tile
+figure came from the top's workload, in which a tile fits less than its full rate. The tile
+is now signed off with a bench of its own whose workload keeps it fitting at the full rate,
+one fit every two cycles, and reads 8.925 mW with a drop of 0.245% (VDD) and 0.263% (VSS)
+(run tile-bench-1). The top counts every tile at that figure, 71.4 mW for eight, so the
+engine's power assumes all eight tiles fitting at full rate, as the IR limit asks.
 
 Cells
 ~~~~~
