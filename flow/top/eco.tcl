@@ -47,10 +47,13 @@ foreach inst [$block getInsts] {
 set pins_before [net_pins]
 
 # Repair
-# New nets have no parasitics until the next extraction, so both repairs keep a margin. Setup
+# Slew is repaired first on the extracted wires, since the placement's estimate of a long net
+# can fall short of its route (the scan enable's 235 um from its port once read 337 ps against
+# 320). New nets have no parasitics until the next extraction, so the repairs keep a margin. Setup
 # keeps 30 ps, because the tile's timing view folds its inner clock and data delays into one arc
 # that the derates don't reach, and flat timing read paths into the far tiles 17 ps worse.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 8
 

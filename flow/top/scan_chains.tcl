@@ -214,13 +214,31 @@ proc stitch_top_chains {chain_count stitch_hop max_hop} {
       list [expr {([lindex $insert 0] - $turn - 1 + [llength $ordered]) % [llength $ordered]}] [lindex $insert 1]
     }]
   }
+  # A synchronizer's first stage must drive no lockup latch, so where a group would follow one,
+  # that flop trades places with the flop before it.
+  foreach insert $inserts {
+    set at [lindex $insert 0]
+    if {$at > 0 && [string match {*.stage1*} [[lindex $ordered $at] getName]] &&
+        ![string match {*.stage1*} [[lindex $ordered $at-1] getName]]} {
+      set moved [lindex $ordered $at]
+      lset ordered $at [lindex $ordered $at-1]
+      lset ordered $at-1 $moved
+      puts "scan: [$moved getName] moved back one place, ahead of a fabric group"
+    }
+  }
+
   set walk {}
   set index 0
   foreach flop $ordered {
     lappend walk $flop
     foreach insert $inserts {
       if {[lindex $insert 0] != $index} continue
-      lappend walk {lockup clk} {*}[nearest_walk [lindex $insert 1] $flop]
+      set group_walk [nearest_walk [lindex $insert 1] $flop]
+      if {[llength $group_walk] > 1 && [string match {*.stage1*} [[lindex $group_walk end] getName]] &&
+          ![string match {*.stage1*} [[lindex $group_walk end-1] getName]]} {
+        set group_walk [concat [lrange $group_walk 0 end-2] [lindex $group_walk end] [lindex $group_walk end-1]]
+      }
+      lappend walk {lockup clk} {*}$group_walk
       if {$index != [llength $ordered] - 1} { lappend walk {lockup hclk} }
     }
     incr index
