@@ -109,10 +109,10 @@ command on commit 94ca992.
        grid before any logic, against the top's first share of 1.6%. A hardened tile's own
        drop is a few tenths of a percent.
      - medium
-     - The 2.4% at the workload's power is split as 1.9% to the top and 0.5% to the tile.
+     - The 2.4% at the workload's power is split as 2.0% to the top and 0.4% to the tile
+       (first 1.9% and 0.5%, see 15).
      - ir check at both levels, make ir-sum
-     - closed: top 1.66% and tile 0.21% on VDD, 2.33% at 1.25 times the power, with
-       both rails' bumps in the same rows
+     - see 14 and 15
    * - 12
      - Top-level M6 straps over a tile run parallel to the tile's M6 supply straps and
        wires, and short wherever they miss a tile strap.
@@ -129,6 +129,31 @@ command on commit 94ca992.
        west-edge nets are split, about 265 south and 250 north.
      - channel congestion at global route
      - closed at placement: busiest mouth 44% (top-place-5)
+   * - 14
+     - The plan gave each rail its own 50 um grid, offset by 25 um. Built that way, VDD and
+       VSS bumps stood 25 um apart in the same rows, twice the density of a 50 um array, and
+       the top's 1.66% rested on it. A rule written per net passes that pattern. A true
+       50 um array with two rows estimates 3.3 to 5.4%, about 1.2% of it where a bump's
+       current enters its single strap.
+     - high
+     - One array at 50 um pitch, 15 columns by three rows in a checkerboard (45 bumps), each
+       pad joined along every M9 strap of its net that it covers, and M8 and M9 straps of
+       1.8 um at 5.6 um sized with a mesh estimate (Engine specification, Bumps).
+     - bump check of the floorplan targets (smallest distance over all pairs), seen to fail
+       on the 25 um pattern; ir check at the top; make ir-sum
+     - RESULT_14
+   * - 15
+     - The tile's run read 7.29 mW, while the top's macro power of 108.5 mW, less the SRAMs'
+       20.4 mW, gave 11.0 mW a tile. At 11 mW the tile's 0.22% becomes 0.33%, over a 0.3%
+       share.
+     - medium
+     - The top's figure counts each SRAM at its Liberty power (29.8 mW for 13) as well as the
+       specification's 20.4 mW, and each tile at its own run's 7.29 mW, so the two figures
+       agreed. That tile run took its activity from the top's workload, below the tile's full
+       rate, so the tile now has a bench of its own whose workload fits at the full rate
+       (8.925 mW), and the top counts every tile at that. The split is 2.0% top and 0.4% tile.
+     - power and ir checks at both levels, make ir-sum
+     - RESULT_15
    * - R2-1
      - A crossing whose strip words arrive after its hits. Its dispatch could start with
        the bitmap half loaded, so early results were checked against missing bits.
