@@ -131,3 +131,12 @@ timing and IR sum were not run on these layouts. ``make checks-selftest`` was no
 because its other cases need whole sign-off reports of both levels. Its two spare cases were run
 by hand with the same commands. The first ``make tile-backend`` ended in the GDS stream with
 ``Terminated`` and no message from the stream script. It passed when run again.
+
+After merging
+-------------
+
+These builds came from a branch without the RTL change that opens the tiles' scan inputs only in
+scan shift. With that change the path from ``scan_in[34]`` to ``u_tile7`` is no longer timed at
+the core clock in ``func``, ``bist`` and ``jtag``, so the miss above has no cause left and its
+pending row was taken out when the spares were merged. The whole sign-off runs of the merged
+design are in the closure record.
