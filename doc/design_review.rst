@@ -112,7 +112,7 @@ command on commit 94ca992.
      - The 2.4% at the workload's power is split as 2.0% to the top and 0.4% to the tile
        (first 1.9% and 0.5%, see 15).
      - ir check at both levels, make ir-sum
-     - see 14 and 15
+     - closed with 14 and 15 (closure-3)
    * - 12
      - Top-level M6 straps over a tile run parallel to the tile's M6 supply straps and
        wires, and short wherever they miss a tile strap.
@@ -141,7 +141,8 @@ command on commit 94ca992.
        1.8 um at 5.6 um sized with a mesh estimate (Engine specification, Bumps).
      - bump check of the floorplan targets (smallest distance over all pairs), seen to fail
        on the 25 um pattern; ir check at the top; make ir-sum
-     - RESULT_14
+     - closed: 45 bumps, closest pair 50 um, top 1.37% VDD and 1.26% VSS against 2.0%,
+       2.04% summed at 1.25 times the power (closure-3)
    * - 15
      - The tile's run read 7.29 mW, while the top's macro power of 108.5 mW, less the SRAMs'
        20.4 mW, gave 11.0 mW a tile. At 11 mW the tile's 0.22% becomes 0.33%, over a 0.3%
@@ -153,7 +154,7 @@ command on commit 94ca992.
        rate, so the tile now has a bench of its own whose workload fits at the full rate
        (8.925 mW), and the top counts every tile at that. The split is 2.0% top and 0.4% tile.
      - power and ir checks at both levels, make ir-sum
-     - RESULT_15
+     - closed: tile 8.92 mW and 0.27% against 0.4%, top 143.4 mW (closure-3)
    * - R2-1
      - A crossing whose strip words arrive after its hits. Its dispatch could start with
        the bitmap half loaded, so early results were checked against missing bits.

@@ -378,9 +378,11 @@ joined to the two or three M9 straps of its own net that it covers, along its wh
 the joints. The IR-drop budget of the block runs from the bumps to the cells and assumes a
 bump on each site. Drop before the bumps is the chip's.
 
-The 13 SRAMs count at 20.4 mW together. At the sustained workload the engine takes
-130.7 mW, of which 108.5 mW is in the tiles and SRAMs, and one tile alone 7.29 mW (sign-off
-runs top-signoff-2 and tile-signoff-2), about 4.7 mW a VDD bump. The SRAM figures are the
+At the sustained workload the engine takes 143.4 mW (run closure-3). Of that, 121.5 mW is in
+the macros: each tile at the 8.92 mW of its own full-rate run, and each SRAM at its Liberty
+power plus the specification's figure (2.0, 1.5 or 1.2 mW). That is about 6.2 mW a VDD bump.
+The static drop from the bumps reads 1.37% (VDD) and 1.26% (VSS) at the top and 0.26% and 0.27%
+in a tile, 2.04% and 1.91% together at 1.25 times the power. The SRAM figures are the
 specification's, so these are estimates.
 
 Scan test
@@ -486,5 +488,5 @@ The kit's SRAM views are typical-only (0.7 V, 25 C). Figures that rest on them a
 estimates: timing through an SRAM at the slow and fast corners, the top's Liberty
 where an arc passes an SRAM, the SRAMs' power (taken at the fixed figures of 2.0, 1.5 and
 1.2 mW), and the top's IR drop. The figures for timing, power, IR drop, cell counts,
-chain lengths and clock insertion delay come from the final layouts (runs tile-signoff-2,
-top-signoff-2 and checks-1 in the README).
+chain lengths and clock insertion delay come from the final layouts of run closure-3
+(``runs/closure-3.rst``).

@@ -301,19 +301,19 @@ Status
 item                                       status (run)
 =========================================  ==============================================
 reference model and cases                  done, ``--selftest`` 0 failures
-testbench, eleven runs on the RTL          pass, 16 of 16 items (top-signoff-2)
+testbench, eleven runs on the RTL          pass, 16 of 16 items (closure-3)
 tile bench, the tile's design bench        pass, three runs (tile-bench-1)
 assertions in the RTL                      pass in every bench run
-bench on synthesized and final netlists    top pass, 22 of 22 (top-signoff-2), tile pass,
-                                           6 of 6 (tile-bench-1)
-scan shift simulation                      pass, 36 chains, final netlists (gatesim-2)
-BIST simulation                            pass, names an injected fault (gatesim-2)
-four-state simulation                      pass, final netlists and RTL (gatesim-2)
-coverage                                   pass at both levels (top-signoff-2, tile-bench-1)
-mutants                                    top passes, tile 28 of 30 and 20 of 20 with its
-                                           own bench alone (tile-bench-1)
+bench on synthesized and final netlists    top pass, 22 of 22, tile pass, 6 of 6
+                                           (closure-3)
+scan shift simulation                      pass, 36 chains, final netlists (closure-3)
+BIST simulation                            pass, names an injected fault (closure-3)
+four-state simulation                      pass, final netlists and RTL (closure-3)
+coverage                                   pass at both levels (closure-3)
+mutants                                    top 29 of 30 and 16 of 20, tile 28 of 30 and 20
+                                           of 20 with its own bench alone (closure-3)
 equivalence in CI                          pass, both placed netlists (ci-2)
-flat timing                                see checks-1
+flat timing                                pass, +29.4 ps setup, +0.8 ps hold (closure-3)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
 channel use at global route                pass at placement (top-place-5)
 =========================================  ==============================================

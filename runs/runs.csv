@@ -27,3 +27,7 @@ ci-2,2026-12-22,both,CI on a clean clone (pass),,,,,,,
 spares-1,2026-12-22,dtf_tile,routed with spare cells (sign-off subset),25.4,0.0,7.1,,,2824.8,16333
 spares-1,2026-12-22,dtf_top,routed with spare cells (sign-off subset),-43.9,-102.1,7.0,,,14992,98798
 tile-bench-1,2026-12-22,dtf_tile,whole sign-off with its own bench and --release (PASS),38.2,0.0,6.6,,0,2809.6,
+top-route-5,2026-12-22,dtf_top,routed with ECO after RTL outline and grid changes (flow),40.5,0.0,8.1,,0,,
+closure-1,2026-12-22,dtf_top,clean-clone make signoff (FAIL crossings and electrical; stopped),,,,,0,,
+closure-3,2026-12-23,dtf_tile,clean-clone make signoff (PASS; --release PASS),25.4,0.0,7.1,,0,2824.8,16333
+closure-3,2026-12-23,dtf_top,clean-clone make signoff (PASS),51.6,0.0,6.8,,0,14924.9,102151

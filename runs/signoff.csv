@@ -3,30 +3,30 @@ dtf_tile,bench_cycles,9598
 dtf_tile,bench_fits_end_ns,12042
 dtf_tile,bench_fits_start_ns,44
 dtf_tile,bench_tile_fits_per_crossing,180
-dtf_tile,cell_area_um2,2809.55
+dtf_tile,cell_area_um2,2824.85
 dtf_tile,core_area_um2,4544.41
 dtf_tile,die_area_um2,4857.36
 dtf_tile,excepted_endpoints,0
 dtf_tile,exceptions,2
-dtf_tile,hold_slack_ns,0.006594
+dtf_tile,hold_slack_ns,0.007125
 dtf_tile,period_ns,1.25
-dtf_tile,power_mw,8.92497
-dtf_tile,setup_slack_ns,0.03815
+dtf_tile,power_mw,8.91915
+dtf_tile,setup_slack_ns,0.025442
 dtf_tile,synth_cells,14666
 dtf_tile,timed_endpoints,27484
-dtf_tile,wire_length_um,68259.1
+dtf_tile,wire_length_um,68533.3
 dtf_top,bench_cycles,5058
 dtf_top,bench_fits_per_crossing,1440
-dtf_top,cell_area_um2,14810.7
+dtf_top,cell_area_um2,14924.9
 dtf_top,core_area_um2,85665.9
 dtf_top,die_area_um2,87487.7
 dtf_top,excepted_endpoints,1664
 dtf_top,exceptions,26
-dtf_top,hold_slack_ns,0.006759
+dtf_top,hold_slack_ns,0.006753
 dtf_top,max_delays_ns,71.16
 dtf_top,period_ns,1.25
-dtf_top,power_mw,130.707
-dtf_top,setup_slack_ns,0.017006
-dtf_top,synth_cells,69262
-dtf_top,timed_endpoints,141058
-dtf_top,wire_length_um,806625
+dtf_top,power_mw,143.375
+dtf_top,setup_slack_ns,0.051575
+dtf_top,synth_cells,71914
+dtf_top,timed_endpoints,140962
+dtf_top,wire_length_um,806503
