@@ -119,7 +119,23 @@ result sdc [expr {!$failed && ![llength $messages]}] \
 
 # Every endpoint constrained, every register clocked
 captured text { check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops -generated_clocks }
+# Spare flops have their clock pins tied off on purpose, so a clock pin that a tie cell drives is
+# passed over and counted. Any other unclocked register fails.
+set tied 0
+foreach {line count names} [regexp -all -inline {Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.\n((?:  \S+\n?)+)} $text] {
+  set rest 0
+  foreach name $names {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied
+    } else {
+      incr rest
+    }
+  }
+  if {!$rest} { set text [string map [list $line ""] $text] }
+}
 set text [string trim $text]
+if {$tied} { puts "spare flops with their clocks tied off: $tied" }
 result setup_check [expr {$text eq ""}] [expr {$text eq "" ? "check_setup clean" : [string map {\n { }} $text]}]
 # Worst setup and hold
 # A slack the size of the unset value means that no path was timed.
