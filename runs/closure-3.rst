@@ -44,7 +44,7 @@ Verdicts
     SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
     signoff run -j 6 signoff/dtf_top.toml --release --out build/signoff/dtf_top_release
-    (the top's release run had not ended when this record was written)
+    SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The tile's sign-off took about 6 minutes and the top's 66 minutes with eight jobs, of which
 routing (55 minutes) and the timing group (66 minutes) were the longest.

@@ -31,3 +31,4 @@ top-route-5,2026-12-22,dtf_top,routed with ECO after RTL outline and grid change
 closure-1,2026-12-22,dtf_top,clean-clone make signoff (FAIL crossings and electrical; stopped),,,,,0,,
 closure-3,2026-12-23,dtf_tile,clean-clone make signoff (PASS; --release PASS),25.4,0.0,7.1,,0,2824.8,16333
 closure-3,2026-12-23,dtf_top,clean-clone make signoff (PASS),51.6,0.0,6.8,,0,14924.9,102151
+closure-3-release,2026-12-23,both,signoff run --release on the closure-3 build (PASS at both levels),,,,,0,,
