@@ -28,10 +28,12 @@ TILE_PARAMS ?=
 all: tile
 
 # Stamp of a stage: hashes of its prerequisites and of STAMP_EXTRA
+# Each make writes its own temporary file, so that two makes in one build folder don't race.
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$$(mktemp $@.XXXXXX); \
+  { sha256sum $(filter-out FORCE,$^); echo "$(STAMP_EXTRA)"; } > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Fitter tile
