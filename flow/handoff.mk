@@ -206,7 +206,7 @@ define expect_failure
 @echo "handoff $(1): failed as expected" && sed 's/^/  /' $(HANDOFF_BAD)/$(1).log
 endef
 
-handoff-selftest: $(HANDOFF_TILE)/sdc/func_slow.sdc scripts/handoff_check.tcl $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf_tile.def $(TILE)/place/dtf_tile.chains.json \
+handoff-selftest: $(HANDOFF_TILE)/sdc/func_slow.sdc $(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_TILE)/dtf_tile.spef $(HANDOFF_SEQ_LIBS) scripts/handoff_check.tcl $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf_tile.def $(TILE)/place/dtf_tile.chains.json \
 	scripts/chain_defs.py scripts/tap_table.py rtl/top/jtag_tap.sv doc/interface.rst
 	@mkdir -p $(HANDOFF_BAD)
 	$(call expect_failure,chains_missing,chain_defs: .*none.chains.json: .*No such file,scripts/chain_defs.py \
@@ -242,3 +242,15 @@ handoff-selftest: $(HANDOFF_TILE)/sdc/func_slow.sdc scripts/handoff_check.tcl $(
 	@grep -v '^set_output_delay .*res_data' $(HANDOFF_TILE)/sdc/func_slow.sdc > $(HANDOFF_BAD)/output_unconstrained.sdc
 	$(call expect_failure,sdc_output_unconstrained,^setup_check +FAIL .*unconstrained endpoints.*res_data,\
 	  $(call handoff_check,dtf_tile,func,slow,$(HANDOFF_BAD)/output_unconstrained.sdc,$(HANDOFF_BAD)/output_unconstrained))
+	@rm -rf $(HANDOFF_BAD)/unclocked && mkdir -p $(HANDOFF_BAD)/unclocked/dtf_tile
+	@for file in $(HANDOFF_TILE)/*; do ln -s "$$PWD/$$file" $(HANDOFF_BAD)/unclocked/dtf_tile/; done
+	@rm $(HANDOFF_BAD)/unclocked/dtf_tile/dtf_tile.v
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  net = re.search(r"SDFHx1_ASAP7_75t_R [^;]*?\.D\(([^)]+)\)", text).group(1); at = text.index(" SDFHx1_ASAP7_75t_R "); \
+	  extra = f" SDFHx1_ASAP7_75t_R extra_unclocked_flop (.CLK({net}), .D({net}), .SE({net}), .SI({net}));\n"; \
+	  open(sys.argv[2], "w").write(text[:at] + extra + text[at:])' \
+	  $(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_BAD)/unclocked/dtf_tile/dtf_tile.v
+	$(call expect_failure,register_unclocked,^setup_check +FAIL .*unclocked register/latch pin.*extra_unclocked_flop/CLK,\
+	  CHECK_LEVEL=dtf_tile CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=$(HANDOFF_TILE)/sdc/func_slow.sdc \
+	  CHECK_FOLDER=$(HANDOFF_BAD)/unclocked CHECK_KIT=$(PLATFORM_DIR) CHECK_SEQ_COPIES=$(HANDOFF_SEQ_COPIES) \
+	  CHECK_OUT=$(HANDOFF_BAD)/register_unclocked $(HANDOFF_CHECK_TIMER) scripts/handoff_check.tcl)
