@@ -555,7 +555,7 @@ bumps and straps                                   VDD              VSS
 For the first row, sign-off read 1.66% and 1.48%, so the model reads a little high. Its
 worst point lies in the centre at x = 368 um, between the hit tables, and hardly moves with
 the tiles' power, since the tiles lie under their own bumps. On the built array sign-off reads
-1.37% (VDD) and 1.26% (VSS), worst at the hit tables near x = 351 um (run closure-3).
+1.37% (VDD) and 1.26% (VSS), worst at the hit tables near x = 351 um (run release-1.0).
 
 IR drop
 ~~~~~~~
@@ -576,7 +576,7 @@ one fit every two cycles, and reads 8.925 mW with a drop of 0.245% (VDD) and 0.2
 (run tile-bench-1). The top counts every tile at that figure, 71.4 mW for eight, so the
 engine's power assumes all eight tiles fitting at full rate, as the IR limit asks. The
 engine then takes 143.4 mW, and the drops of the two levels add up to 1.63% (VDD) and 1.53%
-(VSS), or 2.04% and 1.91% at 1.25 times the power, against 3% (run closure-3).
+(VSS), or 2.04% and 1.91% at 1.25 times the power, against 3% (run release-1.0).
 
 Cells
 ~~~~~

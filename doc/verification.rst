@@ -301,19 +301,19 @@ Status
 item                                       status (run)
 =========================================  ==============================================
 reference model and cases                  done, ``--selftest`` 0 failures
-testbench, eleven runs on the RTL          pass, 16 of 16 items (closure-3)
+testbench, eleven runs on the RTL          pass, 16 of 16 items (release-1.0)
 tile bench, the tile's design bench        pass, three runs (tile-bench-1)
 assertions in the RTL                      pass in every bench run
 bench on synthesized and final netlists    top pass, 22 of 22, tile pass, 6 of 6
-                                           (closure-3)
-scan shift simulation                      pass, 36 chains, final netlists (closure-3)
-BIST simulation                            pass, names an injected fault (closure-3)
-four-state simulation                      pass, final netlists and RTL (closure-3)
-coverage                                   pass at both levels (closure-3)
+                                           (release-1.0)
+scan shift simulation                      pass, 36 chains, final netlists (release-1.0)
+BIST simulation                            pass, names an injected fault (release-1.0)
+four-state simulation                      pass, final netlists and RTL (release-1.0)
+coverage                                   pass at both levels (release-1.0)
 mutants                                    top 29 of 30 and 16 of 20, tile 28 of 30 and 20
-                                           of 20 with its own bench alone (closure-3)
+                                           of 20 with its own bench alone (release-1.0)
 equivalence in CI                          pass, both placed netlists (ci-2)
-flat timing                                pass, +29.4 ps setup, +0.8 ps hold (closure-3)
+flat timing                                pass, +29.4 ps setup, +0.8 ps hold (release-1.0)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
 channel use at global route                pass at placement (top-place-5)
 =========================================  ==============================================
