@@ -120,8 +120,8 @@ Not run or unmet
 ----------------
 
 Nothing of ``make signoff`` was skipped and no check failed. ``signoff/pending`` is empty.
-The own checks' bad-input cases (``make checks-selftest``, ``gatesim-selftest`` and
-``handoff-selftest``) are not part of ``make signoff`` and were not run on this build. The
-bad-input case of the hand-off check for an unclocked register without a tie (commit
-32ec809) came after the release commit and was run on a rebuilt tile of the working build,
-not on this build. Known weaknesses stay as listed in the README.
+The own checks' bad-input cases are not part of ``make signoff``. They ran afterwards on
+this build, from commit 014f566, whose design and flow files are those of the release
+(``make checks-selftest gatesim-selftest handoff-selftest``, 8.5 minutes, exit 0). Every check
+failed on its bad input, the hand-off check's new unclocked-register case (commit 32ec809)
+among them, and no stage was rebuilt. Known weaknesses stay as listed in the README.
