@@ -152,6 +152,7 @@ ci-stages:
 # Own checks of the targets that sign-off doesn't measure, and the hand-off views
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # Whole sign-off from a clean checkout: both levels to GDS with the ECO, the sign-off command at
 # each level, the project's own checks, the gate-level runs and the hand-off views. make -k runs
