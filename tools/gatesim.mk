@@ -40,8 +40,16 @@ GATESIM_JSON = $(shell test -f $(1) && python3 -c 'import json; print(" ".join($
 GATESIM_TILE_RTL := $(call GATESIM_JSON,designs/dtf_tile.json,json.load(open(0))["files"])
 GATESIM_TOP_RTL := $(call GATESIM_JSON,design.json,json.load(open(0))["files"])
 GATESIM_BENCH := $(call GATESIM_JSON,design.json,f for f in json.load(open(0))["bench"]["files"] if f.startswith("tb/"))
+GATESIM_TESTS := tests/gate
+GATESIM_JTAG := tb/jtag_master.sv
 GATESIM_TILE := $(GATESIM_CELLS) $(GATESIM_TILE_NETLIST)
 GATESIM_TOP := $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_TOP_NETLIST)
+
+# Macros of the top's reset runs, NAME=VALUE each, for a bench that names registers of the design
+GATESIM_TOP_RESET_DEFINES :=
+GATESIM_TOP_RTL_RESET_DEFINES :=
+GATESIM_TOP_RESET_BENCH = $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/top_reset_tb.sv \
+	$(addprefix +define+,$(GATESIM_TOP_RESET_DEFINES))
 
 .PHONY: gatesim gatesim-tile gatesim-top gatesim-bist gatesim-selftest gatesim-selftest-tile gatesim-selftest-top
 
@@ -56,21 +64,22 @@ $(GATESIM)/top_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TOP_CHAINS
 # Tile: shift through its four chains, outputs from reset on in the netlist and the RTL
 gatesim-tile: $(GATESIM_TILE) $(GATESIM_TILE_RTL) $(GATESIM)/tile_shift/vectors/in.mem
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_shift/sim.log '^SHIFT PASS' -- --top tile_shift_tb $(GATESIM_TILE) \
-	  tests/gate/scan_shift_checker.sv tests/gate/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
+	  $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset/sim.log '^RESET X PASS' -- --top tile_reset_tb $(GATESIM_TILE) \
-	  tests/gate/unknown_monitor.sv tests/gate/tile_reset_tb.sv
+	  $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset_rtl/sim.log '^RESET X PASS' -- --top tile_reset_tb $(GATESIM_TILE_RTL) \
-	  $(GATESIM_ICG) tests/gate/unknown_monitor.sv tests/gate/tile_reset_tb.sv
+	  $(GATESIM_ICG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv
 
 # Top with the tile's netlist in place: shift through all 36 chains, outputs from reset on
 gatesim-top: $(GATESIM_TOP) $(GATESIM_TOP_RTL) $(GATESIM)/top_shift/vectors/in.mem
 	@$(GATESIM_RUN) pass $(GATESIM)/top_shift/sim.log '^SHIFT PASS' -- --top top_shift_tb $(GATESIM_TOP) \
-	  tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv \
+	  $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
 	  +vectors=$(GATESIM)/top_shift/vectors
 	@$(GATESIM_RUN) pass $(GATESIM)/top_reset/sim.log '^RESET X PASS' -- --top top_reset_tb $(GATESIM_TOP) \
-	  tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
+	  $(GATESIM_TOP_RESET_BENCH)
 	@$(GATESIM_RUN) pass $(GATESIM)/top_reset_rtl/sim.log '^RESET X PASS' -- --top top_reset_tb $(GATESIM_TOP_RTL) \
-	  $(GATESIM_ICG) $(GATESIM_SRAMS) tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
+	  $(GATESIM_ICG) $(GATESIM_SRAMS) $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/top_reset_tb.sv \
+	  $(addprefix +define+,$(GATESIM_TOP_RTL_RESET_DEFINES))
 
 # Memory BIST in the self-checking bench, unchanged: every memory passes from AHB, and one stuck bit
 # in each macro type is named from the TAP
@@ -114,24 +123,25 @@ gatesim-selftest-tile: $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATES
 	@grep -qE 'chain 0 with [0-9]+ flops is listed inverting=' $(GATESIM_BAD)/parity.log \
 	  && echo "gatesim parity: failed as expected" && sed 's/^/  /' $(GATESIM_BAD)/parity.log
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_shift_broken/sim.log '^SHIFT FAIL: chain 1:' 'dtf_tile, 1 failures' \
-	  -- --top tile_shift_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v tests/gate/scan_shift_checker.sv \
-	  tests/gate/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
+	  -- --top tile_shift_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATESIM_TESTS)/scan_shift_checker.sv \
+	  $(GATESIM_TESTS)/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_reset_x/sim.log 'RESET X FAIL: res_valid is x' 'dtf_tile, 1 failures' \
-	  -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v tests/gate/unknown_monitor.sv \
-	  tests/gate/tile_reset_tb.sv
+	  -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v $(GATESIM_TESTS)/unknown_monitor.sv \
+	  $(GATESIM_TESTS)/tile_reset_tb.sv
 
 gatesim-selftest-top: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD)/dtf_top_broken.v $(GATESIM_BAD)/dtf_top_x.v \
 	$(GATESIM)/top_shift/vectors/in.mem
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_shift_broken/sim.log '^SHIFT FAIL: chain 2:' 'eight dtf_tile, 1 failures' \
 	  -- --top top_shift_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_broken.v \
-	  tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv +vectors=$(GATESIM)/top_shift/vectors
+	  $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
+	  +vectors=$(GATESIM)/top_shift/vectors
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_shift_no_scan_mode/sim.log 'eight dtf_tile, 36 failures' -- --top top_shift_tb \
-	  $(GATESIM_TOP) tb/jtag_master.sv tests/gate/scan_shift_checker.sv tests/gate/top_shift_tb.sv \
+	  $(GATESIM_TOP) $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
 	  +vectors=$(GATESIM)/top_shift/vectors +no_scan_mode
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/bist_ahb_fault/sim.log '^BENCH FAIL at .*all memories pass' -- --top dtf_tb \
 	  $(GATESIM_TOP) $(GATESIM_BENCH) +test=bist_ahb +sram_fault=u_neighbor_list_in:9:2
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_reset_x/sim.log 'RESET X FAIL: hit2_ready is x' 'dtf_top, 1 failures' \
 	  -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_x.v \
-	  tb/jtag_master.sv tests/gate/unknown_monitor.sv tests/gate/top_reset_tb.sv
+	  $(GATESIM_TOP_RESET_BENCH)
 
 gatesim-selftest: gatesim-selftest-tile gatesim-selftest-top
