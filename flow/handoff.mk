@@ -4,6 +4,9 @@
 HANDOFF := build/handoff
 HANDOFF_TILE := $(HANDOFF)/dtf_tile
 HANDOFF_TOP := $(HANDOFF)/dtf_top
+# A revision's hand-off replaces the top's final layout and TAP RTL
+HANDOFF_TOP_FINAL := $(TOP_FINAL)
+HANDOFF_TAP_RTL := rtl/top/jtag_tap.sv
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist jtag
@@ -85,31 +88,31 @@ $(HANDOFF_TILE)/dtf_tile.chains.json: $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf
 	  > $(HANDOFF_LOGS)/dtf_tile.chains.log 2>&1 || { cat $(HANDOFF_LOGS)/dtf_tile.chains.log; exit 1; }
 	cat $(HANDOFF_LOGS)/dtf_tile.chains.log
 
-$(HANDOFF_TOP)/dtf_top.chains.json: $(TOP_FINAL)/dtf_top.v $(TOP_FINAL)/dtf_top.def $(TOP)/place/dtf_top.chains.json \
-	$(HANDOFF_TILE)/dtf_tile.chains.json $(HANDOFF_TILE_VIEWS)/dtf_tile.lef scripts/chain_defs.py
+$(HANDOFF_TOP)/dtf_top.chains.json: $(HANDOFF_TOP_FINAL)/dtf_top.v $(HANDOFF_TOP_FINAL)/dtf_top.def \
+	$(TOP)/place/dtf_top.chains.json $(HANDOFF_TILE)/dtf_tile.chains.json $(HANDOFF_TILE_VIEWS)/dtf_tile.lef scripts/chain_defs.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	scripts/chain_defs.py --chains $(TOP)/place/dtf_top.chains.json --netlist $(TOP_FINAL)/dtf_top.v \
-	  --def $(TOP_FINAL)/dtf_top.def $(addprefix --lef ,$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEFS)) \
+	scripts/chain_defs.py --chains $(TOP)/place/dtf_top.chains.json --netlist $(HANDOFF_TOP_FINAL)/dtf_top.v \
+	  --def $(HANDOFF_TOP_FINAL)/dtf_top.def $(addprefix --lef ,$(HANDOFF_CELL_LEFS) $(HANDOFF_SRAM_LEFS)) \
 	  --lef $(HANDOFF_TILE_VIEWS)/dtf_tile.lef --tile $(HANDOFF_TILE)/dtf_tile.chains.json --out $@ \
 	  > $(HANDOFF_LOGS)/dtf_top.chains.log 2>&1 || { cat $(HANDOFF_LOGS)/dtf_top.chains.log; exit 1; }
 	cat $(HANDOFF_LOGS)/dtf_top.chains.log
 
 # TAP instruction table, checked against Engine interface
-$(HANDOFF_TOP)/dtf_top.tap.txt: rtl/top/jtag_tap.sv doc/interface.rst scripts/tap_table.py
-	scripts/tap_table.py --rtl rtl/top/jtag_tap.sv --doc doc/interface.rst --out $@
+$(HANDOFF_TOP)/dtf_top.tap.txt: $(HANDOFF_TAP_RTL) doc/interface.rst scripts/tap_table.py
+	scripts/tap_table.py --rtl $(HANDOFF_TAP_RTL) --doc doc/interface.rst --out $@
 
 # Top: final layout, netlist and parasitics
 HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,dtf_top.gds dtf_top.v dtf_top.spef)
 
-$(HANDOFF_TOP_COPIES): $(HANDOFF_TOP)/%: $(TOP_FINAL)/%
+$(HANDOFF_TOP_COPIES): $(HANDOFF_TOP)/%: $(HANDOFF_TOP_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Top views, one corner a session, on the routed tile's views of the same corner
-HANDOFF_TOP_VIEW_INPUTS := $(TOP_FINAL)/dtf_top.odb $(TOP_FINAL)/dtf_top.spef $(HANDOFF_TILE_VIEWS)/dtf_tile.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/dtf_tile_$(corner).lib) \
+HANDOFF_TOP_VIEW_INPUTS := $(HANDOFF_TOP_FINAL)/dtf_top.odb $(HANDOFF_TOP_FINAL)/dtf_top.spef \
+	$(HANDOFF_TILE_VIEWS)/dtf_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/dtf_tile_$(corner).lib) \
 	flow/common/libraries.tcl flow/top/final_views.tcl constraints/top/views.sdc
-HANDOFF_TOP_LAYOUT = TILE_VIEWS=$(HANDOFF_TILE_VIEWS) $(LAYOUT)
+HANDOFF_TOP_LAYOUT = TILE_VIEWS=$(HANDOFF_TILE_VIEWS) VIEW_FINAL=$(HANDOFF_TOP_FINAL) VIEW_OUT=$(HANDOFF_TOP) $(LAYOUT)
 
 $(HANDOFF_LOGS)/top_views.sha: $(HANDOFF_TOP_VIEW_INPUTS) FORCE
 	$(content_stamp)

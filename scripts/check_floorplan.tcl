@@ -425,6 +425,8 @@ if {$stage ne "floorplan"} {
 # Spare cells
 # Groups are found by their names (spare_NN_*). Each holds the same mix as the first, with every
 # input on a tie cell's net, no output driving anything, and at the top every cell in the centre.
+# After a metal-only change, a spare whose output drives one of the change's nets (CHECK_SPARE_NETS,
+# a pattern such as eco1_*) is in use, and only the free ones must be tied off.
 # Together they are the level's spare share of its planned size, within a quarter either way. The
 # planned size counts synthesized cells, as the flow does when it sizes the groups, because repair
 # and the clock tree add buffers later (about 40% more cells at the top).
@@ -436,10 +438,24 @@ if {$stage ne "floorplan"} {
   set tied_off 1
   set driving {}
   set spare_astray {}
+  set change_nets [expr {[info exists ::env(CHECK_SPARE_NETS)] ? $::env(CHECK_SPARE_NETS) : ""}]
+  set in_use 0
   foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_(\S+)$} [$inst getName] -> group role]} continue
     set master [[$inst getMaster] getName]
     dict lappend spare_groups $group "$role $master"
+    if {$level eq "top" && ![inside [$inst getBBox] $centre_boxes]} { lappend spare_astray [$inst getName] }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$change_nets ne "" && [$iterm isOutputSignal] && $net ne "NULL" && [string match $change_nets [$net getName]]} {
+        set used 1
+      }
+    }
+    if {$used} {
+      incr in_use
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {[$iterm isInputSignal]} {
@@ -449,7 +465,6 @@ if {$stage ne "floorplan"} {
         lappend driving "[$inst getName]/[[$iterm getMTerm] getName]"
       }
     }
-    if {$level eq "top" && ![inside [$inst getBBox] $centre_boxes]} { lappend spare_astray [$inst getName] }
   }
   set spare_count 0
   set mixed {}
@@ -462,9 +477,9 @@ if {$stage ne "floorplan"} {
   set in_share [expr {abs($share / $spare_share - 1) <= 0.25}]
   result spares [expr {[dict size $spare_groups] && $in_share && ![llength $mixed] && $tied_off && ![llength $driving] \
       && ![llength $spare_astray]}] \
-    [format "%d groups, %d cells, %.2f%% of %d planned (%.0f%% within a quarter), %d groups off the first mix %s, inputs %s, %d outputs in use %s%s" \
+    [format "%d groups, %d cells, %.2f%% of %d planned (%.0f%% within a quarter), %d groups off the first mix %s, %d cells in use by the change, inputs of the others %s, %d of their outputs in use %s%s" \
       [dict size $spare_groups] $spare_count [expr {100 * $share}] $planned_cells [expr {100 * $spare_share}] [llength $mixed] \
-      [lrange $mixed 0 3] [expr {$tied_off ? "tied" : "not all tied"}] [llength $driving] [lrange $driving 0 3] \
+      [lrange $mixed 0 3] $in_use [expr {$tied_off ? "tied" : "not all tied"}] [llength $driving] [lrange $driving 0 3] \
       [expr {$level eq "top" ? ", [llength $spare_astray] cells outside the centre [lrange $spare_astray 0 3]" : ""}]]
 }
 

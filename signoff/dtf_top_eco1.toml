@@ -14,11 +14,12 @@ gds = "build/eco1/final/dtf_top.gds"
 
 # The layout of 1.0 stays but for metal and vias
 # Only the spare flops that the change uses take the clock, from a leaf net of the tree next to
-# each of them. The signal layers that the change routes on are the lower ones.
+# each of them. The change routes on M2 to M5; two new loads on nets of 1.0 that run on M6 join
+# them through a V5 cut, so M6 and the layers below it are not listed.
 [frozen]
 start = "build/top/final/dtf_top.def"
 keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M6", "M7", "M8", "M9"]
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 except = ["spare_*_flop_0"]
 reason = "the spare flops that revision 1.1 uses are clocked from the nearest leaf net of the clk tree, so they join the tree as new sinks"
 

@@ -15,13 +15,14 @@ set tile_views $::env(TILE_VIEWS)
 read_lef $tile_views/dtf_tile.lef
 read_liberty -corner $corner $tile_views/dtf_tile_$corner.lib
 
-set out build/handoff/dtf_top
+set out $::env(VIEW_OUT)
 file mkdir $out
 
-read_db build/top/final/dtf_top.odb
+set final $::env(VIEW_FINAL)
+read_db $final/dtf_top.odb
 read_sdc constraints/top/views.sdc
 set_propagated_clock [all_clocks]
-read_spef build/top/final/dtf_top.spef
+read_spef $final/dtf_top.spef
 
 write_timing_model -corner $corner -library_name dtf_top_$corner $out/dtf_top_$corner.lib
 if {$corner eq "slow"} {
