@@ -72,6 +72,9 @@ resets          Each reset alone in mid-traffic, a one-cycle       Each reset do
                 ``rst_n`` pulse, an access in the first cycle      says. Streams restart at a crossing's first word,
                 after each reset ends, and a short ``rst_n``       AHB accesses during a core reset end with ERROR,
                 while a TAP BIST request is pending.               and the TAP request is withdrawn and not acted on.
+                                                                   Every stream ``ready`` and ``cand_valid`` is low
+                                                                   at each clock edge at which ``rst_n`` is low after
+                                                                   power-on.
 bist_ahb        BIST from the register while idle, while a         The status word shows done and pass.
                 crossing is partly loaded, and with a fault        A busy start sets ``refused`` and changes nothing
                 injected into one memory.                          else. A fault gives the right mask, first ID,
@@ -87,6 +90,11 @@ tilecfg         ``TILE_CFG`` to one tile and to all tiles, with    Each tile's f
                 different coefficients per tile, and writes        registers. Writes for other tiles and other
                 while tiles are fitting.                           registers are ignored. A fit in flight during a
                                                                    write may use either value.
+                Then 112 crossings that the bench makes itself,    Each register alone changes the candidates. Of
+                of one seed with eight fits and every fit let      the eight crossings of each tile's turn, exactly
+                through: all tiles alike, each register changed    one gives that tile's changed candidates and
+                alone, and one tile's 23 registers changed at a    seven the unchanged ones.
+                time.
 ==============  =================================================  ===================================================
 
 Assertions
@@ -226,6 +234,62 @@ The survivors cannot be caught by a test that a correct tile passes:
 * ``clock_gate.sv``, the clock of register 2's gate inverted (second draw). The register
   then takes a write half a cycle early, which only a fit in flight at that edge could see,
   and Engine interface leaves open which fit sees a write first.
+
+Top survivors
+~~~~~~~~~~~~~
+
+At the top, the release run (release-1.0) caught 29 of the 30 mutants drawn over all modules
+and 16 of the 20 drawn in control logic, and set one more of the general draw aside by rule.
+The bench now catches four of the five survivors. The fifth, and the one set aside, cannot be
+caught by a test that a correct engine passes.
+
+Three of them sit in the tiles, which the top's cases hardly show. The reference model refuses
+tiles that hold different registers, because a fit then depends on its tile, and a fit of the
+cases shows only when it passes ``CHI2_MAX``. The ``tilecfg`` run therefore ends with crossings
+that the bench makes itself and judges without the model. Each holds one seed of two inner and
+four outer neighbors, so it gives eight fits, and with ``CHI2_MAX`` at 511, ``ISO_MAX`` at
+65,535 and an empty bitmap every fit leaves as a candidate. Seeds go to the tiles in turn, so
+eight such crossings visit every tile once, whatever tile comes first. When one tile holds other
+values in all 23 registers, exactly one crossing of the eight must show them. The bench first
+checks that each register alone changes the candidates, from either setting, so that none is
+left unseen.
+
+* ``tile_config.sv`` line 61, ``cfg_valid && selected`` inverted in the write of register 16
+  (``E0``) of tile 1, and stuck at 1 in the write of register 20 (``R1``) of tile 3 (both
+  control). The tile then also takes the writes of that register meant for other tiles, and
+  ends with the last value written to it in any tile. The bench writes the changed values to
+  one tile and then the unchanged ones to the tile before it, so the mutant tile copies the
+  unchanged value and its crossing matches neither setting (``tile 1 changed alone: 0
+  crossings fitted as changed, 7 as before, 1 otherwise``).
+* ``clock_gate.sv`` line 9, test enable inverted at the clock gate of tile 1, seed buffer 1,
+  outer slot 3 (general). The hit register then loads in every cycle, so outer slot 3 holds a
+  later beat, or zero, while the seed in buffer 1 is fitted. In the cases that could only
+  show through a true quadruplet of such a seed that uses outer slot 3, and none of the cases
+  gave one. In the bench's crossings every fit is a candidate, and each tile fits eight seeds,
+  four in each buffer, so every second round of eight crossings fails (``tile 3 changed alone:
+  1 crossings fitted as changed, 6 as before, 1 otherwise``).
+* ``reset_sync.sv`` line 11, ``stage2`` of ``u_reset_sync_core`` never reset (control). The
+  core reset then starts at the first ``clk`` edge after ``rst_n`` falls instead of at once,
+  so the stream ``ready`` outputs are still high at that edge and a word can be taken while
+  ``rst_n`` is low. The port monitor used to allow three edges for the synchronizer. Because
+  ``rst_n`` is asserted asynchronously, it now requires every stream ``ready`` and
+  ``cand_valid`` to be low at each edge at which ``rst_n`` is low, the power-on reset aside,
+  and the ``resets`` run fails on the mutant at its first core reset (``core reset edge 1:
+  hit_ready 1111 strip_ready 1 cand_valid 0``).
+* ``list_follower.sv`` line 124, ``size == 3'd4`` stuck at 0 in the inner follower (control).
+  A full group of four list-01 doublets that no waiting middle doublet needs then leaves the
+  follower's queue only once a fifth entry has arrived or the bound is reached. That can only
+  happen while the follower reads the list behind the builder, and it holds the linker back
+  until then without changing a result. Engine interface leaves the linker's timing free, so a
+  test that every correct engine passes cannot catch it. The bench does not even meet the case.
+  A counter in a scratch copy of the mutant found no such cycle in the eleven runs of the
+  release bench, and the crossings that the bench now adds have list-01 groups of two.
+* ``sram_256x64.sv`` line 26, address bit 5 of ``u_doublet_list_23`` inverted (general, set
+  aside). Every access, by the engine or by BIST, passes the same inverted bit, so the list
+  keeps each word, only at another row, and no input at the ports can show it while the memory
+  is sound. Only the address that BIST reports for a defect in that memory shows it: with
+  ``+sram_fault=u_doublet_list_23:200:63:0`` the ``bist_tap`` run reports address 232 and
+  fails. The bench's own fault run uses ``u_doublet_list_12``, so the mutant stays set aside.
 
 Equivalence and timing
 ----------------------

@@ -8,7 +8,11 @@ module dtf_tb;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_CROSSINGS = 12'h00C;
   localparam logic [11:0] REG_PHI_WIN01 = 12'h010;
+  localparam logic [11:0] REG_CHI2_MAX = 12'h030;
+  localparam logic [11:0] REG_ISO_MAX = 12'h03C;
   localparam logic [11:0] REG_DEADLINE = 12'h040;
+  localparam logic [11:0] REG_TILE_TARGET = 12'h044;
+  localparam logic [11:0] REG_TILE_CFG = 12'h100;
   localparam logic [11:0] REG_HIT_DROP0 = 12'h050;
   localparam logic [11:0] REG_STRIP_DROP = 12'h060;
   localparam logic [11:0] REG_QUAD_DROP = 12'h06C;
@@ -177,6 +181,7 @@ module dtf_tb;
 
   // Case player and the bench's own stream drivers
   logic player_start = 1'b0;
+  logic bench_streams = 1'b0;
   wire player_done;
   wire [31:0] player_errors;
   wire [31:0] player_crossings_sent;
@@ -205,12 +210,11 @@ module dtf_tb;
     .strip_ready         (strip_ready),
     .strip_data          (player_strip_data),
     .strip_last          (player_strip_last),
-    .cand_valid          (cand_valid),
+    .cand_valid          (cand_valid && !bench_streams),
     .cand_ready          (player_cand_ready),
     .cand_data           (cand_data)
   );
 
-  logic bench_streams = 1'b0;
   logic [3:0] bench_hit_valid = '0;
   logic [255:0] bench_hit_data = '0;
   logic [3:0] bench_hit_last = '0;
@@ -258,9 +262,10 @@ module dtf_tb;
 
   // Port monitors
   //
-  // Every stream ready and cand_valid must be low from the fourth clock edge of a core reset
-  // for at least eight edges and for as long as rst_n stays low. We allow three edges for the
-  // reset to pass its synchronizer and reach the port registers.
+  // Every stream ready and cand_valid must be low at every clock edge at which rst_n is low,
+  // because the core reset is asserted asynchronously, and from the fourth edge of a core reset
+  // for at least eight edges, which a one-cycle rst_n pulse must also give. The power-on reset
+  // is judged only from its fourth edge, since the outputs start unknown.
   int reset_age = 1000;
   logic rst_n_before = 1'b1;
   logic armed = 1'b0;
@@ -271,6 +276,7 @@ module dtf_tb;
   logic candidate_held = 1'b0;
   logic [127:0] held_candidate = '0;
   int monitor_faults = 0;
+  logic [127:0] bench_candidates [$];
 
   function automatic int fewest_crossings();
     int least;
@@ -304,7 +310,7 @@ module dtf_tb;
     end
     rst_n_before = rst_n;
 
-    if (reset_age >= 4 && (!rst_n || reset_age <= 11)) begin
+    if ((armed && !rst_n) || (reset_age >= 4 && (!rst_n || reset_age <= 11))) begin
       if (hit_ready !== 4'b0000 || strip_ready !== 1'b0 || cand_valid !== 1'b0) begin
         monitor_fail($sformatf("core reset edge %0d: hit_ready %b strip_ready %b cand_valid %b",
                                reset_age, hit_ready, strip_ready, cand_valid));
@@ -326,6 +332,9 @@ module dtf_tb;
       end
       if (cand_valid && cand_ready) begin
         candidates_seen++;
+        if (bench_streams) begin
+          bench_candidates.push_back(cand_data);
+        end
         crossing = int'(cand_data[127:113]);
         if (verbose) begin
           $display("[%0.3f ns] candidate %032h", $realtime, cand_data);
@@ -795,6 +804,144 @@ module dtf_tb;
         $display("FIGURE fits_per_crossing %0d", fits / player_crossings_sent);
       end
       $display("FIGURE cycles %0d", cycle - started);
+    end
+  endtask
+
+  // Run: tilecfg, tile selects and seed buffers
+  //
+  // One seed of two inner and four outer neighbors gives eight fits. With CHI2_MAX, ISO_MAX and an
+  // empty bitmap that let every fit through, each fit leaves as a candidate, so the candidates of a
+  // crossing show every hit slot and every register of the tile that fitted it. Seeds go to the
+  // tiles in turn, so eight such crossings visit every tile once, whatever tile comes first, and
+  // 64 visit each tile's two seed buffers several times.
+  localparam int TILE_REGISTERS = 23;
+
+  function automatic logic [15:0] tile_value(input int index, input bit changed);
+    logic [15:0] base [TILE_REGISTERS];
+    base = '{16'd14193, 16'd7644, 16'd985, 16'(-6438), 16'(-1229), 16'(-432), 16'd379, 16'd1282,
+             16'd14193, 16'd7644, 16'd985, 16'(-6438), 16'(-4914), 16'(-1727), 16'd1514, 16'd5127,
+             16'(-17476), 16'd0, 16'd15420, 16'd25920, 16'd35968, 16'd48768, 16'd64000};
+    if (!changed) begin
+      return base[index];
+    end
+    if (index < 16) begin
+      return base[index] + 16'd64;
+    end
+    return (index < 19) ? base[index] + 16'd2048 : base[index] ^ 16'h8000;
+  endfunction
+
+  // Every register of the targeted tiles; target 8 is all tiles
+  task automatic write_tile(input int target, input bit changed);
+    reg_write(REG_TILE_TARGET, 32'(target));
+    for (int r = 0; r < TILE_REGISTERS; r++) begin
+      reg_write(REG_TILE_CFG + 12'(4 * r), {16'h0, tile_value(r, changed)});
+    end
+  endtask
+
+  task automatic send_track_layer(input int layer, input int hits, input int phi, input int step, input int z);
+    for (int i = 0; i < hits; i++) begin
+      send_hit_word(layer, {1'b0, 29'h0, 18'(z + 10 * i), 16'(phi + step * i)}, 1'b0);
+    end
+    send_hit_word(layer, MARKER_WORD, 1'b1);
+    end_hit_words(layer);
+  endtask
+
+  task automatic send_tile_crossing();
+    fork
+      send_track_layer(0, 2, 16000, 20, 300);
+      send_track_layer(1, 1, 16100, 0, 450);
+      send_track_layer(2, 1, 16220, 0, 620);
+      send_track_layer(3, 4, 16350, 10, 800);
+      begin
+        send_strip_word(32'h0, 1'b1);
+        end_strip_words();
+      end
+    join
+  endtask
+
+  // Candidates of each crossing, sorted, with the crossing number cleared
+  task automatic play_tile_crossings(input int count, output string signatures [$]);
+    logic [31:0] first;
+    logic [127:0] words [$];
+    string signature;
+    reg_read(REG_CROSSINGS, first);
+    bench_candidates.delete();
+    for (int c = 0; c < count; c++) begin
+      send_tile_crossing();
+    end
+    drain(2000);
+    signatures.delete();
+    for (int c = 0; c < count; c++) begin
+      words.delete();
+      foreach (bench_candidates[i]) begin
+        if (bench_candidates[i][127:113] == 15'(first + 32'(c))) begin
+          words.push_back({15'h0, bench_candidates[i][112:0]});
+        end
+      end
+      words.sort();
+      signature = $sformatf("%0d", words.size());
+      foreach (words[i]) begin
+        signature = {signature, $sformatf(" %032h", words[i])};
+      end
+      signatures.push_back(signature);
+    end
+  endtask
+
+  task automatic tile_selects();
+    string base [$];
+    string changed [$];
+    string single [$];
+    string signatures [$];
+    int fitted_changed;
+    int fitted_base;
+    core_reset_pulse();
+    bench_streams = 1'b1;
+    reg_write(REG_CTRL, 32'h1);
+    reg_write(REG_CHI2_MAX, 32'd511);
+    reg_write(REG_ISO_MAX, 32'hFFFF);
+
+    // Both settings on every tile, and each register alone set to the other one's value
+    write_tile(8, 1'b1);
+    play_tile_crossings(1, changed);
+    for (int r = 0; r < TILE_REGISTERS; r++) begin
+      reg_write(REG_TILE_CFG + 12'(4 * r), {16'h0, tile_value(r, 1'b0)});
+      play_tile_crossings(1, single);
+      check(single[0] != changed[0], $sformatf("tile register %0d alone set back changes the candidates", r));
+      reg_write(REG_TILE_CFG + 12'(4 * r), {16'h0, tile_value(r, 1'b1)});
+    end
+    write_tile(8, 1'b0);
+    play_tile_crossings(1, base);
+    if (verbose) begin
+      $display("[%0.3f ns] candidates with the changed setting: %s", $realtime, changed[0]);
+      $display("[%0.3f ns] candidates with the reset setting: %s", $realtime, base[0]);
+    end
+    for (int r = 0; r < TILE_REGISTERS; r++) begin
+      reg_write(REG_TILE_CFG + 12'(4 * r), {16'h0, tile_value(r, 1'b1)});
+      play_tile_crossings(1, single);
+      check(single[0] != base[0], $sformatf("tile register %0d alone changed changes the candidates", r));
+      reg_write(REG_TILE_CFG + 12'(4 * r), {16'h0, tile_value(r, 1'b0)});
+    end
+    check(base[0].substr(0, 1) == "8 " && changed[0].substr(0, 1) == "8 ",
+          $sformatf("every fit leaves as a candidate (%s, %s)", base[0].substr(0, 1), changed[0].substr(0, 1)));
+
+    // One tile changed at a time. The last write of every register goes to another tile, which
+    // a tile that takes writes not meant for it would copy.
+    for (int t = 0; t < 8; t++) begin
+      write_tile(t, 1'b1);
+      write_tile((t + 7) % 8, 1'b0);
+      play_tile_crossings(8, signatures);
+      fitted_changed = 0;
+      fitted_base = 0;
+      foreach (signatures[i]) begin
+        if (signatures[i] == changed[0]) begin
+          fitted_changed++;
+        end else if (signatures[i] == base[0]) begin
+          fitted_base++;
+        end
+      end
+      check(fitted_changed == 1 && fitted_base == 7,
+            $sformatf("tile %0d changed alone: %0d crossings fitted as changed, %0d as before, %0d otherwise",
+                      t, fitted_changed, fitted_base, 8 - fitted_changed - fitted_base));
     end
   endtask
 
@@ -1549,9 +1696,14 @@ module dtf_tb;
         check(case_name != "", "+case given");
         run_case(case_name, 1'b1);
       end
-      "single_quads", "empty_overfull", "bitmaps", "cand_stall", "random", "tilecfg": begin
+      "single_quads", "empty_overfull", "bitmaps", "cand_stall", "random": begin
         check(case_name != "", "+case given");
         run_case(case_name, 1'b0);
+      end
+      "tilecfg": begin
+        check(case_name != "", "+case given");
+        run_case(case_name, 1'b0);
+        tile_selects();
       end
       "resets": begin
         check(case_name != "", "+case given");
