@@ -422,9 +422,9 @@ TAP
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary register,
 so EXTEST and SAMPLE/PRELOAD select BYPASS. The chip's boundary scan must come from its
-own TAP or pad ring. IDCODE reads 0x10471001 with the manufacturer field zero in the
-delivered views. Changing that field is a change to the RTL, which means a new hardened
-top.
+own TAP or pad ring. IDCODE reads 0x20471001 in revision 1.1 and 0x10471001 in 1.0, with the
+manufacturer field zero in both. Changing that field is a change to the RTL and to the
+layout.
 
 ``dtf_top.tap.txt`` lists every opcode with its data register, the register's length and
 what Capture-DR and Update-DR do, as the RTL decodes them, beside the action that Engine
@@ -465,20 +465,81 @@ level      groups  cells  where
 dtf_tile   14      154    over the core, in three columns starting at x = 7.1, 23.1 and 39.1 um
                           and five rows at y = 10.5, 29.4, 48.3, 67.2 and 86.1 um (the
                           position at 39.1, 86.1 um is left out)
-dtf_top    64      704    in the centre's fence around the SRAM block: 28 on its west side
-                          (x = 237 to 303 um), 28 on its east side (x = 418 to 487 um), 5 in
-                          the band north of the SRAMs (y = 109.4 um) and 4 south of them
-                          (y = 4.3 um)
+dtf_top    66      726    in the centre's fence around the SRAM block: 29 on its west side
+                          (groups 00 to 28, x = 237 to 303 um), 28 on its east side (29 to 56,
+                          x = 418 to 487 um), 5 in the band north of the SRAMs (57 to 61,
+                          y = 109.4 um) and 4 south of them (62 to 65, y = 4.3 um)
 =========  ======  =====  ====================================================================
 
-Every tile copy has its own 14 groups, so the engine holds 176 groups in all. The groups of a
+Every tile copy has its own 14 groups, so the engine holds 178 groups in all. The groups of a
 level are about 1% of its synthesized cells (the count that the planned sizes of 15,000 and
 70,000 cells use). Repair and the clock trees add cells later, so against the final layouts
-the spares are 0.94% of the tile's 16,333 cells and 0.71% of the top's 98,798. The exact
-place of each group is in the level's DEF and in its placement log (lines ``spares:``).
+the spares are 0.94% of the tile's 16,333 cells and 0.71% of the top's 102,151 (release-1.0).
+The exact place of each group is in the level's DEF and in its placement log (lines
+``spares:``). These are the spares of release 1.0, and Revision 1.1 below gives those that the
+change leaves.
 
 To use a spare, move its inputs from the tie net to the new signals, connect its output,
 and route the changed nets again. Cells and base layers stay where they are.
+
+Revision 1.1
+------------
+
+Revision 1.1 is made by a metal-only ECO on the top of release 1.0. The outline, pins, cells,
+placement and fill are those of 1.0, and so is the tile with its views. Only the top's metal
+and via masks change. For the chip, three things differ (Engine interface): bit 6 of
+``STATUS`` is the sticky drop flag ``DROPPED``, ``REVISION`` at 0x048 reads 0x0000_0101, and
+IDCODE reads 0x20471001. Firmware should read ``REVISION`` before it relies on ``DROPPED``.
+1.0 reads zero there and has no drop flag, so on 1.0 firmware polls the nine drop counters as
+before.
+
+Unscanned flops
+~~~~~~~~~~~~~~~
+
+The new logic uses six spare flops, which are plain flops without a scan input, so they join
+no chain. The chains, their lengths and the chain definitions are those of 1.0. Each of the
+six takes its clock from a leaf net of the ``clk`` tree, and a core reset clears it.
+
+=====================================================  ==========================  ==================
+role                                                   RTL register                instance
+=====================================================  ==========================  ==================
+drop step seen, hit loaders                            ``u_core.drop_seen[0]``     to be filled
+drop step seen, strip loader                           ``u_core.drop_seen[1]``     to be filled
+drop step seen, doublet builders (group and list)      ``u_core.drop_seen[2]``     to be filled
+drop step seen, dispatch (quadruplets)                 ``u_core.drop_seen[3]``     to be filled
+drop step seen, candidate buffer                       ``u_core.drop_seen[4]``     to be filled
+drop flag, ``STATUS[6]``                               ``u_regs.dropped``          to be filled
+=====================================================  ==========================  ==================
+
+Pattern generation must treat the six as non-scan flops whose state is unknown, as it treats
+the first flop of each synchronizer. The flag reaches the scanned read-data register
+``u_regs.ahb_rdata[6]`` on a read of ``STATUS``, so that capture is unknown too. The local ORs and the flag's own gates are therefore not covered by the scan test. The six
+flops take any state during a scan test, so apply a core reset after it, as every other core
+register needs.
+
+Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top holds 66 spare groups (Spare cells above). Revision 1.1 uses some of their cells for
+the local ORs, the flag, the repeaters, the ``REVISION`` decode and the IDCODE bits. What it
+uses and leaves is this:
+
+=========================  ==============  ==================  ==================
+cell                       in 66 groups    used by 1.1         left after 1.1
+=========================  ==============  ==================  ==================
+``NAND2x1_ASAP7_75t_R``    132             to be filled        to be filled
+``NOR2x1_ASAP7_75t_R``     132             to be filled        to be filled
+``INVx2_ASAP7_75t_R``      132             to be filled        to be filled
+``BUFx2_ASAP7_75t_R``      66              to be filled        to be filled
+``AOI22x1_ASAP7_75t_R``    66              to be filled        to be filled
+``DFFHQNx1_ASAP7_75t_R``   66              6                   60
+``TIELOx1_ASAP7_75t_R``    66              to be filled        to be filled
+``TIEHIx1_ASAP7_75t_R``    66              to be filled        to be filled
+=========================  ==============  ==================  ==================
+
+Groups with cells used by 1.1: to be filled from the ECO run. An unused cell of a used group
+keeps its inputs on the group's tie nets, and a later ECO can take it as before. The tile's
+spares are all left.
 
 Estimates
 ---------

@@ -9,6 +9,11 @@ model can be written from it alone. Arithmetic is on two's-complement integers,
 ``>>>`` is an arithmetic shift right (rounding towards minus infinity), and
 ``clamp(x, lo, hi)`` limits ``x`` to the closed range.
 
+The document describes revision 1.1. Revision 1.0 differs in three places only: the drop
+flag in bit 6 of ``STATUS``, the ``REVISION`` register and the IDCODE version. The rows of
+those say what 1.0 reads. Firmware tells the two apart by ``REVISION``, which reads zero on 1.0,
+before it relies on the drop flag.
+
 Ports of the engine
 -------------------
 
@@ -333,51 +338,97 @@ zero. Unmapped offsets read zero and ignore writes. A transfer with ``ahb_hsize`
 than word gets an ERROR response. Counters are 16 bits, saturate, and clear on any
 write. ``FITS`` is 32 bits and wraps.
 
-=======  ===============  ====  =============  ===========================================
-offset   name             type  reset          content
-=======  ===============  ====  =============  ===========================================
-0x000    ``ID``           RO    0x44544631     block identifier
-0x004    ``CTRL``         RW    0              [0] ``ENABLE``: streams are taken when 1
-0x008    ``STATUS``       RO    --             [0] ENABLE, [1] crossing partly loaded
-                                               (a bank or the strip stream in mid-crossing),
-                                               [2] bank a busy, [3] bank b busy,
-                                               [4] BIST running, [5] results or
-                                               candidates of a crossing pending
-0x00C    ``CROSSINGS``    RO    0              [14:0] crossings fully loaded on all five
-                                               streams since the core reset
-0x010    ``PHI_WIN01``    RW    1024           [15:0] phi window of pair 01
-0x014    ``PHI_WIN12``    RW    1024           [15:0] pair 12
-0x018    ``PHI_WIN23``    RW    1024           [15:0] pair 23
-0x01C    ``Z_WIN01``      RW    0x07FF_F800    [15:0] ``ZMIN``, [31:16] ``ZMAX`` (signed)
-0x020    ``Z_WIN12``      RW    0x07FF_F800    as above
-0x024    ``Z_WIN23``      RW    0x07FF_F800    as above
-0x028    ``SWEEP_LEAD``   RW    2              [3:0] lead ``L`` in phi bins
-0x02C    ``SLOPE_TOL``    RW    256            [11:0] slope tolerance
-0x030    ``CHI2_MAX``     RW    64             [8:0]
-0x034    ``KAPPA_MAX``    RW    8191           [12:0]
-0x038    ``STRIP_MAX``    RW    0              [2:0] most strip layers hit
-0x03C    ``ISO_MAX``      RW    256            [15:0]
-0x040    ``DEADLINE``     RW    704            [9:0] dispatch deadline in cycles
-0x044    ``TILE_TARGET``  RW    8              [3] all tiles, [2:0] tile number
-0x050    ``HIT_DROP0``    RC    0              hits beyond 128 on layer 0 (0x054 to
-                                               0x05C for layers 1 to 3)
-0x060    ``STRIP_DROP``   RC    0              strip words beyond 32
-0x064    ``GROUP_DROP``   RC    0              matches beyond four for one trigger hit
-0x068    ``LIST_DROP``    RC    0              doublets beyond 128 in a list
-0x06C    ``QUAD_DROP``    RC    0              quadruplets cut by the deadline
-0x070    ``CAND_DROP``    RC    0              candidates beyond eight in a crossing
-0x074    ``FITS``         RC    0              results received from the tiles
-0x080    ``BIST_CTRL``    WO    --             [0] 1 starts the BIST, reads zero
-0x084    ``BIST_STATUS``  RO    0              layout in Memory BIST
-0x100    ``TILE_CFG``     WO    --             0x100 + 4r writes tile register ``r``
-                                               (0 to 62) in the tiles of ``TILE_TARGET``,
-                                               reads zero
-=======  ===============  ====  =============  ===========================================
+=======  ===============  ======  =============  ===========================================
+offset   name             type    reset          content
+=======  ===============  ======  =============  ===========================================
+0x000    ``ID``           RO      0x44544631     block identifier
+0x004    ``CTRL``         RW      0              [0] ``ENABLE``: streams are taken when 1
+0x008    ``STATUS``       RO/W1C  --             [0] ENABLE, [1] crossing partly loaded
+                                                 (a bank or the strip stream in mid-crossing),
+                                                 [2] bank a busy, [3] bank b busy,
+                                                 [4] BIST running, [5] results or
+                                                 candidates of a crossing pending,
+                                                 [6] ``DROPPED``, sticky, cleared by a write
+                                                 with bit 6 set (Drop flag below).
+                                                 1.0 reads 0 in bit 6 and ignores writes
+0x00C    ``CROSSINGS``    RO      0              [14:0] crossings fully loaded on all five
+                                                 streams since the core reset
+0x010    ``PHI_WIN01``    RW      1024           [15:0] phi window of pair 01
+0x014    ``PHI_WIN12``    RW      1024           [15:0] pair 12
+0x018    ``PHI_WIN23``    RW      1024           [15:0] pair 23
+0x01C    ``Z_WIN01``      RW      0x07FF_F800    [15:0] ``ZMIN``, [31:16] ``ZMAX`` (signed)
+0x020    ``Z_WIN12``      RW      0x07FF_F800    as above
+0x024    ``Z_WIN23``      RW      0x07FF_F800    as above
+0x028    ``SWEEP_LEAD``   RW      2              [3:0] lead ``L`` in phi bins
+0x02C    ``SLOPE_TOL``    RW      256            [11:0] slope tolerance
+0x030    ``CHI2_MAX``     RW      64             [8:0]
+0x034    ``KAPPA_MAX``    RW      8191           [12:0]
+0x038    ``STRIP_MAX``    RW      0              [2:0] most strip layers hit
+0x03C    ``ISO_MAX``      RW      256            [15:0]
+0x040    ``DEADLINE``     RW      704            [9:0] dispatch deadline in cycles
+0x044    ``TILE_TARGET``  RW      8              [3] all tiles, [2:0] tile number
+0x048    ``REVISION``     RO      0x0000_0101    [15:8] major, [7:0] minor revision.
+                                                 1.0 reads zero here (unmapped)
+0x050    ``HIT_DROP0``    RC      0              hits beyond 128 on layer 0 (0x054 to
+                                                 0x05C for layers 1 to 3)
+0x060    ``STRIP_DROP``   RC      0              strip words beyond 32
+0x064    ``GROUP_DROP``   RC      0              matches beyond four for one trigger hit
+0x068    ``LIST_DROP``    RC      0              doublets beyond 128 in a list
+0x06C    ``QUAD_DROP``    RC      0              quadruplets cut by the deadline
+0x070    ``CAND_DROP``    RC      0              candidates beyond eight in a crossing
+0x074    ``FITS``         RC      0              results received from the tiles
+0x080    ``BIST_CTRL``    WO      --             [0] 1 starts the BIST, reads zero
+0x084    ``BIST_STATUS``  RO      0              layout in Memory BIST
+0x100    ``TILE_CFG``     WO      --             0x100 + 4r writes tile register ``r``
+                                                 (0 to 62) in the tiles of ``TILE_TARGET``,
+                                                 reads zero
+=======  ===============  ======  =============  ===========================================
 
 Every access waits (``ahb_hreadyout`` low) while it crosses into the core clock domain
 and back. An access that a core reset catches in flight ends with ERROR after its wait
 states. A write to ``TILE_TARGET`` or ``TILE_CFG`` while tiles are
 fitting takes effect between fits; which fit sees it first is not defined.
+
+Drop flag
+~~~~~~~~~
+
+``STATUS[6]`` (``DROPPED``) tells firmware that a drop counter has stepped since the flag was
+last cleared, so firmware can poll one register each crossing instead of nine. It is set by
+any nonzero step of ``HIT_DROP0`` to ``HIT_DROP3``, ``STRIP_DROP``, ``GROUP_DROP``,
+``LIST_DROP``, ``QUAD_DROP`` or ``CAND_DROP``. Every bit of a step amount counts, so a step of
+2 sets it as a step of 1 does. The flag is also set when the counter is saturated and when a
+clear of that counter in the same cycle makes the counter lose the event, so ``DROPPED`` can
+read 1 while all nine counters read 0.
+
+The flag follows its step by exactly two ``clk`` cycles, the same for all nine counters. If a
+counter's step is nonzero in cycle ``n``, the counter shows it from cycle ``n + 1`` and
+``DROPPED`` reads 1 from cycle ``n + 2``.
+
+An AHB write to ``STATUS`` with bit 6 set clears the flag at the end of the core cycle in which
+the core performs the write (the clear's cycle). A write with bit 6 clear changes nothing, and
+bits 0 to 5 ignore every write. Reads do not change the flag, and neither do writes to the
+counters. Where a clear meets another request, the outcome is this:
+
+=========================================  ================================================
+case                                       outcome
+=========================================  ================================================
+step in the cycle before the clear's       the step reaches the flag in the clear's cycle
+cycle                                      and wins, so ``DROPPED`` reads 1 after the clear
+step in the clear's cycle or later         ``DROPPED`` reads 1 again two cycles after the
+                                           step
+step two or more cycles before the         the step has set the flag already, and the clear
+clear's cycle                              clears it
+clear write and a core reset               the core reset clears the flag, whether or not
+                                           the write was performed, and an access still in
+                                           flight ends with ERROR
+clear write and a fabric reset             the write may or may not take effect, as any
+                                           access in flight
+=========================================  ================================================
+
+A clear therefore never hides a step that comes after it. For example, firmware that finds
+``DROPPED`` set writes ``0x40`` to ``STATUS`` and then reads the nine counters. A step that
+comes after the clear also sets the flag again, so the next poll may report a drop that those
+reads already counted, but never misses one.
 
 Tile configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +463,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
 code         instruction        DR     action
 ===========  =================  =====  =================================================
 0000         EXTEST             1      selects BYPASS
-0001         IDCODE             32     reads 0x10471001 (selected in Test-Logic-Reset)
+0001         IDCODE             32     reads 0x20471001 (selected in Test-Logic-Reset).
+                                       1.0 reads 0x10471001
 0010         SAMPLE/PRELOAD     1      selects BYPASS
 1000         SCAN_MODE          1      Update-DR writes ``test_mode``; Capture-DR reads it
 1001         BIST_CTRL          1      Update-DR with 1 requests a BIST start;
@@ -422,7 +474,9 @@ code         instruction        DR     action
 others       BYPASS             1      --
 ===========  =================  =====  =================================================
 
-The IDCODE manufacturer field is zero. Test-Logic-Reset, whether reached by TMS or by
+The IDCODE manufacturer field is zero, and the version field ([31:28]) is 2 in revision 1.1
+and 1 in 1.0. The BIST_STATUS capture, which shares the 32-bit data register, is the same in
+both revisions. Test-Logic-Reset, whether reached by TMS or by
 ``jtag_trst_n``, clears ``test_mode`` and withdraws a pending BIST request. The
 BIST_STATUS register captures a copy of the status word that the core refreshes
 continuously, so it can be up to ten ``tck`` cycles old.
@@ -465,16 +519,19 @@ reset                   effect
 ``rst_n`` alone         The core and tiles reset for at least eight ``clk`` cycles. Every crossing
                         in flight, fit, result and candidate is lost, every stream ``ready`` and
                         ``cand_valid`` is low, counters and registers return to their reset
-                        values, and the crossing number restarts at 0. The sources must restart
-                        all five streams at the first word of one crossing. AHB accesses to any
-                        register during the reset end with ERROR. A pending TAP BIST request
+                        values, ``DROPPED`` included, and the crossing number restarts at 0. A
+                        drop step from before the reset does not reach the flag after it. The
+                        sources must restart all five streams at the first word of one
+                        crossing. AHB accesses to any register during the reset end with
+                        ERROR. A pending TAP BIST request
                         is withdrawn. After the reset the core acts on a register or TAP
                         request only once it has seen that request low.
 ``hresetn`` alone       The AHB front end returns to idle with ``ahb_hreadyout`` high. The core
-                        keeps its registers and keeps processing. An access in flight may or
-                        may not take effect.
+                        keeps its registers, ``DROPPED`` included, and keeps processing. An
+                        access in flight may or may not take effect.
 ``jtag_trst_n`` alone   The TAP goes to Test-Logic-Reset with IDCODE selected, ``test_mode`` is
-                        cleared, and a pending BIST request is withdrawn.
+                        cleared, and a pending BIST request is withdrawn. ``DROPPED`` is
+                        unchanged.
 ======================  ===========================================================================
 
 A ``rst_n`` pulse of one ``clk`` cycle is enough to give the full core reset. No port

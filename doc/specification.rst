@@ -279,14 +279,14 @@ Floorplan
    0                                   230.7        494.2                                 724.9
    AHB, TAP, scan on the west edge       south: hit*, strip*, clk, rst_n          (um)
 
-====  =================  ====  =================
-tile  x (um)             tile  x (um)
-====  =================  ====  =================
-T0    6.048 to 56.160    T4    500.256 to 550.368
-T1    62.208 to 112.320  T5    556.416 to 606.528
-T2    118.368 to 168.480 T6    612.576 to 662.688
-T3    174.528 to 224.640 T7    668.736 to 718.848
-====  =================  ====  =================
+====  ===================  ====  ===================
+tile  x (um)               tile  x (um)
+====  ===================  ====  ===================
+T0    6.048 to 56.160      T4    500.256 to 550.368
+T1    62.208 to 112.320    T5    556.416 to 606.528
+T2    118.368 to 168.480   T6    612.576 to 662.688
+T3    174.528 to 224.640   T7    668.736 to 718.848
+====  ===================  ====  ===================
 
 The tiles span y = 11.88 to 108.81 um, between the two channels. The outline below was
 derived from the synthesized cell counts and has been fixed since RTL freeze, so a later
@@ -583,3 +583,144 @@ Cells
 
 SLVT cells are at most 32% of the cells at each level. In the constraints each input
 port is driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 10 fF.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds a sticky drop flag (``STATUS[6]``, ``DROPPED``) and a read-only ``REVISION``
+register at 0x048, and moves the IDCODE version field from 1 to 2. Engine interface gives what
+firmware and a tester see. We make the change as a metal-only ECO on the routed top of release
+1.0. Every cell of 1.0, its place and the fill stay, and only the metal and via masks change.
+The tile does not change. The new logic is built from the spare groups of the centre
+(Integration notes, Spare cells). No instance is renamed, because the frozen comparison counts
+cells by name and would read a renamed spare as one cell removed and one added. A net may take
+a new name.
+
+The ECO signs off as ``dtf_top_eco1``, with the limits and the four modes and corners of the
+top, the patched RTL as its design, and a frozen comparison against the final layout of 1.0
+that allows no cell to be added, removed, moved or resized. The spare flops that the change
+clocks are the only new sinks of the clock tree.
+
+Drop flag
+~~~~~~~~~
+
+Nine counters count drops, and several step by more than one in a cycle, so the flag must see
+every bit of every step amount, 38 bits in all. A trigger hit with six matches, for example,
+steps ``GROUP_DROP`` by 2 (3'b010), and a flag that looked only at bit 0 would miss it. The
+sources fall into five groups, which lie far apart in the centre:
+
+=========================  ===========  =================================  ======================  ===========
+group (``drop_seen`` bit)  step bits    source of the step                 place in 1.0 (um)       to the read
+                                                                                                   register (um)
+=========================  ===========  =================================  ======================  ===========
+hit loaders (0)            4 x 1        a register in each loader          x 412 to 415,           205
+                                                                           y 23 to 45
+strip loader (1)           1            a register                         (313, 3)                140
+doublet builders (2)       2 x 3 x 3    group and list drop registers      x 279 to 292,           65
+                                                                           y 40 to 56
+dispatch (3)               12           ``quads_dropped``, a subtractor    (306, 52), its          85
+                                        with no register behind it         operand registers
+candidate buffer (4)       3            the ranking loop, combinational    x 325 to 327,           125
+                                                                           y 100 to 107, its fill
+                                                                           counts
+=========================  ===========  =================================  ======================  ===========
+
+Places are read from the final DEF of release 1.0 (release-1.0). Distances are Manhattan, from
+the middle of each group's registers to the read-data register of ``STATUS`` bit 6
+(``u_regs.ahb_rdata[6]``, at 236.5, 66.7 um), beside which the flag is placed.
+
+A flag that ORed all 38 bits in one cycle would not close. ``quads_dropped`` and the candidate
+drop step arrive late in their cycle, and their OR would still have to cross the centre to the
+register block. The spare NAND2, NOR2 and AOI22 gates are x1 and reach about 120 um of wire
+(23 fF) before their output slew passes the 320 ps limit at the slow corner, so a run across
+the centre takes two or three such stages of 220 to 280 ps each. With clock-to-output, the OR
+levels, the hold and clear terms and setup, we estimate such a path at about 1,275 ps against
+the 1,215 ps that the 1,250 ps cycle leaves after the 35 ps setup uncertainty.
+
+The flag therefore has two stages. Next to each group of sources, a local OR of the group's
+step bits is registered in a spare flop (``drop_seen``). The flag flop, next to the register
+block, ORs the five registered results with its own state:
+
+   ``dropped`` <= ``drop_seen[0] | ... | drop_seen[4] | (dropped & !clear)``
+
+where ``clear`` is the performed write to ``STATUS`` with bit 6 set. A step in cycle ``n``
+reaches ``drop_seen`` at the end of cycle ``n`` and the flag at the end of cycle ``n + 1``, so
+``DROPPED`` reads 1 from cycle ``n + 2``, for every source. No step net crosses the centre in
+the cycle in which it arrives, and the only long wires run from a register to a register. The
+two cycles do not matter to firmware, which polls once a crossing (360 cycles) through an AHB
+access that itself takes several core cycles. A single latency for all sources keeps the rule
+of Engine interface (Drop flag) simple to verify, which a latency of one cycle for the early
+sources and two for the late ones would not.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+Each stage of the change must keep a positive setup slack at the slow corner in every mode,
+at least the budget below. Sign-off asks only for zero. The budget is the margin that we hold
+back for what the ECO's own timing does not see exactly: routes that detour around the
+SRAM block, the clock taps of the spare flops, which come off leaf nets without balancing, and
+the difference between the router's extraction and that of sign-off.
+
+=========  ===================================  ============================  ===========  ==========  ======================
+stage      from                                 to                            estimate     budget,     measured slack (to be
+                                                                              (ps)         at least    filled from the ECO run)
+=========  ===================================  ============================  ===========  ==========  ======================
+local OR   step nets of a group                 the group's ``drop_seen``     240 to 280   +50 ps      to be filled from the
+                                                flop                          after the                ECO run
+                                                                              source
+flag       the five ``drop_seen`` flops,        the ``dropped`` flop          580          +150 ps     to be filled from the
+           through repeaters                                                                           ECO run
+read       the ``dropped`` flop, and the        ``u_regs.ahb_rdata``          310          +100 ps     to be filled from the
+           ``REVISION`` decode                  (bits 0, 6 and 8)                                      ECO run
+clear      ``u_regs.perform``, ``write``,       the ``dropped`` flop          400          +100 ps     to be filled from the
+           ``select[2]``, ``wdata[6]``                                                                 ECO run
+=========  ===================================  ============================  ===========  ==========  ======================
+
+The estimates are our own sums over the slow corner's Liberty tables of the kit's RVT cells,
+with 0.173 fF and 32 ohm per um of wire (the platform's signal wire figures), a 40 ps clock
+slew at the flops and 30 ps of setup, and without OCV or clock skew. They are not from a timing
+run. The paths behind them are these:
+
+* Local OR. Twelve bits (``quads_dropped``) take five levels of NOR2 and NAND2 with the gate on
+  the synchronized reset, and the doublet builders' 18 bits take six. The stage starts at the
+  source's own arrival, which 1.0 fixed and the ECO does not change. In 1.0 the same nets feed
+  the counters' saturating adders, which are deeper than a local OR of their bits, so a group
+  flop placed within about 30 um of its sources should read no worse than the counter did.
+  The stage adds no long wire, so its budget is the smallest.
+* Flag. The longest run is the hit loaders' 205 um, split by one BUFx2 repeater into two runs of
+  about 100 um, and then four gate levels of the five-input OR with the hold, clear and reset
+  terms. A second repeater changes the sum by less than 10 ps. All the wire of this stage is new,
+  so its budget is the largest, about one more repeater segment of 100 um (165 ps in the
+  estimate), which a detour of that length would add.
+* Read. The flag, ANDed with ``select[2]``, joins the existing OR of bit 6 in front of the
+  read-data register, and the ``REVISION`` decode of the held address joins bits 0 and 8 in the
+  same way. The spare gates put one or two levels into 1.0's own read paths of those bits, which
+  must then keep the same budget.
+* Clear. Four registers of 1.0 in ``u_regs``, up to about 50 um from the flag, go through the
+  AND of the clear, the hold term and the OR into the flag's reset gate.
+
+Every other path of 1.0 keeps sign-off's zero. The first gate of each local OR loads its source
+net, so 1.0's paths from the late sources into the counters slow a little and are among those.
+Hold at the fast corner has no budget of its own beyond sign-off's zero and 10 ps uncertainty.
+The shortest new paths start at the registered sources (the loaders and the builders) and pass
+one or two gates into a flop on a different leaf net, and a path that misses hold takes a spare
+BUFx2 as its delay.
+
+Spare flops
+~~~~~~~~~~~
+
+Six spare flops are used, the five ``drop_seen`` registers and the flag. Each takes its clock
+from the nearest leaf net of the ``clk`` tree, and the frozen comparison lets spare flops join
+the tree as new sinks. The spare flop has no reset pin, so its D is ANDed with the synchronized
+core reset, and a core reset clears all six as it clears every other core register. The flop
+is a plain flop without a scan input, so none of the six joins a scan chain. Integration notes
+(Revision 1.1) list them for test.
+
+``REVISION`` and IDCODE
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` has no select register of its own. Its read decodes the held address
+(``u_regs.address`` equal to word 0x12) with spare gates near ``u_regs``, which saves a seventh
+unscanned flop. Its value, 0x0000_0101, sets read-data bits 0 and 8. The IDCODE version bits
+[29:28] take their new values (0x1 to 0x2) from spare tie cells near ``u_tap``. The
+BIST_STATUS capture, which shares the TAP's 32-bit data register, is unchanged.

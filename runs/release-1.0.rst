@@ -1,8 +1,8 @@
 Release 1.0 (release-1.0)
 =========================
 
-Release 1.0 is commit 8002095, tagged ``v1.0``. We built it once from a clean clone with an
-empty build folder, after closure-3 had passed on commit 4e3c761::
+Release 1.0 is commit 8002095. We built it once from a clean clone with an empty build
+folder, after closure-3 had passed on commit 4e3c761::
 
     git clone <repository> release && cd release && git checkout 8002095
     make signoff THREADS=4 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record

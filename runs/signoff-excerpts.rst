@@ -2,8 +2,9 @@ Sign-off report excerpts
 ========================
 
 Short excerpts of the whole sign-off runs of both levels in the release run release-1.0
-(commit 8002095, 2026-12-23), copied from the command's output and report. The full reports
-stay in the build folder.
+(commit 8002095, 2026-12-23), copied from the command's output and report. Long items are cut
+at 150 characters, except the mutant items, whose tables are named in full by their path from
+the project's root. The full reports stay in the build folder.
 
 Tile
 ----
@@ -56,7 +57,7 @@ Selected items::
     ir           drop/VDD               0.26314 % (at most 0.4), 1.84 mV at clkbuf_leaf_2__03386_ (11.394, 26.19)
     ir           drop/VSS               0.26943 % (at most 0.4), 1.89 mV at clkbuf_leaf_31_clk (10.584, 25.92)
     power        total                  8.919 mW on the run test=workload,case=workload, mode func, corner TT
-    mutants      all                    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent); see /var/cache/goslarite-release/signoff
+    mutants      all                    93.333 % (at least 85), 28 of 30 caught (1 others proved equivalent); see build/signoff/dtf_tile/mutants/mutants.csv
     mutants      control                100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
     coverage     lines                  100 % (at least 90), 209 of 209 covered
     coverage     branches               100 % (at least 90), 74 of 74 covered
@@ -114,8 +115,8 @@ Selected items::
     ir           drop/VDD               1.3683 % (at most 2), 9.58 mV at u_hit_table_L0b.u_mem (351.098, 19.44)
     ir           drop/VSS               1.2616 % (at most 2), 8.83 mV at u_hit_table_L2b.u_mem (351.098, 42.816)
     power        total                  143.4 mW on the run test=workload,case=workload, mode func, corner TT
-    mutants      all                    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside); see /var/cache/goslarite-re
-    mutants      control                80 % (at least 70), 16 of 20 caught (0 others proved equivalent); see /var/cache/goslarite-release/signoff/dtf
+    mutants      all                    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside); see build/signoff/dtf_top/mutants/mutants.csv
+    mutants      control                80 % (at least 70), 16 of 20 caught (0 others proved equivalent); see build/signoff/dtf_top/mutants/mutants.csv
     coverage     lines                  97.94 % (at least 90), 1569 of 1602 covered; not rtl/core/cand_out.sv:276, rtl/core/cand_out.sv:277, rtl/core/
     coverage     branches               94.056 % (at least 90), 633 of 673 covered; not rtl/core/cand_out.sv:271 (cond_then), rtl/core/cand_out.sv:276
     size         cells                  71779 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
