@@ -22,7 +22,7 @@ TILE := build/tile
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+.PHONY: eco1-bench all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
 	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
@@ -123,7 +123,11 @@ tile-bench-selftest:
 top-bench:
 	signoff run -j $(THREADS) signoff/dtf_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/dtf_top.bench
 
-bench: tile-bench top-bench
+# Revision 1.1: its patched sources, lock, design and bench
+eco1-bench: eco1-design
+	signoff run -j $(THREADS) signoff/dtf_top_eco1.toml --only lock,design,bench --out build/signoff/dtf_top_eco1.bench
+
+bench: tile-bench top-bench eco1-bench
 
 tile-early: $(TILE)/place/dtf_tile.def
 	signoff run -j $(THREADS) signoff/dtf_tile.toml --early $(TILE)/place/dtf_tile.def --out build/signoff/dtf_tile.early
@@ -154,11 +158,13 @@ ci-stages:
 -include flow/handoff.mk
 -include eco/eco.mk
 
-# Whole sign-off from a clean checkout: both levels to GDS with the ECO, the sign-off command at
-# each level, the project's own checks, the gate-level runs and the hand-off views. make -k runs
-# every part that can run.
+# Whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the sign-off command at
+# each level, then the metal-only change of revision 1.1 on the top and its sign-off, and the
+# project's own checks, gate-level runs and hand-off views on 1.1. make -k runs every part that can
+# run. The own checks, gate-level runs and hand-off of 1.0 stay as targets of their own.
 signoff: tile-backend tile-signoff
 	$(MAKE) top-backend top-signoff
-	$(MAKE) own-checks gatesim handoff
+	$(MAKE) eco1-signoff
+	$(MAKE) eco1-after-signoff
 
 .PHONY: signoff

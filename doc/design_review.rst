@@ -4,7 +4,8 @@ Design review
 The plan was read against the requirements by working
 concrete cases through it step by step and recomputing its budgets. Findings 1 to 13 come
 from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
-plan, and findings 14 and 15 from a reading of the first full pass. The fixes below are in
+plan, findings 14 and 15 from a reading of the first full pass, and findings 16 to 19 from a
+reading of the plan of revision 1.1. The fixes below are in
 Engine specification and Engine interface. A finding is closed when the run or test named
 under "covered by" passes. The bench figures are from the bench check of the sign-off
 command on commit 94ca992.
@@ -205,3 +206,35 @@ command on commit 94ca992.
        strip ``ready`` stays low from an accepted start until BIST ends.
      - bist_ahb, bist_tap
      - closed: bist_ahb passes
+   * - 16
+     - The flag's sources are 38 bits, some late. GROUP_DROP and LIST_DROP step by three
+       3-bit amounts, QUAD_DROP by the 12-bit ``quads_dropped`` out of a subtractor and
+       CAND_DROP by a 3-bit amount out of the ranking loop, so a gate on bit 0 misses a step
+       of 2, and neither late step can cross the centre in its cycle.
+     - high
+     - Every bit of every step counts. A registered OR of each group of sources sits next to
+       it (``drop_seen``), and the flag ORs those, so every source reaches it in exactly two
+       cycles.
+     - dropped (steps of 2 on four counters), ECO stage slack
+     - closed: dropped passes on 1.1, local stage +112 ps
+   * - 17
+     - x1 spares over the centre miss the cycle: about 120 um within the slew limit, and a
+       one-cycle OR across the centre needs three x1 stages.
+     - high
+     - The two-stage flag of finding 16, a BUFx2 spare as repeater on the run over 90 um,
+       and a slack budget for each stage.
+     - ECO timing, sign-off of dtf_top_eco1
+     - closed when dtf_top_eco1 passes slack and electrical
+   * - 18
+     - Renaming a spare to the RTL register's name reads as one cell removed and one added,
+       and as a moved start cell.
+     - medium
+     - No instance is renamed. The change's nets take new names (``eco1_*``).
+     - frozen check and goals of dtf_top_eco1
+     - closed when frozen and goals pass
+   * - 19
+     - Firmware could not tell 1.1 from 1.0 over AHB, since STATUS[6] reads 0 on 1.0.
+     - medium
+     - A read-only ``REVISION`` register at 0x048 reads 0x0000_0101; 1.0 reads zero there.
+     - dropped (REVISION read), interface table
+     - closed: dropped passes on 1.1

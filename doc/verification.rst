@@ -342,6 +342,23 @@ two worst drops although they need not lie under the same cell, which errs on th
 side. At the final stage utilization is reported, not judged, since its target is a
 floorplan figure.
 
+The port delays of the top's constraints count from a reference register, the mean clock
+arrival of the registers in the session. The top's own sign-off takes the top's registers,
+whose mean arrival at the fast corner is 279.5 ps, while the flat run also counts the 27,064
+tile registers, which capture no input port and sit about 17 ps earlier in the tree. Its
+reference is therefore 9.8 ps earlier, and the flat run reads input hold and output setup
+about 10 ps (fast) to 17 ps (slow) worse than the specification's port budgets mean, and
+input setup and output hold better by as much. The flat hold of +0.8 ps from ``hit2_data[46]``
+into ``u_core.table_write_data[174]`` (release-1.0) is such a reading: every delay on the
+path matches the top's own run pin by pin, and timed from the top's reference register the
+same flat session reads +10.6 ps, the hand-off constraints' ``-min 257.2`` +7.9 ps. The
+path needs no change, and the +6.8 ps that the top's sign-off prints is its worst hold path
+elsewhere (``u_mbist.byte_all[45]`` into a scan input), not this one. The flat run keeps
+its reference as it is. It errs on the safe side for input hold and output setup, and on the
+other side for input setup and output hold, which the top's own sign-off judges from the
+right reference (worst core-input setup +81 ps from the top's reference at the slow corner,
+against +99 ps in the flat session).
+
 ``make checks-selftest`` shows that each check fails on a bad copy of a real input.
 A case passes only when the check fails on the item that was spoiled.
 
