@@ -94,7 +94,7 @@ eco1-signoff: eco1-backend signoff/dtf_top.bumps.toml
 # Hand-off views of 1.1: the top's from the ECO's final layout and the TAP of the patched RTL, the
 # tile's as in 1.0
 ECO1_HANDOFF_MAKE = $(MAKE) --no-print-directory HANDOFF=$(ECO1)/handoff HANDOFF_TOP_FINAL=$(ECO1)/final \
-	HANDOFF_TAP_RTL=$(ECO1)/src/rtl/top/jtag_tap.sv
+	HANDOFF_TAP_RTL=$(ECO1)/src/rtl/top/jtag_tap.sv HANDOFF_TAP_REVISION=1.1
 
 # The ECO adds no flop to a chain. The chain definitions traced through its final netlist must match
 # the placement's of 1.0, which the shift vectors still come from. The gate-level runs need them, and

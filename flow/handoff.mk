@@ -98,8 +98,11 @@ $(HANDOFF_TOP)/dtf_top.chains.json: $(HANDOFF_TOP_FINAL)/dtf_top.v $(HANDOFF_TOP
 	cat $(HANDOFF_LOGS)/dtf_top.chains.log
 
 # TAP instruction table, checked against Engine interface
+# Engine interface gives each revision's IDCODE, and the RTL in rtl/ is that of 1.0.
+HANDOFF_TAP_REVISION ?= 1.0
+
 $(HANDOFF_TOP)/dtf_top.tap.txt: $(HANDOFF_TAP_RTL) doc/interface.rst scripts/tap_table.py
-	scripts/tap_table.py --rtl $(HANDOFF_TAP_RTL) --doc doc/interface.rst --out $@
+	scripts/tap_table.py --rtl $(HANDOFF_TAP_RTL) --revision $(HANDOFF_TAP_REVISION) --doc doc/interface.rst --out $@
 
 # Top: final layout, netlist and parasitics
 HANDOFF_TOP_COPIES := $(addprefix $(HANDOFF_TOP)/,dtf_top.gds dtf_top.v dtf_top.spef)
@@ -237,7 +240,9 @@ handoff-selftest: $(HANDOFF_TILE)/sdc/func_slow.sdc $(HANDOFF_TILE)/dtf_tile.v $
 	  --out $(HANDOFF_BAD)/tap_doc_extra.txt)
 	@sed -E "s/(ID_VALUE += 32'h)1047_1001/\11047_2001/" rtl/top/jtag_tap.sv > $(HANDOFF_BAD)/jtag_tap_idcode.sv
 	$(call expect_failure,tap_idcode,tap_table: .*IDCODE reads 0x10472001 in the RTL,scripts/tap_table.py \
-	  --rtl $(HANDOFF_BAD)/jtag_tap_idcode.sv --doc doc/interface.rst --out $(HANDOFF_BAD)/tap_idcode.txt)
+	  --rtl $(HANDOFF_BAD)/jtag_tap_idcode.sv --revision 1.0 --doc doc/interface.rst --out $(HANDOFF_BAD)/tap_idcode.txt)
+	$(call expect_failure,tap_revision,tap_table: .*IDCODE reads 0x10471001 in the RTL,scripts/tap_table.py \
+	  --rtl rtl/top/jtag_tap.sv --revision 1.1 --doc doc/interface.rst --out $(HANDOFF_BAD)/tap_revision.txt)
 	@sed 's/^set_load .*/&\nset_input_delay 100 -clock clk -max [get_ports {hit0_valid}]/' \
 	  $(HANDOFF_TILE)/sdc/func_slow.sdc > $(HANDOFF_BAD)/port_missing.sdc
 	$(call expect_failure,sdc_port_missing,^sdc +FAIL .*port .hit0_valid. not found,\

@@ -141,7 +141,16 @@ def read_doc(path):
             "no_boundary": "no boundary register" in text}
 
 
-def compare(rtl, doc, doc_path):
+def documented_value(action, revision):
+    """The value that an action reads in the given revision; one of 1.0 is marked '1.0 reads'."""
+    earlier = re.search(r"1\.0 reads (0x[0-9A-Fa-f]{8})", action)
+    if revision == "1.0" and earlier:
+        return earlier.group(1).lower()
+    current = re.search(r"0x[0-9A-Fa-f]{8}", action.replace(earlier.group(0), "") if earlier else action)
+    return current.group(0).lower() if current else None
+
+
+def compare(rtl, doc, doc_path, revision):
     problems = []
     ir_length = rtl["ir_length"]
     if doc["ir_length"] != ir_length:
@@ -180,8 +189,9 @@ def compare(rtl, doc, doc_path):
         if instruction["name"] == rtl["reset"] and "Test-Logic-Reset" not in row["action"]:
             problems.append(f"the RTL selects {rtl['reset']} in Test-Logic-Reset, the document does not say so")
         value = instruction["captures"]
-        if value.startswith("0x") and f"0x{int(value, 16):08x}" not in row["action"].lower():
-            problems.append(f"{instruction['name']} reads {value} in the RTL, the document says {row['action']!r}")
+        if value.startswith("0x") and f"0x{int(value, 16):08x}" != documented_value(row["action"], revision):
+            problems.append(f"{instruction['name']} reads {value} in the RTL, the document says {row['action']!r} "
+                            f"for revision {revision}")
 
     # Every other code gets the 1-bit bypass register, so the document may list it only as BYPASS.
     for code, row in documented.items():
@@ -203,12 +213,13 @@ def main():
     parser.add_argument("--rtl", required=True, help="the TAP's RTL")
     parser.add_argument("--doc", required=True, help="Engine interface")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--revision", choices=["1.0", "1.1"], default="1.1", help="revision of the RTL")
     args = parser.parse_args()
 
     try:
         rtl = read_rtl(args.rtl)
         doc = read_doc(args.doc)
-        documented, others = compare(rtl, doc, args.doc)
+        documented, others = compare(rtl, doc, args.doc, args.revision)
     except (TableError, OSError, KeyError, ValueError) as error:
         print(f"tap_table: {error}", file=sys.stderr)
         return 1
