@@ -503,12 +503,12 @@ six takes its clock from a leaf net of the ``clk`` tree, and a core reset clears
 =====================================================  ==========================  ==================
 role                                                   RTL register                instance
 =====================================================  ==========================  ==================
-drop step seen, hit loaders                            ``u_core.drop_seen[0]``     to be filled
-drop step seen, strip loader                           ``u_core.drop_seen[1]``     to be filled
-drop step seen, doublet builders (group and list)      ``u_core.drop_seen[2]``     to be filled
-drop step seen, dispatch (quadruplets)                 ``u_core.drop_seen[3]``     to be filled
-drop step seen, candidate buffer                       ``u_core.drop_seen[4]``     to be filled
-drop flag, ``STATUS[6]``                               ``u_regs.dropped``          to be filled
+drop step seen, hit loaders                            ``u_core.drop_seen[0]``     ``spare_37_flop_0``
+drop step seen, strip loader                           ``u_core.drop_seen[1]``     ``spare_04_flop_0``
+drop step seen, doublet builders (group and list)      ``u_core.drop_seen[2]``     ``spare_11_flop_0``
+drop step seen, dispatch (quadruplets)                 ``u_core.drop_seen[3]``     ``spare_14_flop_0``
+drop step seen, candidate buffer                       ``u_core.drop_seen[4]``     ``spare_23_flop_0``
+drop flag, ``STATUS[6]``                               ``u_regs.dropped``          ``spare_10_flop_0``
 =====================================================  ==========================  ==================
 
 Pattern generation must treat the six as non-scan flops whose state is unknown, as it treats
@@ -527,17 +527,18 @@ uses and leaves is this:
 =========================  ==============  ==================  ==================
 cell                       in 66 groups    used by 1.1         left after 1.1
 =========================  ==============  ==================  ==================
-``NAND2x1_ASAP7_75t_R``    132             to be filled        to be filled
-``NOR2x1_ASAP7_75t_R``     132             to be filled        to be filled
-``INVx2_ASAP7_75t_R``      132             to be filled        to be filled
-``BUFx2_ASAP7_75t_R``      66              to be filled        to be filled
-``AOI22x1_ASAP7_75t_R``    66              to be filled        to be filled
+``NAND2x1_ASAP7_75t_R``    132             29                  103
+``NOR2x1_ASAP7_75t_R``     132             24                  108
+``INVx2_ASAP7_75t_R``      132             2                   130
+``BUFx2_ASAP7_75t_R``      66              1                   65
+``AOI22x1_ASAP7_75t_R``    66              3                   63
 ``DFFHQNx1_ASAP7_75t_R``   66              6                   60
-``TIELOx1_ASAP7_75t_R``    66              to be filled        to be filled
-``TIEHIx1_ASAP7_75t_R``    66              to be filled        to be filled
+``TIELOx1_ASAP7_75t_R``    66              0                   66
+``TIEHIx1_ASAP7_75t_R``    66              0                   66
 =========================  ==============  ==================  ==================
 
-Groups with cells used by 1.1: to be filled from the ECO run. An unused cell of a used group
+Groups with cells used by 1.1 (run eco-1): 04 to 17, 19, 20, 23, 24 and 37. The tie cells of a used
+group still hold its free cells' inputs. An unused cell of a used group
 keeps its inputs on the group's tie nets, and a later ECO can take it as before. The tile's
 spares are all left.
 

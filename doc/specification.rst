@@ -661,25 +661,27 @@ back for what the ECO's own timing does not see exactly: routes that detour arou
 SRAM block, the clock taps of the spare flops, which come off leaf nets without balancing, and
 the difference between the router's extraction and that of sign-off.
 
-=========  ===================================  ============================  ===========  ==========  ======================
-stage      from                                 to                            estimate     budget,     measured slack (to be
-                                                                              (ps)         at least    filled from the ECO run)
-=========  ===================================  ============================  ===========  ==========  ======================
-local OR   step nets of a group                 the group's ``drop_seen``     240 to 280   +50 ps      to be filled from the
-                                                flop                          after the                ECO run
+=========  ===================================  ============================  ===========  ==========  ===========
+stage      from                                 to                            estimate     budget,     measured
+                                                                              (ps)         at least    (eco-1)
+=========  ===================================  ============================  ===========  ==========  ===========
+local OR   step nets of a group                 the group's ``drop_seen``     240 to 280   +50 ps      +112.1 ps
+                                                flop                          after the
                                                                               source
-flag       the five ``drop_seen`` flops,        the ``dropped`` flop          580          +150 ps     to be filled from the
-           through repeaters                                                                           ECO run
-read       the ``dropped`` flop, and the        ``u_regs.ahb_rdata``          310          +100 ps     to be filled from the
-           ``REVISION`` decode                  (bits 0, 6 and 8)                                      ECO run
-clear      ``u_regs.perform``, ``write``,       the ``dropped`` flop          400          +100 ps     to be filled from the
-           ``select[2]``, ``wdata[6]``                                                                 ECO run
-=========  ===================================  ============================  ===========  ==========  ======================
+flag       the five ``drop_seen`` flops,        the ``dropped`` flop          580          +150 ps     +469.6 ps
+           through repeaters
+read       the ``dropped`` flop, and the        ``u_regs.ahb_rdata``          310          +100 ps     +430.5 ps
+           ``REVISION`` decode                  (bits 0, 6 and 8)
+clear      ``u_regs.perform``, ``write``,       the ``dropped`` flop          400          +100 ps     +701.5 ps
+           ``select[2]``, ``wdata[6]``
+=========  ===================================  ============================  ===========  ==========  ===========
 
 The estimates are our own sums over the slow corner's Liberty tables of the kit's RVT cells,
 with 0.173 fF and 32 ohm per um of wire (the platform's signal wire figures), a 40 ps clock
 slew at the flops and 30 ps of setup, and without OCV or clock skew. They are not from a timing
-run. The paths behind them are these:
+run. The measured slacks are those of the ECO's own timing on the router's extraction, in the
+leading mode (run eco-1); sign-off's slack check times every path of 1.1 in every mode. The
+paths behind the estimates are these:
 
 * Local OR. Twelve bits (``quads_dropped``) take five levels of NOR2 and NAND2 with the gate on
   the synchronized reset, and the doublet builders' 18 bits take six. The stage starts at the

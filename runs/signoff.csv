@@ -30,3 +30,18 @@ dtf_top,setup_slack_ns,0.051575
 dtf_top,synth_cells,71914
 dtf_top,timed_endpoints,140962
 dtf_top,wire_length_um,806503
+dtf_top_eco1,bench_cycles,5058
+dtf_top_eco1,bench_fits_per_crossing,1440
+dtf_top_eco1,cell_area_um2,14924.9
+dtf_top_eco1,core_area_um2,85665.9
+dtf_top_eco1,die_area_um2,87487.7
+dtf_top_eco1,excepted_endpoints,1664
+dtf_top_eco1,exceptions,26
+dtf_top_eco1,hold_slack_ns,0.006733
+dtf_top_eco1,max_delays_ns,71.16
+dtf_top_eco1,period_ns,1.25
+dtf_top_eco1,power_mw,72.0306
+dtf_top_eco1,setup_slack_ns,0.050791
+dtf_top_eco1,synth_cells,68884
+dtf_top_eco1,timed_endpoints,140986
+dtf_top_eco1,wire_length_um,808337

@@ -38,8 +38,9 @@ check_modes $scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
 
 # Slack of the change by stage, in the leading mode
-# Local OR: into the five group flops. Flag: into the flag flop. Read: through the read data edits
-# into the AHB read data register. TAP: into the two IDCODE bits.
+# Local OR: into the five group flops. Flag: from them into the flag flop. Clear: from the write's
+# registers into the flag flop. Read: through the read data edits into the AHB read data register.
+# TAP: into the two IDCODE bits.
 set flag_flop [[lindex [[$block findNet eco1_dropped] getITerms] 0] getInst]
 foreach iterm [[$block findNet eco1_dropped] getITerms] {
   if {[$iterm isOutputSignal]} { set flag_flop [$iterm getInst] }
@@ -54,7 +55,8 @@ set through_read [get_nets {eco1_status_dropped eco1_read0 eco1_read8_inverted}]
 set through_idcode [get_nets {eco1_idcode_bit28 eco1_idcode_bit29}]
 foreach {stage selection} [list \
   local [list -to $group_pins] \
-  flag [list -to [get_pins [$flag_flop getName]/D]] \
+  flag [list -through [get_nets eco1_seen_any] -to [get_pins [$flag_flop getName]/D]] \
+  clear [list -through [get_nets eco1_clear] -to [get_pins [$flag_flop getName]/D]] \
   read [list -through $through_read] \
   idcode [list -through $through_idcode]] {
   set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow {*}$selection] 0] slack]
