@@ -110,9 +110,80 @@ Sign-off
 
 The tile's GDS had been streamed again by a make in this build folder, since its rule goes by
 file dates, and differs from the one that the tile's run judged only in its date records. The
-tile's sign-off was run again on it before the next whole run of 1.1 (below).
+tile's sign-off was run again on it (``signoff run -j 6 signoff/dtf_tile.toml``), which gave
+SIGNOFF PASS with 28 checks, and then 1.1 was run whole a second time.
 
-Figures of that run: cells added, removed, moved and resized 0, nets rerouted 167; setup
+Figures of the first run: cells added, removed, moved and resized 0, nets rerouted 167; setup
 +50.8 ps at SS and hold +6.7 ps at FF in every mode; IR drop 1.37%; DRC 0; mutants 30 of 30
 and control 19 of 20 (survivor 96, the 1.0 one that the verification plan explains); coverage
 98.3% lines and 94.8% branches; the bench 12 runs with ``+test=dropped``.
+
+Gate-level runs and hand-off views
+----------------------------------
+
+``make eco1-gatesim eco1-handoff THREADS=4`` on the final netlist of 1.1, with the patched bench
+and RTL, passed::
+
+    gatesim top_shift: pass in 371 s
+    gatesim top_reset: pass in 1 s
+    gatesim top_reset_rtl: pass in 0 s
+    gatesim bist_ahb: pass in 3 s
+    gatesim bist_tap_u_hit_table_L2b: pass
+    gatesim bist_tap_u_doublet_list_12: pass in 5 s
+    gatesim bist_tap_u_neighbor_list_out: pass in 4 s
+    handoff-check: pass
+
+The shift ran through all 36 chains, whose definitions traced through the netlist of 1.1 equal
+those of 1.0. The four-state reset run watches the ``DROPPED`` flag (net ``eco1_dropped`` in the
+netlist, ``u_regs.dropped`` in the RTL) and reads ``STATUS`` after the reset. With the core
+reset taken off the flag flop's D gate, the same run fails as it must::
+
+    [10.000 ns] RESET X FAIL: DROPPED is x
+    RESET X FAIL: STATUS reads 0x000000X0 with hresp 0, DROPPED must be clear
+
+The hand-off views of 1.1 (``build/eco1/handoff``) hold the top's from the ECO database and the
+tile's of 1.0, and the TAP table check reads the 1.1 IDCODE for revision 1.1 and fails on the
+1.0 RTL. Their timing check passed in all 16 sessions.
+
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit 2119f50, which adds the lock, design
+and bench checks of ``dtf_top_eco1`` to the bench stage, passed every stage in 1,151 s, while a
+sign-off run of 1.1 shared the machine.
+
+Second whole run
+----------------
+
+``signoff run -j 8 signoff/dtf_top_eco1.toml`` on the same build, after the tile's new run, passed
+30 checks, ``levels`` and ``frozen`` among them, and failed ``record``::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    FAIL  record       16 of 17 items passed, 0 s
+            fail power_mw: 143.38, recorded as 72.031 (within 1.44)
+    SIGNOFF FAIL dtf_top_eco1 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+The first run had recorded its figures, and without a tile run of its own on that GDS its power
+left out the eight tiles (8 x 8.919 mW, which is the whole difference). 143.38 mW is the figure of
+1.0. A run of ``signoff run --only power,record --record`` to renew the figure was started and
+stopped unfinished at the end of the session, so ``runs/signoff.csv`` still holds 72.031 mW for
+``dtf_top_eco1``, and the next whole run must be made with ``--record`` (as the clean rebuild of
+release 1.1 will be). A whole run of ``dtf_top_eco1`` that passes every check, the record
+included, has not been made yet.
+
+Own checks on 1.1
+-----------------
+
+``make eco1-checks`` on the second whole run passed::
+
+    setup          pass  func slow: WNS 29.4 ps, TNS 0.0 ps, 0 endpoints missing
+    hold           pass  func fast: WNS 0.6 ps, TNS 0.0 ps, 0 endpoints missing, worst hit2_data[46] to u_core.table_write_data[174]$_DFF_P_/D
+    flat-timing: pass
+    ir_sum: all checks passed
+    spares         pass  66 groups, 726 cells, ... 65 cells in use by the change, inputs of the others tied
+    final-targets: pass
+
+The flat hold at the hit input reads from a reference that counts the tile registers
+(Verification plan, Own checks); from the top's reference it is about 10 ps more.
+
