@@ -40,7 +40,7 @@ dtf_top_eco1,exceptions,26
 dtf_top_eco1,hold_slack_ns,0.006733
 dtf_top_eco1,max_delays_ns,71.16
 dtf_top_eco1,period_ns,1.25
-dtf_top_eco1,power_mw,72.0306
+dtf_top_eco1,power_mw,143.384
 dtf_top_eco1,setup_slack_ns,0.050791
 dtf_top_eco1,synth_cells,68884
 dtf_top_eco1,timed_endpoints,140986
