@@ -375,6 +375,47 @@ case                   bad input
 ``final_hop``          the tile's final DEF with one chain flop moved 45 um
 =====================  ===================================================================
 
+Revision 1.1
+------------
+
+The bench of revision 1.1 is the bench of 1.0 with the change in ``eco/bench.patch``, which make
+applies to a copy in the build folder. It expects IDCODE 0x20471001, no longer counts 0x048 among
+the unmapped addresses, and adds a twelfth run, ``test=dropped``, written from Engine interface
+(``STATUS``, ``REVISION`` and the TAP). In order, the run:
+
+* reads IDCODE through the TAP after ``jtag_trst_n`` and after Test-Logic-Reset, ``REVISION``
+  (0x0000_0101, unchanged by a write) and ``STATUS`` after power-on;
+* runs BIST from AHB with the flag clear and sees neither the flag nor a counter move;
+* makes each of the nine drop counters step alone, checks that it sets ``DROPPED`` and that no
+  other counter moved, clears the counter and sees the flag stay, then clears the flag. The hit
+  and strip counters step by 1; ``GROUP_DROP``, ``LIST_DROP``, ``QUAD_DROP`` and ``CAND_DROP`` step
+  by 2 at once, so that bit 0 of their step is clear;
+* writes 0, every bit but 6, and all ones to ``STATUS``: only bit 6 of the write clears, and
+  bits 0 to 5 stay;
+* sweeps the offset between an AHB access and one dropped hit word (``HIT_DROP0``) or strip word
+  (``STRIP_DROP``) over 24 ``clk`` cycles, for a ``STATUS`` clear, a counter clear, a ``STATUS``
+  read and a counter read. Each sweep must change its result at exactly one offset, a
+  ``STATUS`` clear must keep a step from three offsets earlier than a counter clear, and a
+  ``STATUS`` read must miss one from one offset earlier than a counter read: this is the flag's
+  two cycles behind the counter's one, and a step in the clear's cycle or the cycles around it;
+* saturates ``HIT_DROP0`` at 65,535 and sees a further step set the flag;
+* pulses ``hresetn`` alone and ``jtag_trst_n`` alone with the flag set and sees it kept, then
+  takes the core reset in mid-traffic and reads ``STATUS`` as the first access after it (0).
+
+Every run of the 1.0 bench passes on 1.1 too. On the final netlist of 1.1 the sign-off run
+repeats the twelve runs (24 of 24 items, release-1.1), the shift runs through all 36 chains, BIST
+runs from AHB and from the TAP with a fault named in each SRAM kind, and the four-state reset run
+adds ``DROPPED`` to the control outputs that must not be unknown; it fails with the core reset
+taken off the flag flop's D gate (``make eco1-gatesim-selftest``).
+
+Weakness: the exact two-cycle timing is swept only for the hit loaders' and the strip loader's
+groups. For the builders' group, the quadruplet step and the candidate buffer's step the run
+checks that the flag is set after the step, not in which cycle. Their path has the same form (a
+registered OR of the group, then the flag) in the RTL, and sign-off's ``equiv`` and ``rtl``
+checks compare the netlist of 1.1 with that RTL, but no bench run measures their latency. In
+this run those four counters step only by 2, so a step of theirs with bit 0 set is not made to
+set the flag here.
+
 Status
 ------
 
@@ -395,6 +436,13 @@ mutants                                    top 29 of 30 and 16 of 20, tile 28 of
                                            of 20 with its own bench alone (release-1.0)
 equivalence in CI                          pass, both placed netlists (ci-2)
 flat timing                                pass, +29.4 ps setup, +0.8 ps hold (release-1.0)
+bench of 1.1, twelve runs                  pass, 17 of 17 items, and 24 of 24 on the
+                                           netlists (release-1.1)
+gate-level runs on the 1.1 netlist         pass, shift, reset with ``DROPPED``, BIST
+                                           (release-1.1)
+mutants and coverage of 1.1                30 of 30 and 19 of 20, 98.3% lines and 94.8%
+                                           branches (release-1.1)
+flat timing of 1.1                         pass, +29.4 ps setup, +0.6 ps hold (release-1.1)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
 channel use at global route                pass at placement (top-place-5)
 =========================================  ==============================================
