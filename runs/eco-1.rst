@@ -7,7 +7,9 @@ The RTL change is ``eco/rtl.patch`` on a copy of the 1.0 sources, and the layout
 scripted stage ``flow/eco1/edit.tcl`` with its gate list ``flow/eco1/change.tcl`` on the final
 database of 1.0. This run record covers the runs of this change on the 1.0 build of the release
 run (release-1.0), whose DEFs and netlists the clean rebuild reproduces byte for byte. The clean
-rebuild of 1.1 from a fresh clone (release 1.1) has not been run yet.
+rebuild of 1.1 from a fresh clone, with the record renewed and ``--release`` at all three
+configurations, is run release-1.1 (``runs/release-1.1.rst``); its ECO output is byte-identical
+to this run's.
 
 Netlist edit
 ------------

@@ -34,3 +34,7 @@ closure-3,2026-12-23,dtf_top,clean-clone make signoff (PASS),51.6,0.0,6.8,,0,149
 closure-3-release,2026-12-23,both,signoff run --release on the closure-3 build (PASS at both levels),,,,,0,,
 release-1.0,2026-12-23,dtf_tile,clean-clone make signoff at v1.0 (PASS; --release PASS),25.4,0.0,7.1,,0,2824.8,16333
 release-1.0,2026-12-23,dtf_top,clean-clone make signoff at v1.0 (PASS; --release PASS),51.6,0.0,6.8,,0,14924.9,102151
+eco-1,2026-12-23,dtf_top_eco1,metal-only ECO on the release-1.0 build (30 checks pass; record failed on power),50.8,0.0,6.7,,0,14924.9,102151
+release-1.1,2026-12-23,dtf_tile,clean-clone make signoff at c9e5ae8 (PASS; --release PASS),25.4,0.0,7.1,,0,2824.8,16333
+release-1.1,2026-12-23,dtf_top,clean-clone make signoff at c9e5ae8 (PASS; --release PASS),51.6,0.0,6.8,,0,14924.9,102151
+release-1.1,2026-12-23,dtf_top_eco1,clean-clone make signoff at c9e5ae8 (PASS; --release PASS),50.8,0.0,6.7,,0,14924.9,102151

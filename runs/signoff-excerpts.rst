@@ -1,46 +1,48 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the whole sign-off runs of both levels in the release run release-1.0
-(commit 8002095, 2026-12-23), copied from the command's output and report. Long items are cut
-at 150 characters, except the mutant items, whose tables are named in full by their path from
-the project's root. The full reports stay in the build folder.
+Short excerpts of the whole sign-off runs of the release run release-1.1 (commit c9e5ae8,
+2026-12-23): ``dtf_tile`` and ``dtf_top`` of release 1.0, rebuilt, and ``dtf_top_eco1`` of
+revision 1.1. They are copied from the command's output and report: long items are cut at 150
+characters, except the mutant items, whose tables are named in full by their path from the
+project's root, and a path into the build folder is written from the project's root. The full
+reports stay in the build folder. The excerpts of release 1.0 are in this file at commit 8002095.
 
 Tile
 ----
 
 ::
 
+    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   frozen       the configuration freezes nothing
-    N/A   macros       the layout holds no macro
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 11 s
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 12 s
     PASS  size         2 of 2 items passed, 23 s
     PASS  structure    7 of 7 items passed, 24 s
-    PASS  design       14 of 14 items passed, 32 s
-    PASS  grid         7 of 7 items passed, 64 s
-    PASS  lvs          7 of 7 items passed, 80 s
-    PASS  equiv        5 of 5 items passed, 84 s
-    PASS  crossings    6 of 6 items passed, 122 s
-    PASS  bench        6 of 6 items passed, 167 s
-    PASS  routing      6 of 6 items passed, 187 s
-    PASS  coverage     3 of 3 items passed, 188 s
-    PASS  power        3 of 3 items passed, 228 s
-    PASS  parasitics   3 of 3 items passed, 241 s
-    PASS  electrical   25 of 25 items passed, 242 s
-    PASS  slack        60 of 60 items passed, 242 s
-    PASS  corners      17 of 17 items passed, 242 s
-    PASS  ir           2 of 2 items passed, 277 s
-    PASS  gatesim      6 of 6 items passed, 308 s
-    PASS  rtl          6 of 6 items passed, 341 s
-    PASS  drc          3 of 3 items passed, 349 s
-    PASS  mutants      2 of 2 items passed, 360 s
-    PASS  exceptions   3 of 3 items passed, 378 s
-    PASS  constrained  33 of 33 items passed, 378 s
-    PASS  clocks       20 of 20 items passed, 378 s
-    PASS  sdc          38 of 38 items passed, 379 s
+    PASS  design       14 of 14 items passed, 31 s
+    PASS  equiv        5 of 5 items passed, 61 s
+    PASS  lvs          7 of 7 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  crossings    6 of 6 items passed, 117 s
+    PASS  parasitics   3 of 3 items passed, 160 s
+    PASS  routing      6 of 6 items passed, 160 s
+    PASS  electrical   25 of 25 items passed, 160 s
+    PASS  slack        60 of 60 items passed, 161 s
+    PASS  corners      17 of 17 items passed, 161 s
+    PASS  coverage     3 of 3 items passed, 162 s
+    PASS  gatesim      6 of 6 items passed, 211 s
+    PASS  bench        6 of 6 items passed, 215 s
+    PASS  power        3 of 3 items passed, 270 s
+    PASS  ir           2 of 2 items passed, 304 s
+    PASS  exceptions   3 of 3 items passed, 308 s
+    PASS  constrained  33 of 33 items passed, 308 s
+    PASS  clocks       20 of 20 items passed, 309 s
+    PASS  sdc          38 of 38 items passed, 309 s
+    PASS  drc          3 of 3 items passed, 323 s
+    PASS  mutants      2 of 2 items passed, 325 s
+    PASS  rtl          6 of 6 items passed, 429 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -64,41 +66,41 @@ Selected items::
     size         cells                  14661 cells (at most 22500), buffers and ties aside; 15000 planned
     goals        die_area_um2           4857.4 (at most 4860)
 
-Top
----
+Top, release 1.0
+----------------
 
 ::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 40 s
-    PASS  design       14 of 14 items passed, 42 s
-    PASS  structure    7 of 7 items passed, 53 s
+    PASS  size         2 of 2 items passed, 43 s
+    PASS  design       14 of 14 items passed, 45 s
+    PASS  structure    7 of 7 items passed, 58 s
     N/A   antenna      the kit has no antenna rules
-    PASS  bench        16 of 16 items passed, 96 s
-    PASS  placement    4 of 4 items passed, 174 s
-    PASS  coverage     3 of 3 items passed, 193 s
-    PASS  equiv        6 of 6 items passed, 430 s
-    PASS  gatesim      22 of 22 items passed, 1013 s
-    PASS  rtl          7 of 7 items passed, 1124 s
-    PASS  lvs          7 of 7 items passed, 1206 s
-    PASS  grid         7 of 7 items passed, 1239 s
-    PASS  crossings    12 of 12 items passed, 1441 s
-    PASS  parasitics   3 of 3 items passed, 1727 s
-    PASS  electrical   25 of 25 items passed, 1728 s
-    PASS  slack        96 of 96 items passed, 1733 s
-    PASS  corners      17 of 17 items passed, 1733 s
-    PASS  power        5 of 5 items passed, 1781 s
-    PASS  mutants      2 of 2 items passed, 1882 s
-    PASS  drc          3 of 3 items passed, 2042 s
-    PASS  macros       19 of 19 items passed, 2947 s
-    PASS  ir           2 of 2 items passed, 3066 s
-    PASS  routing      6 of 6 items passed, 3457 s
-    PASS  exceptions   3 of 3 items passed, 4091 s
-    PASS  clocks       44 of 44 items passed, 4091 s
-    PASS  constrained  33 of 33 items passed, 4091 s
-    PASS  sdc          40 of 40 items passed, 4092 s
+    PASS  bench        16 of 16 items passed, 109 s
+    PASS  placement    4 of 4 items passed, 190 s
+    PASS  coverage     3 of 3 items passed, 238 s
+    PASS  equiv        6 of 6 items passed, 443 s
+    PASS  lvs          7 of 7 items passed, 610 s
+    PASS  crossings    12 of 12 items passed, 731 s
+    PASS  grid         7 of 7 items passed, 819 s
+    PASS  rtl          7 of 7 items passed, 928 s
+    PASS  gatesim      22 of 22 items passed, 938 s
+    PASS  parasitics   3 of 3 items passed, 1652 s
+    PASS  electrical   25 of 25 items passed, 1653 s
+    PASS  slack        96 of 96 items passed, 1660 s
+    PASS  corners      17 of 17 items passed, 1660 s
+    PASS  power        5 of 5 items passed, 1670 s
+    PASS  mutants      2 of 2 items passed, 1963 s
+    PASS  drc          3 of 3 items passed, 2036 s
+    PASS  macros       19 of 19 items passed, 2751 s
+    PASS  ir           2 of 2 items passed, 3001 s
+    PASS  routing      6 of 6 items passed, 3420 s
+    PASS  exceptions   3 of 3 items passed, 4259 s
+    PASS  clocks       44 of 44 items passed, 4260 s
+    PASS  constrained  33 of 33 items passed, 4260 s
+    PASS  sdc          40 of 40 items passed, 4261 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -107,20 +109,93 @@ Top
 
 Selected items::
 
-    slack        setup/func/SS          0.051575 ns (at least 0), u_core.u_bank_state.elapsed[12]$_SDFFE_PP0P_/QN to u_core.u_cand_out.outstanding[23]
+    slack        setup/func/SS          0.051575 ns (at least 0), u_core.u_bank_state.elapsed[12]$_SDFFE_PP0P_/QN to u_core.u_cand_out.outstanding[23]$_SD
     slack        output_setup/func/SS   0.15145 ns (at least 0), u_reset_stretch.rst_n_out$_DFFE_PN0P_/QN to hit0_ready
-    slack        hold/func/FF           0.006753 ns (at least 0), u_mbist.byte_all[45]$_DFF_P_/QN to u_core.g_hit_table[5].u_port.rdata[10]$_DFFE_PP_/
+    slack        hold/func/FF           0.006753 ns (at least 0), u_mbist.byte_all[45]$_DFF_P_/QN to u_core.g_hit_table[5].u_port.rdata[10]$_DFFE_PP_/SI
     slack        output_hold/func/FF    0.0605 ns (at least 0), u_core.u_cand_out.cand_data[44]$_SDFFE_PP0P_/QN to cand_data[44]
-    clocks       slew/func/TT           35.374 ps (at most 60), u_core.u_strip_loader.g_buffer[1].g_word[16].bits[12]$_SDFF_PP0_/CLK; 0 of 16789 pins
+    clocks       slew/func/TT           35.374 ps (at most 60), u_core.u_strip_loader.g_buffer[1].g_word[16].bits[12]$_SDFF_PP0_/CLK; 0 of 16789 pins over
     ir           drop/VDD               1.3683 % (at most 2), 9.58 mV at u_hit_table_L0b.u_mem (351.098, 19.44)
     ir           drop/VSS               1.2616 % (at most 2), 8.83 mV at u_hit_table_L2b.u_mem (351.098, 42.816)
     power        total                  143.4 mW on the run test=workload,case=workload, mode func, corner TT
-    mutants      all                    96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside); see build/signoff/dtf_top/mutants/mutants.csv
-    mutants      control                80 % (at least 70), 16 of 20 caught (0 others proved equivalent); see build/signoff/dtf_top/mutants/mutants.csv
-    coverage     lines                  97.94 % (at least 90), 1569 of 1602 covered; not rtl/core/cand_out.sv:276, rtl/core/cand_out.sv:277, rtl/core/
-    coverage     branches               94.056 % (at least 90), 633 of 673 covered; not rtl/core/cand_out.sv:271 (cond_then), rtl/core/cand_out.sv:276
+    mutants      all                    100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants      control                95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/dtf_top/mutants/mutants.csv
+    coverage     lines                  98.19 % (at least 90), 1573 of 1602 covered; not rtl/core/cand_out.sv:276, rtl/core/cand_out.sv:277, rtl/core/cand
+    coverage     branches               94.651 % (at least 90), 637 of 673 covered; not rtl/core/cand_out.sv:271 (cond_then), rtl/core/cand_out.sv:276 (el
     size         cells                  71779 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
     goals        die_area_um2           87488 (at most 87500)
+
+Top, revision 1.1
+-----------------
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  structure    7 of 7 items passed, 103 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 152 s
+    PASS  design       14 of 14 items passed, 190 s
+    PASS  placement    4 of 4 items passed, 238 s
+    PASS  coverage     3 of 3 items passed, 401 s
+    PASS  frozen       14 of 14 items passed, 527 s
+    PASS  equiv        6 of 6 items passed, 527 s
+    PASS  crossings    12 of 12 items passed, 735 s
+    PASS  gatesim      24 of 24 items passed, 1168 s
+    PASS  grid         7 of 7 items passed, 1174 s
+    PASS  lvs          7 of 7 items passed, 1298 s
+    PASS  rtl          7 of 7 items passed, 1413 s
+    PASS  power        5 of 5 items passed, 1824 s
+    PASS  parasitics   3 of 3 items passed, 1907 s
+    PASS  electrical   25 of 25 items passed, 1908 s
+    PASS  slack        96 of 96 items passed, 1914 s
+    PASS  corners      17 of 17 items passed, 1914 s
+    PASS  mutants      2 of 2 items passed, 1936 s
+    PASS  macros       19 of 19 items passed, 2049 s
+    PASS  ir           2 of 2 items passed, 2163 s
+    PASS  drc          3 of 3 items passed, 2235 s
+    PASS  routing      6 of 6 items passed, 3748 s
+    PASS  exceptions   3 of 3 items passed, 4575 s
+    PASS  constrained  33 of 33 items passed, 4575 s
+    PASS  clocks       44 of 44 items passed, 4575 s
+    PASS  sdc          40 of 40 items passed, 4576 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dtf_top_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Selected items::
+
+    slack        setup/func/SS          0.050791 ns (at least 0), u_core.u_bank_state.elapsed[12]$_SDFFE_PP0P_/QN to u_core.u_cand_out.outstanding[23]$_SD
+    slack        output_setup/func/SS   0.11794 ns (at least 0), u_reset_stretch.rst_n_out$_DFFE_PN0P_/QN to hit0_ready
+    slack        hold/func/FF           0.006733 ns (at least 0), u_mbist.byte_all[45]$_DFF_P_/QN to u_core.g_hit_table[5].u_port.rdata[10]$_DFFE_PP_/SI
+    slack        output_hold/func/FF    0.060912 ns (at least 0), u_core.u_cand_out.cand_data[44]$_SDFFE_PP0P_/QN to cand_data[44]
+    clocks       slew/func/TT           35.374 ps (at most 60), u_core.u_strip_loader.g_buffer[1].g_word[16].bits[12]$_SDFF_PP0_/CLK; 0 of 16795 pins over
+    ir           drop/VDD               1.3683 % (at most 2), 9.58 mV at u_hit_table_L0b.u_mem (351.098, 19.44)
+    ir           drop/VSS               1.2617 % (at most 2), 8.83 mV at u_hit_table_L2b.u_mem (351.098, 42.816)
+    power        total                  143.4 mW on the run test=workload,case=workload, mode func, corner TT
+    mutants      all                    100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants      control                95 % (at least 70), 19 of 20 caught (0 others proved equivalent); see build/signoff/dtf_top_eco1/mutants/mutants.csv
+    coverage     lines                  98.329 % (at least 90), 1589 of 1616 covered; not build/eco1/src/rtl/core/cand_out.sv:276, build/eco1/src/rtl/core
+    coverage     branches               94.83 % (at least 90), 642 of 677 covered; not build/eco1/src/rtl/core/cand_out.sv:271 (cond_then), build/eco1/src
+    size         cells                  68789 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+    goals        die_area_um2           87488 (at most 87500)
+    frozen       base_layers            0 changes
+    frozen       placement              0 changes
+    frozen       clock_tree             0 changes
+    frozen       layer/M7               0 changes
+    frozen       layer/M8               0 changes
+    frozen       layer/M9               0 changes
+    goals        cells_added            0 (at most 0)
+    goals        cells_removed          0 (at most 0)
+    goals        cells_moved            0 (at most 0)
+    goals        cells_resized          0 (at most 0)
+
+Notes of ``goals`` and ``mutants``::
+
+    note: nets_rerouted = 167, with no bound
+    note: survivor 96 (control): build/eco1/src/rtl/core/list_follower.sv:124: 'size == 3'd4' stuck at 0, in the logic of u_core.u_ca_linker.u_inner_follower.group_ready
 
 Release runs
 ------------
@@ -134,3 +209,9 @@ Release runs
     signoff run -j 6 signoff/dtf_top.toml --release --out build/signoff/dtf_top_release
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    signoff run -j 6 signoff/dtf_top_eco1.toml --release --out build/signoff/dtf_top_eco1_release
+    PASS  frozen       14 of 14 items passed, 406 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dtf_top_eco1: 31 passed; not applicable: antenna, rebuilt, faults
