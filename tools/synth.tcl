@@ -44,7 +44,8 @@ foreach box [split [expr {[info exists option(blackboxes)] ? $option(blackboxes)
 }
 read_rtl -top $top {*}$rtl_options {*}$sources
 
-read_sdc -read_dir /opt/signoff $option(sdc)
+# A grade's constraints read the released grade's from the folder beside their own
+read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $option(sdc)
 
 set_thread_count $option(threads)
 synthesize -stages $out/stages
