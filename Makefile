@@ -9,6 +9,13 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
+# Speed grade
+# The released grade runs clk at 800 MHz. GRADE=900 builds the 900 MHz grade with the same flow and
+# its own settings, constraints, sign-off configurations and build folders (build/tile_900 and so on).
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+export GRADE
+
 include tools/tools.mk
 include tools/gatesim.mk
 
@@ -18,7 +25,10 @@ $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; f
 # The flow's thread count is pinned, since routing follows it. Sign-off's jobs change no result.
 SIGNOFF_JOBS ?= 4
 
-TILE := build/tile
+TILE := build/tile$(GRADE_SUFFIX)
+TILE_CONSTRAINTS := constraints/tile$(GRADE_SUFFIX)
+# A grade's shift mode reads the released grade's
+TILE_SHARED_SDC := $(if $(GRADE),constraints/tile/shift.sdc)
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
@@ -41,16 +51,16 @@ COMMON_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/mode
 	flow/common/scan_stitch.tcl
 
 $(TILE)/synth/inputs.sha: STAMP_EXTRA = $(TILE_PARAMS)
-$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl constraints/tile/tile.sdc FORCE
+$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS)/tile.sdc FORCE
 	$(content_stamp)
 
 $(TILE)/synth/dtf_tile.v: $(TILE)/synth/inputs.sha
-	$(SYNTHESIZE) top=dtf_tile out=$(@D) sdc=constraints/tile/tile.sdc params=$(TILE_PARAMS) -- $(TILE_RTL) \
+	$(SYNTHESIZE) top=dtf_tile out=$(@D) sdc=$(TILE_CONSTRAINTS)/tile.sdc params=$(TILE_PARAMS) -- $(TILE_RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
 $(TILE)/floorplan/inputs.sha: $(TILE)/synth/dtf_tile.v $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/floorplan.tcl \
-	flow/tile/pins.tcl flow/tile/pdn.tcl constraints/tile/tile.sdc FORCE
+	flow/tile/pins.tcl flow/tile/pdn.tcl $(TILE_CONSTRAINTS)/tile.sdc FORCE
 	$(content_stamp)
 
 $(TILE)/floorplan/dtf_tile.def $(TILE)/floorplan/dtf_tile.odb &: $(TILE)/floorplan/inputs.sha
@@ -58,7 +68,7 @@ $(TILE)/floorplan/dtf_tile.def $(TILE)/floorplan/dtf_tile.odb &: $(TILE)/floorpl
 	grep -E '^(outline|scan|macros|supplies):' $(@D)/floorplan.log
 
 $(TILE)/place/inputs.sha: $(TILE)/floorplan/dtf_tile.odb $(COMMON_FLOW) flow/common/spares.tcl flow/tile/settings.tcl \
-	flow/tile/place.tcl constraints/tile/tile.sdc FORCE
+	flow/tile/place.tcl $(TILE_CONSTRAINTS)/tile.sdc FORCE
 	$(content_stamp)
 
 $(TILE)/place/dtf_tile.def $(TILE)/place/dtf_tile.odb $(TILE)/place/dtf_tile.v &: $(TILE)/place/inputs.sha
@@ -67,7 +77,7 @@ $(TILE)/place/dtf_tile.def $(TILE)/place/dtf_tile.odb $(TILE)/place/dtf_tile.v &
 
 # Placed timing in every sign-off mode
 $(TILE)/report/report.log: $(TILE)/place/dtf_tile.odb $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/report.tcl \
-	$(addprefix constraints/tile/,tile.sdc func.sdc shift.sdc bist.sdc jtag.sdc)
+	$(addprefix $(TILE_CONSTRAINTS)/,tile.sdc func.sdc shift.sdc bist.sdc jtag.sdc) $(TILE_SHARED_SDC)
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/tile/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
@@ -80,7 +90,7 @@ runs/dtf_tile_placed.png: $(TILE)/place/dtf_tile.def flow/common/picture.tcl flo
 
 # Views for the top, from the placed tile until a routed one exists
 $(TILE)/views/inputs.sha: $(TILE)/place/dtf_tile.odb flow/common/libraries.tcl flow/tile/views.tcl \
-	constraints/tile/views.sdc FORCE
+	$(TILE_CONSTRAINTS)/views.sdc FORCE
 	$(content_stamp)
 
 $(TILE)/views/dtf_tile_slow.lib $(TILE)/views/dtf_tile.lef &: $(TILE)/views/inputs.sha
@@ -98,7 +108,7 @@ tile-views: $(TILE)/views/dtf_tile.lef $(addprefix $(TILE)/views/dtf_tile_,slow.
 tile: tile-place tile-report tile-checks
 
 tile-checks: $(TILE)/place/dtf_tile.def
-	scripts/check_floorplan tile
+	scripts/check_floorplan tile $(TILE)
 
 tile-equiv: $(TILE)/place/dtf_tile.def
 	$(EQUIVALENCE) dtf_tile $(TILE)/place/dtf_tile.v $(TILE)/synth/stages $(TILE)/equiv $(TILE_RTL) \
@@ -115,13 +125,15 @@ clean-tile:
 
 # Sign-off: bench, mutants and coverage of every level, constraints of every level before routing
 tile-bench:
-	signoff run -j $(THREADS) signoff/dtf_tile.toml --only lock,design,bench,mutants,coverage --out build/signoff/dtf_tile.bench
+	signoff run -j $(THREADS) signoff/dtf_tile$(GRADE_SUFFIX).toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/dtf_tile$(GRADE_SUFFIX).bench
 
 tile-bench-selftest:
 	tests/tile/bench_selftest.sh build/tile_bench_selftest
 
 top-bench:
-	signoff run -j $(THREADS) signoff/dtf_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/dtf_top.bench
+	signoff run -j $(THREADS) signoff/dtf_top$(GRADE_SUFFIX).toml --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/dtf_top$(GRADE_SUFFIX).bench
 
 # Revision 1.1: its patched sources, lock, design and bench
 eco1-bench: eco1-design
@@ -130,14 +142,15 @@ eco1-bench: eco1-design
 bench: tile-bench top-bench eco1-bench
 
 tile-early: $(TILE)/place/dtf_tile.def
-	signoff run -j $(THREADS) signoff/dtf_tile.toml --early $(TILE)/place/dtf_tile.def --out build/signoff/dtf_tile.early
+	signoff run -j $(THREADS) signoff/dtf_tile$(GRADE_SUFFIX).toml --early $(TILE)/place/dtf_tile.def \
+	  --out build/signoff/dtf_tile$(GRADE_SUFFIX).early
 
 # The top's make include names its synthesized netlist or placed DEF as TOP_EARLY_INPUT, and its
 # sign-off reads the tile's views at every corner
 top-early: $(TOP_EARLY_INPUT) tile-views
 	@test -n "$(TOP_EARLY_INPUT)" || { echo "top-early: TOP_EARLY_INPUT is not set by flow/top/top.mk"; exit 1; }
-	signoff run -j $(THREADS) -D tile_views=$(TILE_VIEWS) signoff/dtf_top.toml --early $(TOP_EARLY_INPUT) \
-	  --out build/signoff/dtf_top.early
+	signoff run -j $(THREADS) -D tile_views=$(TILE_VIEWS) signoff/dtf_top$(GRADE_SUFFIX).toml --early $(TOP_EARLY_INPUT) \
+	  --out build/signoff/dtf_top$(GRADE_SUFFIX).early
 
 early: tile-early top-early
 

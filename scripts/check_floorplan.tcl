@@ -98,14 +98,15 @@ if {$level eq "tile"} {
 # The tile counts its whole core, the top the centre region around the SRAM block.
 set cell_area 0.0
 set cells 0
-set slvt 0
+array set flavor_cells {R 0 L 0 SL 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[physical $inst] || [$master isBlock]} continue
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} { incr flavor_cells($flavor) }
 }
+set slvt $flavor_cells(SL)
 if {$level eq "tile"} {
   set target $target_utilization
   set area [expr {[microns [expr {[$core xMax] - [$core xMin]}]] * [microns [expr {[$core yMax] - [$core yMin]}]]}]
@@ -129,7 +130,10 @@ if {$area <= 0} {
   puts [format "%-14s info  %.1f%% of %.0f um2 %s, %.0f%% at the floorplan" utilization [expr {100 * $cell_area / $area}] \
     $area $when [expr {100 * $target}]]
 }
-result vt_mix [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells SLVT (%.1f%%, at most 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+result vt_mix [expr {$cells > 0 && $slvt <= 0.32 * $cells}] \
+  [format "%d of %d cells SLVT (%.1f%%, at most 32%%), RVT %.1f%%, LVT %.1f%%" $slvt $cells \
+  [expr {$cells ? 100.0 * $slvt / $cells : 0}] [expr {$cells ? 100.0 * $flavor_cells(R) / $cells : 0}] \
+  [expr {$cells ? 100.0 * $flavor_cells(L) / $cells : 0}]]
 
 # Keep-outs
 # Nothing lies between the core and the die edge. At the top, the channels and the tile gaps hold

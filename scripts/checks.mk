@@ -94,8 +94,8 @@ checks-selftest:
 # Flat timing: the core clock period cut from 1,250 to 600 ps, which must fail setup by 500 ps or
 # more, and a tile parasitics file missing
 	cp $(FLAT_CONSTRAINTS)/*.sdc $(CHECKS_SELFTEST)/constraints/
-	sed -i 's/-name clk -period 1250 /-name clk -period 600 /' $(CHECKS_SELFTEST)/constraints/clocks.sdc
-	grep -q 'clk -period 600 ' $(CHECKS_SELFTEST)/constraints/clocks.sdc
+	sed -i 's/{ set core_period 1250 }/{ set core_period 600 }/' $(CHECKS_SELFTEST)/constraints/clocks.sdc
+	grep -q 'set core_period 600 ' $(CHECKS_SELFTEST)/constraints/clocks.sdc
 	$(call checks_expect_failure,flat_period,$(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS_SELFTEST)/period \
 	  FLAT_CONSTRAINTS=$(CHECKS_SELFTEST)/constraints FLAT_MODES=func FLAT_CORNERS=slow,^setup +FAIL  func slow: WNS -([5-9][0-9][0-9]|[0-9][0-9][0-9][0-9]+)\.[0-9])
 	$(call checks_expect_failure,flat_missing,$(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS_SELFTEST)/missing \

@@ -1,12 +1,14 @@
 # Clocks, uncertainty and derates of dtf_top (times in ps)
 
 # Core, fabric and TAP clocks
-# In scan shift the tester drives clk and hclk in phase at 100 MHz.
+# In scan shift the tester drives clk and hclk in phase at 100 MHz. A faster grade's constraints set
+# the core period before reading this file.
+if {![info exists core_period]} { set core_period 1250 }
 if {$mode eq "shift"} {
     create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
     create_clock -name hclk -period 10000 -waveform {0 5000} [get_ports hclk]
 } else {
-    create_clock -name clk -period 1250 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
     create_clock -name hclk -period 2500 [get_ports hclk]
 }
 create_clock -name tck -period 20000 [get_ports jtag_tck]

@@ -17,11 +17,11 @@ foreach clock {clk hclk tck} {
 # Requests, acknowledges and the core's reset state reach the other domain through two-flop
 # synchronizers. One period of the faster clock keeps the skew between the bits of a handshake
 # below what the receiver's second stage allows.
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks {hclk tck}] -to $first_stage(clk)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {hclk tck}] -to $first_stage(clk)
 set_false_path -hold -from [get_clocks {hclk tck}] -to $first_stage(clk)
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk tck}] -to $first_stage(hclk)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk tck}] -to $first_stage(hclk)
 set_false_path -hold -from [get_clocks {clk tck}] -to $first_stage(hclk)
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks {clk hclk}] -to $first_stage(tck)
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk hclk}] -to $first_stage(tck)
 set_false_path -hold -from [get_clocks {clk hclk}] -to $first_stage(tck)
 
 # Qualified data
@@ -29,7 +29,7 @@ set_false_path -hold -from [get_clocks {clk hclk}] -to $first_stage(tck)
 # status copy for the TAP are held stable from before a request until after its acknowledge, which
 # takes at least two cycles of the receiving clock. One period of the receiving clock bounds them.
 set ahb_held [get_cells {u_ahb.core_addr* u_ahb.core_write* u_ahb.core_wdata*}]
-set_max_delay 1250 -ignore_clock_latency -from $ahb_held -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $ahb_held -to [get_clocks clk]
 set_false_path -hold -from $ahb_held -to [get_clocks clk]
 set_max_delay 2500 -ignore_clock_latency -from [get_cells {u_regs.ahb_rdata*}] -to [get_clocks hclk]
 set_false_path -hold -from [get_cells {u_regs.ahb_rdata*}] -to [get_clocks hclk]
@@ -46,7 +46,7 @@ if {$mode eq "shift"} {
     set core_reset_bound 14000
     set fabric_reset_bound 14000
 } else {
-    set core_reset_bound 1810
+    set core_reset_bound [expr {560 + $core_period}]
     set fabric_reset_bound 3600
 }
 set_max_delay $core_reset_bound -ignore_clock_latency -from [get_ports rst_n]

@@ -6,7 +6,7 @@ TILE_FINAL := $(TILE)/final
 TILE_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_CORNERS := slow typical fast
-TILE_BACKEND_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/tile/settings.tcl constraints/tile/tile.sdc
+TILE_BACKEND_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/tile/settings.tcl $(TILE_CONSTRAINTS)/tile.sdc
 
 .PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff tile-backend
 
@@ -28,7 +28,7 @@ $(TILE)/route/dtf_tile.odb $(TILE)/route/dtf_tile.def &: $(TILE)/route/inputs.sh
 
 # Fill, final database and DEF, netlist, parasitics and timing in every mode
 $(TILE_FINAL)/inputs.sha: $(TILE)/route/dtf_tile.odb $(TILE_BACKEND_FLOW) flow/common/modes.tcl flow/tile/finish.tcl \
-	$(addprefix constraints/tile/,func.sdc shift.sdc bist.sdc jtag.sdc) FORCE
+	$(addprefix $(TILE_CONSTRAINTS)/,func.sdc shift.sdc bist.sdc jtag.sdc) $(TILE_SHARED_SDC) FORCE
 	$(content_stamp)
 
 $(TILE_FINAL)/dtf_tile.odb $(TILE_FINAL)/dtf_tile.def $(TILE_FINAL)/dtf_tile.v $(TILE_FINAL)/dtf_tile.spef &: \
@@ -46,13 +46,13 @@ $(TILE_FINAL)/dtf_tile.gds: $(TILE_FINAL)/dtf_tile.def flow/common/stream_gds.py
 
 # Views for the top from the routed tile, one corner a session
 $(TILE_FINAL)/views/dtf_tile_slow.lib $(TILE_FINAL)/views/dtf_tile.lef &: $(TILE_FINAL)/dtf_tile.odb \
-	$(TILE_FINAL)/dtf_tile.spef flow/common/libraries.tcl flow/tile/final_views.tcl constraints/tile/views.sdc
+	$(TILE_FINAL)/dtf_tile.spef flow/common/libraries.tcl flow/tile/final_views.tcl $(TILE_CONSTRAINTS)/views.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=slow $(LAYOUT) flow/tile/final_views.tcl > $(@D)/views_slow.log 2>&1 || { tail -20 $(@D)/views_slow.log; exit 1; }
 
 $(TILE_FINAL)/views/dtf_tile_typical.lib $(TILE_FINAL)/views/dtf_tile_fast.lib: $(TILE_FINAL)/views/dtf_tile_%.lib: \
 	$(TILE_FINAL)/dtf_tile.odb $(TILE_FINAL)/dtf_tile.spef flow/common/libraries.tcl flow/tile/final_views.tcl \
-	constraints/tile/views.sdc
+	$(TILE_CONSTRAINTS)/views.sdc
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/tile/final_views.tcl > $(@D)/views_$*.log 2>&1 || { tail -20 $(@D)/views_$*.log; exit 1; }
 
@@ -66,7 +66,7 @@ tile-backend: tile-gds tile-final-views
 # Whole sign-off of the routed tile
 # SIGNOFF_FLAGS may add --release or --record.
 tile-signoff: $(TILE_FINAL)/dtf_tile.def $(TILE_FINAL)/dtf_tile.gds
-	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_tile
+	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_tile$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_tile$(GRADE_SUFFIX)
 
 # Routed layout picture for the README, a committed file drawn from the final DEF
 runs/dtf_tile_routed.png: $(TILE_FINAL)/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py

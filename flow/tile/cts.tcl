@@ -3,11 +3,11 @@ source flow/tile/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 
-set out build/tile/cts
+set out $build/cts
 file mkdir $out
 
-read_db build/tile/place/dtf_tile.odb
-read_constraints constraints/tile/tile.sdc
+read_db $build/place/dtf_tile.odb
+read_constraints $sdc_dir/tile.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
 
@@ -50,7 +50,7 @@ report_cts -out_file $out/scan_enable.rpt
 
 # Port budgets count from the tree's mean arrival once it exists
 set ::clock_tree_built 1
-read_constraints constraints/tile/tile.sdc
+read_constraints $sdc_dir/tile.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

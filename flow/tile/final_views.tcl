@@ -4,14 +4,15 @@
 set corner $::env(VIEW_CORNER)
 set library_corners [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 source flow/common/libraries.tcl
+source flow/tile/settings.tcl
 
-set out build/tile/final/views
+set out $build/final/views
 file mkdir $out
 
-read_db build/tile/final/dtf_tile.odb
-read_sdc constraints/tile/views.sdc
+read_db $build/final/dtf_tile.odb
+read_sdc $sdc_dir/views.sdc
 set_propagated_clock [all_clocks]
-read_spef build/tile/final/dtf_tile.spef
+read_spef $build/final/dtf_tile.spef
 
 write_timing_model -corner $corner -library_name dtf_tile_$corner $out/dtf_tile_$corner.lib
 if {$corner eq "slow"} {

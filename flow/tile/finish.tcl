@@ -4,10 +4,10 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/modes.tcl
 
-set out build/tile/final
+set out $build/final
 file mkdir $out
 
-read_db build/tile/route/dtf_tile.odb
+read_db $build/route/dtf_tile.odb
 source $platform/setRC.tcl
 
 # Fill
@@ -28,7 +28,7 @@ write_spef $out/dtf_tile.spef
 # Timing in every mode
 # The parasitics are read once every mode has its scenes, so that each scene takes them.
 set ::clock_tree_built 1
-set scenes [read_modes constraints/tile $modes]
+set scenes [read_modes $sdc_dir $modes]
 read_spef $out/dtf_tile.spef
 set_propagated_clock [all_clocks]
 report_modes $scenes $out

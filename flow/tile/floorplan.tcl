@@ -4,9 +4,9 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/scan_swap.tcl
 
-read_verilog build/tile/synth/dtf_tile.v
+read_verilog $build/synth/dtf_tile.v
 link_design dtf_tile
-read_constraints constraints/tile/tile.sdc
+read_constraints $sdc_dir/tile.sdc
 source $platform/setRC.tcl
 
 # Outline
@@ -35,6 +35,6 @@ source flow/tile/pdn.tcl
 check_macros {}
 check_supplies
 
-file mkdir build/tile/floorplan
-write_db build/tile/floorplan/dtf_tile.odb
-write_def build/tile/floorplan/dtf_tile.def
+file mkdir $build/floorplan
+write_db $build/floorplan/dtf_tile.odb
+write_def $build/floorplan/dtf_tile.def

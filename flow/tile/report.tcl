@@ -4,11 +4,11 @@ source flow/common/libraries.tcl
 source flow/common/checks.tcl
 source flow/common/modes.tcl
 
-set out build/tile/report
+set out $build/report
 file mkdir $out
 
-read_db build/tile/place/dtf_tile.odb
-set scenes [read_modes constraints/tile $modes]
+read_db $build/place/dtf_tile.odb
+set scenes [read_modes $sdc_dir $modes]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

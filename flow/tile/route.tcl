@@ -3,12 +3,12 @@ source flow/tile/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/checks.tcl
 
-set out build/tile/route
+set out $build/route
 file mkdir $out
 
-read_db build/tile/cts/dtf_tile.odb
+read_db $build/cts/dtf_tile.odb
 set ::clock_tree_built 1
-read_constraints constraints/tile/tile.sdc
+read_constraints $sdc_dir/tile.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}

@@ -1,5 +1,13 @@
 # Fitter tile settings, by stage
 
+# Speed grade
+# GRADE names a grade other than the released 800 MHz one. It builds in a folder of its own, reads
+# its own constraints and ends this file with its own settings.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+set build build/tile$grade_suffix
+set sdc_dir constraints/tile$grade_suffix
+
 # Floorplan
 # The tile height sets the strip's aspect ratio. The die is the tile and two channels of at most
 # 12 um high, and its width is eight tiles, ten 6 um gaps and the centre, whose width is the top's
@@ -27,3 +35,5 @@ set chain_count 4
 # Spare cell groups, about 1% of the tile's own cells, over the whole core
 set spare_share 0.01
 set spare_region ""
+
+if {$grade ne ""} { source flow/tile/settings_$grade.tcl }

@@ -4,14 +4,15 @@
 set corner $::env(VIEW_CORNER)
 set library_corners [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 source flow/common/libraries.tcl
+source flow/tile/settings.tcl
 
-read_db build/tile/place/dtf_tile.odb
-read_sdc constraints/tile/views.sdc
+read_db $build/place/dtf_tile.odb
+read_sdc $sdc_dir/views.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-file mkdir build/tile/views
-write_timing_model -corner $corner -library_name dtf_tile_$corner build/tile/views/dtf_tile_$corner.lib
+file mkdir $build/views
+write_timing_model -corner $corner -library_name dtf_tile_$corner $build/views/dtf_tile_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers build/tile/views/dtf_tile.lef
+  write_abstract_lef -bloat_occupied_layers $build/views/dtf_tile.lef
 }

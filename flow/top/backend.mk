@@ -69,8 +69,8 @@ top-gds: $(TOP_FINAL)/dtf_top.gds
 top-backend: top-gds
 
 # Whole sign-off of the routed top, after the tile's own
-top-signoff: $(TOP_FINAL)/dtf_top.def $(TOP_FINAL)/dtf_top.gds signoff/dtf_top.bumps.toml
-	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_top.toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_top
+top-signoff: $(TOP_FINAL)/dtf_top.def $(TOP_FINAL)/dtf_top.gds $(TOP_BUMPS)
+	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_top$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_top$(GRADE_SUFFIX)
 
 # Routed layout picture for the README, a committed file drawn from the final DEF
 runs/dtf_top_routed.png: $(TOP_FINAL)/dtf_top.def $(TOP_TILE_VIEWS)/dtf_tile.lef flow/common/picture.tcl \

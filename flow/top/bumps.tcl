@@ -1,10 +1,10 @@
-# Bump array of the top, written to signoff/dtf_top.bumps.toml for sign-off and to the floorplan
-# folder as a table for the floorplan checks
+# Bump array of the top, written to signoff/dtf_top.bumps.toml for sign-off (a grade other than the
+# released one writes it to its floorplan folder) and to the floorplan folder as a table for the checks
 # The bumps form one array at 50 um pitch, centred on the die, with VDD and VSS in a checkerboard,
 # so that no two bumps of any nets stand closer than 50 um. A pad is joined to every M9 strap of its
 # own net that it covers, along the pad's length, and those joints are the feed points.
 source flow/top/settings.tcl
-read_db build/top/floorplan/dtf_top.odb
+read_db $build/floorplan/dtf_top.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -33,7 +33,7 @@ foreach net {VDD VSS} {
 # Points stand every 2 um along a strap, from 1 um inside the pad's south edge to 1 um inside its
 # north edge, and only on straps that lie wholly under the pad.
 set half [expr {$bump_pad / 2}]
-set table [open build/top/floorplan/dtf_top.bumps.csv w]
+set table [open $build/floorplan/dtf_top.bumps.csv w]
 puts $table "net,x,y,pad,joints"
 foreach net {VDD VSS} { set points($net) {} }
 for {set column 0} {$column < $columns} {incr column} {
@@ -58,7 +58,7 @@ for {set column 0} {$column < $columns} {incr column} {
 }
 close $table
 
-set out [open signoff/dtf_top.bumps.toml w]
+set out [open $bumps_file w]
 puts $out "# Bump feed points of the top, written by flow/top/bumps.tcl from the floorplan ([format %.3f $width] x [format %.3f $height] um)"
 puts $out "# $columns x $rows bumps at [format %.0f $bump_pitch] um pitch from ([format %.3f $first_x], [format %.3f $first_y]) um, VDD where column plus row is even"
 puts $out "\[power\]"

@@ -5,11 +5,11 @@ source flow/common/checks.tcl
 source flow/common/modes.tcl
 source flow/top/fence.tcl
 
-set out build/top/cts
+set out $build/cts
 file mkdir $out
 
-read_db build/top/place/dtf_top.odb
-set scenes [read_modes constraints/top $modes]
+read_db $build/place/dtf_top.odb
+set scenes [read_modes $sdc_dir $modes]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
 set block [ord::get_db_block]
@@ -125,7 +125,7 @@ detailed_placement
 # Port budgets count from the mean arrival once the trees exist
 set ::clock_tree_built 1
 foreach mode $modes {
-  read_constraints constraints/top/$mode.sdc $mode
+  read_constraints $sdc_dir/$mode.sdc $mode
   set_mode $mode
   set_propagated_clock [all_clocks]
 }

@@ -5,10 +5,10 @@ source flow/common/checks.tcl
 source flow/common/modes.tcl
 source flow/top/fence.tcl
 
-set out build/top/eco
+set out $build/eco
 file mkdir $out
 
-read_db build/top/route/dtf_top.odb
+read_db $build/route/dtf_top.odb
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
 set block [ord::get_db_block]
@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/routed.spef
 set ::clock_tree_built 1
-set scenes [read_modes constraints/top $modes]
+set scenes [read_modes $sdc_dir $modes]
 read_spef $out/routed.spef
 foreach mode $modes {
   set_mode $mode

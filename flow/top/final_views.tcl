@@ -4,6 +4,7 @@
 set corner $::env(VIEW_CORNER)
 set library_corners [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 source flow/common/libraries.tcl
+source flow/top/settings.tcl
 
 # SRAMs and the routed tile at the same corner
 # The SRAM views are typical only and serve every corner, so the models are estimates through them.
@@ -20,7 +21,7 @@ file mkdir $out
 
 set final $::env(VIEW_FINAL)
 read_db $final/dtf_top.odb
-read_sdc constraints/top/views.sdc
+read_sdc $sdc_dir/views.sdc
 set_propagated_clock [all_clocks]
 read_spef $final/dtf_top.spef
 

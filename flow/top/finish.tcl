@@ -4,10 +4,10 @@ source flow/top/views.tcl
 source flow/common/checks.tcl
 source flow/common/modes.tcl
 
-set out build/top/final
+set out $build/final
 file mkdir $out
 
-read_db build/top/eco/dtf_top.odb
+read_db $build/eco/dtf_top.odb
 source $platform/setRC.tcl
 
 # Fill
@@ -29,7 +29,7 @@ write_spef $out/dtf_top.spef
 # Timing in every mode
 # The parasitics are read once every mode has its scenes, so that each scene takes them.
 set ::clock_tree_built 1
-set scenes [read_modes constraints/top $modes]
+set scenes [read_modes $sdc_dir $modes]
 read_spef $out/dtf_top.spef
 foreach mode $modes {
   set_mode $mode

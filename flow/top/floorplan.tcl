@@ -4,9 +4,9 @@ source flow/top/views.tcl
 source flow/common/checks.tcl
 source flow/common/scan_swap.tcl
 
-read_verilog build/top/synth/dtf_top.v
+read_verilog $build/synth/dtf_top.v
 link_design dtf_top
-read_constraints constraints/top/func.sdc
+read_constraints $sdc_dir/func.sdc
 source $platform/setRC.tcl
 
 set db [ord::get_db]
@@ -127,6 +127,6 @@ source flow/top/pdn.tcl
 check_macros {R0 MY}
 check_supplies
 
-file mkdir build/top/floorplan
-write_db build/top/floorplan/dtf_top.odb
-write_def build/top/floorplan/dtf_top.def
+file mkdir $build/floorplan
+write_db $build/floorplan/dtf_top.odb
+write_def $build/floorplan/dtf_top.def

@@ -7,8 +7,8 @@ source flow/top/scan_chains.tcl
 
 # All four modes are repaired together. In func, bist and jtag the tile chain outputs are held by
 # case analysis, so only shift times their run to the west edge.
-read_db build/top/floorplan/dtf_top.odb
-set scenes [read_modes constraints/top $modes]
+read_db $build/floorplan/dtf_top.odb
+set scenes [read_modes $sdc_dir $modes]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
 
@@ -47,9 +47,9 @@ source flow/common/spares.tcl
 # Scan chains in placement order
 # The chains follow legal positions, because global placement leaves cells over the macros' edges.
 detailed_placement
-file mkdir build/top/place
+file mkdir $build/place
 set chains [stitch_top_chains $chain_count $stitch_hop $max_hop]
-write_top_chains $chains build/top/place/dtf_top.chains.json
+write_top_chains $chains $build/place/dtf_top.chains.json
 global_connect
 
 # Port buffers come after the chains, which take over the tie cells' scan_out nets
@@ -75,6 +75,6 @@ check_macros {R0 MY}
 check_supplies
 check_modes $scenes
 
-write_db build/top/place/dtf_top.odb
-write_def build/top/place/dtf_top.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} build/top/place/dtf_top.v
+write_db $build/place/dtf_top.odb
+write_def $build/place/dtf_top.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $build/place/dtf_top.v

@@ -5,11 +5,11 @@ source flow/common/checks.tcl
 source flow/common/modes.tcl
 source flow/top/scan_chains.tcl
 
-set out build/top/report
+set out $build/report
 file mkdir $out
 
-read_db build/top/place/dtf_top.odb
-set scenes [read_modes constraints/top $modes]
+read_db $build/place/dtf_top.odb
+set scenes [read_modes $sdc_dir $modes]
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -5,12 +5,12 @@ source flow/common/checks.tcl
 source flow/common/modes.tcl
 source flow/top/fence.tcl
 
-set out build/top/route
+set out $build/route
 file mkdir $out
 
-read_db build/top/cts/dtf_top.odb
+read_db $build/cts/dtf_top.odb
 set ::clock_tree_built 1
-set scenes [read_modes constraints/top $modes]
+set scenes [read_modes $sdc_dir $modes]
 foreach mode $modes {
   set_mode $mode
   set_propagated_clock [all_clocks]

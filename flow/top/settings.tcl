@@ -1,7 +1,15 @@
 # Engine top settings, by stage
 
+# Speed grade
+# GRADE names a grade other than the released 800 MHz one. It builds in a folder of its own, reads
+# its own constraints and ends this file with its own settings.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+set grade_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+set build build/top$grade_suffix
+set sdc_dir constraints/top$grade_suffix
+
 # Views of the hardened tile, written by the tile flow
-set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile/views"}]
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/tile$grade_suffix/views"}]
 
 # Floorplan
 # Channels of 12 um run north and south of the tile row, and 6 um gaps lie between the tiles, between
@@ -28,6 +36,7 @@ set sram_south_margin 8.1
 # One array at the bump pitch of the specification, centred on the die, with 16 um pads.
 set bump_pitch 50.0
 set bump_pad 16.0
+set bumps_file [expr {$grade eq "" ? "signoff/dtf_top.bumps.toml" : "$build/floorplan/dtf_top.bumps.toml"}]
 
 # Signals route on M2 to M7, and M8 and M9 carry the supplies alone
 set routing_layers M2-M7
@@ -50,3 +59,5 @@ set max_hop 40.0
 # Spare cell groups, about 1% of the top's own cells, in the centre's fence around the SRAMs
 set spare_share 0.01
 set spare_region centre
+
+if {$grade ne ""} { source flow/top/settings_$grade.tcl }

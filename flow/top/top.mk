@@ -1,15 +1,28 @@
 # Engine top: synthesis with the hardened tile, floorplan, placement, reports
 # Included by the project Makefile, which gives the tool commands, THREADS and content_stamp.
 
-TOP := build/top
+TOP := build/top$(GRADE_SUFFIX)
+TOP_CONSTRAINTS := constraints/top$(GRADE_SUFFIX)
 TOP_RTL := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export TILE_VIEWS ?= build/tile/views
+export TILE_VIEWS ?= build/tile$(GRADE_SUFFIX)/views
+
+# A grade other than the released one has the function of revision 1.1: the RTL with the patch of
+# 1.1 applied, in the patched copy of the sources that eco/eco.mk makes
+ifneq ($(GRADE),)
+TOP_RTL := $(addprefix build/eco1/src/,$(TOP_RTL))
+$(TOP_RTL): build/eco1/src/applied.log ;
+endif
+
+# Bump feed points: the released grade's file is committed, and another grade writes its own, which
+# the grade's checks compare with it
+TOP_BUMPS := $(if $(GRADE),$(TOP)/floorplan/dtf_top.bumps.toml,signoff/dtf_top.bumps.toml)
 TOP_MODES := func shift bist jtag
 comma := ,
 empty :=
 space := $(empty) $(empty)
 
-TOP_SDC := $(addprefix constraints/top/,$(addsuffix .sdc,$(TOP_MODES)) clocks.sdc ports.sdc crossings.sdc)
+# A grade's mode files read the released grade's clocks, ports and crossings
+TOP_SDC := $(addprefix $(TOP_CONSTRAINTS)/,$(addsuffix .sdc,$(TOP_MODES))) $(addprefix constraints/top/,clocks.sdc ports.sdc crossings.sdc)
 TOP_SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_128x64.lib fakeram_256x64.lib fakeram7_256x32.lib)
 TOP_SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram_256x64.lef fakeram7_256x32.lef)
 TOP_MACRO_LIBS := $(subst $(space),$(comma),$(TOP_SRAM_LIBS) $(TILE_VIEWS)/dtf_tile_slow.lib)
@@ -24,7 +37,7 @@ $(TOP)/synth/inputs.sha: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_VIEWS)/dtf
 	$(content_stamp)
 
 $(TOP)/synth/dtf_top.v: $(TOP)/synth/inputs.sha
-	$(SYNTHESIZE) top=dtf_top out=$(@D) sdc=constraints/top/func.sdc macro_libs=$(TOP_MACRO_LIBS) blackboxes=dtf_tile \
+	$(SYNTHESIZE) top=dtf_top out=$(@D) sdc=$(TOP_CONSTRAINTS)/func.sdc macro_libs=$(TOP_MACRO_LIBS) blackboxes=dtf_tile \
 	  -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
@@ -65,7 +78,7 @@ $(TOP)/equiv.log: $(TOP)/place/dtf_top.v $(TOP)/synth/dtf_top.v $(TOP_RTL) $(TIL
 	grep -E 'Verdict' $@
 
 # Bump feed points for sign-off, a committed file that follows the outline
-signoff/dtf_top.bumps.toml $(TOP)/floorplan/dtf_top.bumps.csv &: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl flow/top/settings.tcl
+$(TOP_BUMPS) $(TOP)/floorplan/dtf_top.bumps.csv &: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl flow/top/settings.tcl
 	$(LAYOUT) flow/top/bumps.tcl > $(TOP)/floorplan/bumps.log 2>&1 || { tail -20 $(TOP)/floorplan/bumps.log; exit 1; }
 	grep -E '^bumps:' $(TOP)/floorplan/bumps.log
 
@@ -81,11 +94,11 @@ top-place: $(TOP)/place/dtf_top.def
 top-report: $(TOP)/report/report.log
 top-equiv: $(TOP)/equiv.log
 top-picture: runs/dtf_top_placed.png
-top-bumps: signoff/dtf_top.bumps.toml
+top-bumps: $(TOP_BUMPS)
 top: top-place top-report top-checks
 
-top-checks: $(TOP)/place/dtf_top.def signoff/dtf_top.bumps.toml
-	scripts/check_floorplan top
+top-checks: $(TOP)/place/dtf_top.def $(TOP_BUMPS)
+	scripts/check_floorplan top $(TOP)
 
 # The top's sign-off reads the constraints on the placed DEF before routing
 TOP_EARLY_INPUT := $(TOP)/place/dtf_top.def

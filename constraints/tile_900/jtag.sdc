@@ -1,0 +1,3 @@
+# Fitter tile at 900 MHz, jtag mode
+# The tile holds no BIST or TAP logic, so this mode times it exactly as the functional one.
+source [file join [file dirname [info script]] func.sdc]

@@ -1,0 +1,1 @@
+# Fitter tile at 900 MHz: settings that differ from the released grade, by stage
