@@ -32,7 +32,7 @@ TILE_SHARED_SDC := $(if $(GRADE),constraints/tile/shift.sdc)
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: eco1-bench all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+.PHONY: eco1-bench bench-900 tile-900 top-900 all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
 	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
@@ -141,6 +141,18 @@ eco1-bench: eco1-design
 
 bench: tile-bench top-bench eco1-bench
 
+# 900 MHz grade: lock, design and bench of both levels, on the patched sources
+bench-900: eco1-src
+	signoff run -j $(THREADS) signoff/dtf_tile_900.toml --only lock,design,bench --out build/signoff/dtf_tile_900.bench
+	signoff run -j $(THREADS) signoff/dtf_top_900.toml --only lock,design,bench --out build/signoff/dtf_top_900.bench
+
+# The grade's flows through placement, with their floorplan and scan checks
+tile-900:
+	$(MAKE) --no-print-directory GRADE=900 tile
+
+top-900: eco1-src
+	$(MAKE) --no-print-directory GRADE=900 top
+
 tile-early: $(TILE)/place/dtf_tile.def
 	signoff run -j $(THREADS) signoff/dtf_tile$(GRADE_SUFFIX).toml --early $(TILE)/place/dtf_tile.def \
 	  --out build/signoff/dtf_tile$(GRADE_SUFFIX).early
@@ -158,8 +170,8 @@ early: tile-early top-early
 tools-check:
 	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
 
-# The bench needs no layout, so CI runs it beside the flow; make -k ci runs every stage that can
-CI_STAGES := bench tile tile-equiv tile-early top top-equiv top-early
+# The benches need no layout, so CI runs them beside the flow; make -k ci runs every stage that can
+CI_STAGES := bench bench-900 tile tile-equiv tile-early top top-equiv top-early tile-900 top-900
 
 ci: $(CI_STAGES)
 
@@ -170,14 +182,35 @@ ci-stages:
 -include scripts/checks.mk
 -include flow/handoff.mk
 -include eco/eco.mk
+-include flow/grade.mk
 
-# Whole sign-off from a clean checkout: both levels of release 1.0 to GDS, the sign-off command at
-# each level, then the metal-only change of revision 1.1 on the top and its sign-off, and the
-# project's own checks, gate-level runs and hand-off views on 1.1. make -k runs every part that can
-# run. The own checks, gate-level runs and hand-off of 1.0 stay as targets of their own.
-signoff: tile-backend tile-signoff
+# Whole sign-off of the 800 MHz grade from a clean checkout: both levels of release 1.0 to GDS, the
+# sign-off command at each level, then the metal-only change of revision 1.1 on the top and its
+# sign-off, and the project's own checks, gate-level runs and hand-off views on 1.1. make -k runs
+# every part that can run. The own checks, gate-level runs and hand-off of 1.0 stay as targets of
+# their own.
+signoff-800: tile-backend tile-signoff
 	$(MAKE) top-backend top-signoff
 	$(MAKE) eco1-signoff
 	$(MAKE) eco1-after-signoff
 
-.PHONY: signoff
+# Whole sign-off of the 900 MHz grade: both levels to GDS and the sign-off command at each, the
+# tile first, then the grade's own checks, gate-level runs and hand-off views. The released layouts,
+# which the floorplan comparison reads, are built beside the grade's flow.
+signoff-900:
+	$(MAKE) tile-backend top-backend & released=$$!; status=0; \
+	$(MAKE) GRADE=900 tile-backend tile-signoff || status=1; \
+	if [ $$status = 0 ]; then $(MAKE) GRADE=900 top-backend top-signoff || status=1; fi; \
+	wait $$released || status=1; \
+	if [ $$status = 0 ]; then $(MAKE) GRADE=900 grade-after-signoff || status=1; fi; \
+	exit $$status
+
+# Both grades side by side, once the released layouts that both read are built
+signoff:
+	$(MAKE) tile-backend top-backend
+	$(MAKE) signoff-800 & released=$$!; status=0; \
+	$(MAKE) signoff-900 || status=1; \
+	wait $$released || status=1; \
+	exit $$status
+
+.PHONY: signoff signoff-800 signoff-900

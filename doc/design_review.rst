@@ -5,7 +5,8 @@ The plan was read against the requirements by working
 concrete cases through it step by step and recomputing its budgets. Findings 1 to 13 come
 from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
 plan, findings 14 and 15 from a reading of the first full pass, and findings 16 to 19 from a
-reading of the plan of revision 1.1. The fixes below are in
+reading of the plan of revision 1.1, and findings 20 and 21 from a reading of the plan of the
+900 MHz grade (revision 2.0). The fixes below are in
 Engine specification and Engine interface. A finding is closed when the run or test named
 under "covered by" passes. The bench figures are from the bench check of the sign-off
 command on commit 94ca992.
@@ -238,3 +239,28 @@ command on commit 94ca992.
      - A read-only ``REVISION`` register at 0x048 reads 0x0000_0101; 1.0 reads zero there.
      - dropped (REVISION read), interface table
      - closed: dropped passes on 1.1
+   * - 20
+     - The tile's port budgets were the project's split of the 1,250 ps cycle, 1,000 ps outside
+       and 250 ps inside. Kept at 1,111 ps they leave the tile 76 ps after uncertainty, while its
+       port stages use about 190 ps (``scan_in`` into a partial-product flop) and 148 ps
+       (``seed_credit``). On 1.0's estimate of 900 ps of flight the two sides need about
+       1,125 ps.
+     - high
+     - The top's budgets stay absolute. The released layouts were timed at 1,111 ps, flat and
+       with sign-off's parasitics, and the flight measured to and from each tile pin group sets
+       a new split with a margin on both sides (seeds 890 ps outside and 186 ps inside, down to
+       results at 660 and 416). Flat timing holds the sum.
+     - tile sign-off (port budgets in slack), flat timing at 900 MHz
+     - closed: g900-baseline measured the flight, dtf_tile_900 passes slack, flat timing of the
+       grade passes
+   * - 21
+     - The outline was sized from 1.0's netlists, with the tile at 57.9%. Synthesis at a period
+       139 ps shorter grows the netlist, and growth beyond about 45 um2 in a tile or 220 um2 at
+       the top puts the start outside the specification's 58% and 53% by more than the floorplan
+       check's point.
+     - high
+     - Speed comes first from the threshold choice, which costs no area in this library, and
+       sizing after placement. The grade's tile starts at 58.96% (50 um2 of growth, inside the
+       band by 0.04 points) and its centre at 53.5%.
+     - floorplan check of both grade levels, in CI
+     - closed: g900-synth, the floorplan checks pass

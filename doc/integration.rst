@@ -542,6 +542,29 @@ group still hold its free cells' inputs. An unused cell of a used group
 keeps its inputs on the group's tie nets, and a later ECO can take it as before. The tile's
 spares are all left.
 
+Revision 2.0: the 900 MHz grade
+-------------------------------
+
+The 900 MHz grade (``dtf_tile_900`` and ``dtf_top_900``) has the function of revision 1.1 and
+drops into the same slot as the 800 MHz engine: outline, pin order and pin places, macro places
+and bumps are those of release 1.0 at both levels, which an own check compares with the released
+final DEFs. ``clk`` runs at up to 900 MHz, and BIST runs at that clock too. ``hclk``, ``jtag_tck``
+and every other port rule above stay as they are, and so do the stream and AHB port budgets in
+absolute figures. The grade's SRAM power counts at the 800 MHz figures scaled by 900/800 (2.25 mW
+a 256x64, 1.6875 mW a 128x64 and 1.35 mW a 256x32).
+
+``REVISION`` and IDCODE read as in 1.1, because registers and function are those of 1.1. The two
+grades cannot be told apart through the engine, so the chip must tell them apart by its own
+identification (its part number or its own IDCODE), and firmware must take the engine's clock
+limit from there.
+
+The grade is a new layout, not a change of 1.0. Its hand-off (``make GRADE=900 handoff``) has its
+own netlists, parasitics, timing views at 900 MHz and chain definitions. Its chains are stitched
+in its own placement order, 36 of them as in 1.0, and the drop flag and its five ``drop_seen``
+registers are ordinary scan flops there, so the unscanned flops of revision 1.1 above do not
+apply to it. Pattern generation needs the grade's own chain definitions. The grade keeps the
+66 spare groups of 1.0 at the top and the 14 of each tile, in the same places, all unused.
+
 Estimates
 ---------
 

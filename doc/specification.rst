@@ -726,3 +726,87 @@ is a plain flop without a scan input, so none of the six joins a scan chain. Int
 unscanned flop. Its value, 0x0000_0101, sets read-data bits 0 and 8. The IDCODE version bits
 [29:28] take their new values (0x1 to 0x2) from spare tie cells near ``u_tap``. The
 BIST_STATUS capture, which shares the TAP's 32-bit data register, is unchanged.
+
+Revision 2.0: the 900 MHz grade
+-------------------------------
+
+Revision 2.0 adds a faster speed grade for accelerators that clock their engines at 900 MHz.
+It is a second implementation of the function of revision 1.1, the RTL of 1.0 with the change
+of 1.1 applied as RTL, on the same outline, pins, macro placement and bumps, so that it drops
+into the same slot. The tile's RTL is that of 1.0 with ``FIT_MULTIPLIERS`` = 12. ``REVISION``
+and IDCODE read as in 1.1. The 800 MHz grade stays the released one, and make still rebuilds it
+exactly. The two grades sign off as ``dtf_tile_900`` and ``dtf_top_900``.
+
+At 900 MHz a crossing comes every 900 / 40 x 18 = 405 cycles. The engine still finishes one in
+360, so the grade gains margin in time and no fits.
+
+Both grades run one set of flow scripts. ``make GRADE=900`` selects the grade's settings
+(``flow/tile/settings_900.tcl`` and ``flow/top/settings_900.tcl``, read after those of the
+released grade), its constraints (``constraints/tile_900`` and ``constraints/top_900``) and its
+build folders. The top of the grade is synthesized from the patched copy of the RTL that make
+writes for 1.1.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1,111 ps in func and bist, so BIST runs at core speed, and at 10 ns in shift.
+``hclk`` (2.5 ns) and ``tck`` (20 ns) and the uncertainty, corners and derates are those of 1.0.
+The top's port budgets are the specification's absolute figures, so a ``clk`` input keeps
+1,111 - 560 = 551 ps inside the block and an output 1,111 - 500 = 611 ps. Each crossing bound of
+one core period becomes 1,111 ps, and the core reset's bound 560 + 1,111 = 1,671 ps.
+
+At 1,111 and 2,500 ps, ``clk`` and ``hclk`` have no common period, and the timer pairs the
+nearest edges, 28 ps apart. The only paths between the two clocks that no crossing bound covers
+are the scan hops through the lockup latches between clk and hclk flops. They carry data only
+while ``scan_en`` is high, which only the shift mode allows, and shift times them with both
+clocks in phase. The grade's func, bist and jtag modes therefore declare those hops false, from
+the latch outputs to the other clock only.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+In 1.0 the tile's budgets were our own split of the 1,250 ps cycle, 1,000 ps outside and 250 ps
+inside. At 1,111 ps the same outside figure would leave the tile 76 ps after the 35 ps of
+uncertainty, and its port stages use about 170 to 195 ps. We timed the layouts of 1.0 at the
+grade's clock, flat and with sign-off's parasitics (run g900-baseline), and measured for every
+pin group the outside share of the worst tile: for an input, the latest arrival at the tile pin
+after the mean clock arrival at the tile's registers, and for an output, the time from its
+latest required arrival to the end of the cycle less the tile's uncertainty. The inside share is
+what the first grade tile used from its pins to its port registers.
+
+=====================================  ========  =========  =====  ========  ========  ==================
+pin group                              outside   inside     sum    outside   inside    margin outside /
+                                       measured  used (ps)  (ps)   budget    budget    inside (ps)
+                                       (ps)                        (ps)      (ps)
+=====================================  ========  =========  =====  ========  ========  ==================
+``seed_valid``, ``seed_data``          880       173        1,053  890       186       10 / 13
+``rst_n``                              830       169        999    870       206       40 / 37
+``cfg_*``, ``tile_id``, ``scan_in``    793       180        973    840       236       47 / 56
+``seed_credit``                        647       194        841    760       316       113 / 122
+``res_valid``, ``res_data``            448       186        634    660       416       212 / 230
+=====================================  ========  =========  =====  ========  ========  ==================
+
+Each budget pair adds up to the 1,076 ps that the cycle leaves after uncertainty. The seeds come
+from the dispatch registers in the centre and run farthest, to tile 0 at the west end, so they
+keep the least margin, about 10 ps on each side. ``tile_id`` is tied and ``scan_in`` is held
+outside shift, so the top never times them in these modes. They take the configuration
+pins' budget. ``scan_out`` keeps a fifth of the cycle outside (222 ps) as in 1.0, and the shift
+mode's budgets do not change. The budgets stand in the tile's constraints and its sign-off
+configuration, and flat timing of the engine holds their sum.
+
+Start utilization and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, so the start utilization follows the grade's netlists. The floorplan
+check allows one point around the specification's 58% (tile) and 53% (centre), which leaves
+room for about 45 um2 more cells in a tile and 220 um2 at the top. Synthesis at 1,111 ps with
+all three thresholds gave the tile 2,679.4 um2 at the floorplan (1.0: 2,629.3) and the top's own
+cells 11,867 um2 (1.0: 11,897), which start at 58.96% and 53.5% (run g900-synth). The band ends
+at 59.0%, 52 um2 above the released tile's start, and the grade's tile uses 50 of them. The top
+needs no room at all.
+
+The three thresholds share footprints in this library, so a faster twin costs no area. Speed
+therefore comes first from the threshold choice at synthesis, and sizing comes after placement,
+where it no longer moves the start figure. SLVT may take at most 32% of the cells at each level,
+which the floorplan check's ``vt_mix`` line measures at every stage with the RVT and LVT shares
+beside it.

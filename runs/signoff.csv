@@ -15,6 +15,22 @@ dtf_tile,setup_slack_ns,0.025442
 dtf_tile,synth_cells,14666
 dtf_tile,timed_endpoints,27484
 dtf_tile,wire_length_um,68533.3
+dtf_tile_900,bench_cycles,9598
+dtf_tile_900,bench_fits_end_ns,10713
+dtf_tile_900,bench_fits_start_ns,39
+dtf_tile_900,bench_tile_fits_per_crossing,180
+dtf_tile_900,cell_area_um2,2902.51
+dtf_tile_900,core_area_um2,4544.41
+dtf_tile_900,die_area_um2,4857.36
+dtf_tile_900,excepted_endpoints,0
+dtf_tile_900,exceptions,2
+dtf_tile_900,hold_slack_ns,0.008655
+dtf_tile_900,period_ns,1.111
+dtf_tile_900,power_mw,10.3017
+dtf_tile_900,setup_slack_ns,0.020848
+dtf_tile_900,synth_cells,15116
+dtf_tile_900,timed_endpoints,27484
+dtf_tile_900,wire_length_um,68698
 dtf_top,bench_cycles,5058
 dtf_top,bench_fits_per_crossing,1440
 dtf_top,cell_area_um2,14924.9

@@ -33,15 +33,23 @@ if {$::env(CLASS_SPEF) ne ""} {
 }
 
 # Classes
-# A path takes the first class whose start and end patterns match its startpoint and endpoint.
+# A path takes the first class whose start and end patterns match its startpoint and endpoint. PORT,
+# SRAM and TILE stand for a pin of that kind, and PORT:pattern for a port of that name.
 if {$level eq "tile"} {
   set classes {
-    multiplier     *            *u_multiplier.partial*
-    product        *            *u_multiplier.*
-    port_in        PORT         *
-    port_out       *            PORT
-    engine         *            *u_engine.*
-    other          *            *
+    multiplier     *                 *u_multiplier.partial*
+    product        *                 *u_multiplier.*
+    seed_in        PORT:seed_*       *
+    cfg_in         PORT:cfg_*        *
+    reset_in       PORT:rst_n        *
+    scan_in        PORT:scan_in*     *
+    port_in        PORT              *
+    credit_out     *                 PORT:seed_credit
+    result_out     *                 PORT:res_*
+    scan_out       *                 PORT:scan_out*
+    port_out       *                 PORT
+    engine         *                 *u_engine.*
+    other          *                 *
   }
 } else {
   set classes {
@@ -50,11 +58,18 @@ if {$level eq "tile"} {
     sram_write     *            SRAM
     tile_in        *            TILE
     tile_out       TILE         *
-    linker         *            *u_linker.*
+    linker         *            *u_ca_linker.*
     bist           *u_mbist.*   *
     bist_end       *            *u_mbist.*
     port_in        PORT         *
     port_out       *            PORT
+    config         *u_regs.*    *
+    builder        *            *g_builder*
+    sweep          *            *u_phi_sweep.*
+    dispatch       *            *u_seed_dispatch.*
+    strip_check    *            *u_strip_check.*
+    isolation      *            *u_isolation.*
+    cand_out       *            *u_cand_out.*
     other          *            *
   }
 }
@@ -67,6 +82,12 @@ proc kind {pin} {
   return CELL
 }
 
+proc matches {pattern kind name} {
+  if {$pattern in {PORT SRAM TILE}} { return [expr {$kind eq $pattern}] }
+  if {[string match PORT:* $pattern]} { return [expr {$kind eq "PORT" && [string match [string range $pattern 5 end] $name]}] }
+  string match $pattern $name
+}
+
 proc class_of {start end} {
   global classes
   set start_name [get_full_name $start]
@@ -74,9 +95,7 @@ proc class_of {start end} {
   set start_kind [kind $start]
   set end_kind [kind $end]
   foreach {name from to} $classes {
-    set start_ok [expr {$from in {PORT SRAM TILE} ? $start_kind eq $from : [string match $from $start_name]}]
-    set end_ok [expr {$to in {PORT SRAM TILE} ? $end_kind eq $to : [string match $to $end_name]}]
-    if {$start_ok && $end_ok} { return $name }
+    if {[matches $from $start_kind $start_name] && [matches $to $end_kind $end_name]} { return $name }
   }
   return other
 }

@@ -7,6 +7,7 @@ set mode $::env(FLIGHT_MODE)
 set constraints $::env(FLIGHT_CONSTRAINTS)
 set library_corners {slow SS}
 source flow/common/libraries.tcl
+source flow/common/checks.tcl
 foreach sram {fakeram7_128x64 fakeram_256x64 fakeram7_256x32} {
   read_lef $platform/lef/$sram.lef
   read_liberty -corner slow $platform/lib/NLDM/$sram.lib

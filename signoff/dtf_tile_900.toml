@@ -32,17 +32,39 @@ sdc = ["constraints/tile_900/bist.sdc"]
 name = "jtag"
 sdc = ["constraints/tile_900/jtag.sdc"]
 
-# Port budgets of the tile, derived in its constraints from the top's floorplan
+# Port budgets of the tile, split from the flight measured on the released layouts at 900 MHz
 [[timing.port]]
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["rst_n", "seed_valid", "seed_data*", "cfg_valid", "cfg_addr*", "cfg_data*", "tile_id*", "scan_in*", "seed_credit", "res_valid", "res_data*"]
+name = ["seed_valid", "seed_data*"]
 modes = ["func", "bist", "jtag"]
-input_ns = [0.0, 0.78]
-output_ns = [0.0, 0.78]
+input_ns = [0.0, 0.89]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist", "jtag"]
+input_ns = [0.0, 0.87]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["cfg_valid", "cfg_addr*", "cfg_data*", "tile_id*", "scan_in*"]
+modes = ["func", "bist", "jtag"]
+input_ns = [0.0, 0.84]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["seed_credit"]
+modes = ["func", "bist", "jtag"]
+output_ns = [0.0, 0.76]
+load_ff = 10.0
+
+[[timing.port]]
+name = ["res_valid", "res_data*"]
+modes = ["func", "bist", "jtag"]
+output_ns = [0.0, 0.66]
 load_ff = 10.0
 
 [[timing.port]]

@@ -13,13 +13,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Port budgets
+# The 1,076 ps left of each cycle after uncertainty are split by the flight measured on the released
+# layouts at this clock. Each group keeps a margin on both sides of what the top's wires and the
+# tile's own port stages used there. The seeds run farthest and keep the least.
 set outside [at_mean_arrival clk]
-set data_inputs [get_ports {rst_n seed_valid seed_data* cfg_valid cfg_addr* cfg_data* tile_id* scan_in*}]
-set_input_delay {*}$outside -max 780 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set data_outputs [get_ports {seed_credit res_valid res_data*}]
-set_output_delay {*}$outside -max 780 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+set_input_delay {*}$outside -max 890 [get_ports {seed_valid seed_data*}]
+set_input_delay {*}$outside -max 870 [get_ports rst_n]
+set_input_delay {*}$outside -max 840 [get_ports {cfg_valid cfg_addr* cfg_data* tile_id* scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n seed_valid seed_data* cfg_valid cfg_addr* cfg_data* tile_id* scan_in*}]
+set_output_delay {*}$outside -max 760 [get_ports seed_credit]
+set_output_delay {*}$outside -max 660 [get_ports {res_valid res_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {seed_credit res_valid res_data*}]
 
 # Each chain ends on a negative-level lockup latch, whose output moves half a cycle late. Its value
 # means nothing outside shift, so scan_out gets a fifth of the cycle outside in this mode.

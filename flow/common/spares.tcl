@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 }
 set group_cells [expr {[llength $spare_mix] / 3}]
 set group_count [expr {int(ceil($spare_share * $level_cells / $group_cells))}]
+if {[info exists spare_group_count]} { set group_count $spare_group_count }
 
 set group_width 0
 foreach {name master_name tie} $spare_mix {
