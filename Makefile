@@ -84,7 +84,7 @@ $(TILE)/report/report.log: $(TILE)/place/dtf_tile.odb $(COMMON_FLOW) flow/tile/s
 	grep -E '^(timing|constraints)' $@
 
 # Placed layout picture for the README, a committed file drawn from the placed DEF
-runs/dtf_tile_placed.png: $(TILE)/place/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py
+runs/dtf_tile$(GRADE_SUFFIX)_placed.png: $(TILE)/place/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$(TILE)/place/dtf_tile.png $(PICTURE) flow/common/picture.tcl > $(TILE)/place/picture.log 2>&1
 	$(SHRINK_PICTURE) -rd source=$(TILE)/place/dtf_tile.png -rd target=$@ -rd width=200 >> $(TILE)/place/picture.log 2>&1
 
@@ -103,7 +103,7 @@ tile-synth: $(TILE)/synth/dtf_tile.v
 tile-floorplan: $(TILE)/floorplan/dtf_tile.def
 tile-place: $(TILE)/place/dtf_tile.def
 tile-report: $(TILE)/report/report.log
-tile-picture: runs/dtf_tile_placed.png
+tile-picture: runs/dtf_tile$(GRADE_SUFFIX)_placed.png
 tile-views: $(TILE)/views/dtf_tile.lef $(addprefix $(TILE)/views/dtf_tile_,slow.lib typical.lib fast.lib)
 tile: tile-place tile-report tile-checks
 

@@ -69,8 +69,8 @@ tile-signoff: $(TILE_FINAL)/dtf_tile.def $(TILE_FINAL)/dtf_tile.gds
 	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_tile$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_tile$(GRADE_SUFFIX)
 
 # Routed layout picture for the README, a committed file drawn from the final DEF
-runs/dtf_tile_routed.png: $(TILE_FINAL)/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py
+runs/dtf_tile$(GRADE_SUFFIX)_routed.png: $(TILE_FINAL)/dtf_tile.def flow/common/picture.tcl flow/common/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$(TILE_FINAL)/dtf_tile.png $(PICTURE) flow/common/picture.tcl > $(TILE_FINAL)/picture.log 2>&1
 	$(SHRINK_PICTURE) -rd source=$(TILE_FINAL)/dtf_tile.png -rd target=$@ -rd width=200 >> $(TILE_FINAL)/picture.log 2>&1
 
-tile-routed-picture: runs/dtf_tile_routed.png
+tile-routed-picture: runs/dtf_tile$(GRADE_SUFFIX)_routed.png

@@ -73,10 +73,10 @@ top-signoff: $(TOP_FINAL)/dtf_top.def $(TOP_FINAL)/dtf_top.gds $(TOP_BUMPS)
 	signoff run -j $(SIGNOFF_JOBS) signoff/dtf_top$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) --out build/signoff/dtf_top$(GRADE_SUFFIX)
 
 # Routed layout picture for the README, a committed file drawn from the final DEF
-runs/dtf_top_routed.png: $(TOP_FINAL)/dtf_top.def $(TOP_TILE_VIEWS)/dtf_tile.lef flow/common/picture.tcl \
+runs/dtf_top$(GRADE_SUFFIX)_routed.png: $(TOP_FINAL)/dtf_top.def $(TOP_TILE_VIEWS)/dtf_tile.lef flow/common/picture.tcl \
 	flow/common/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$(TOP_FINAL)/dtf_top.png PICTURE_LEFS="$(TOP_SRAM_LEFS) $(TOP_TILE_VIEWS)/dtf_tile.lef" \
 	  $(PICTURE) flow/common/picture.tcl > $(TOP_FINAL)/picture.log 2>&1
 	$(SHRINK_PICTURE) -rd source=$(TOP_FINAL)/dtf_top.png -rd target=$@ -rd width=1450 >> $(TOP_FINAL)/picture.log 2>&1
 
-top-routed-picture: runs/dtf_top_routed.png
+top-routed-picture: runs/dtf_top$(GRADE_SUFFIX)_routed.png

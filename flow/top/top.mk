@@ -4,7 +4,12 @@
 TOP := build/top$(GRADE_SUFFIX)
 TOP_CONSTRAINTS := constraints/top$(GRADE_SUFFIX)
 TOP_RTL := $(shell test -f design.json && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export TILE_VIEWS ?= build/tile$(GRADE_SUFFIX)/views
+# The tile's views follow the grade. Only the command line may name others, because a make that
+# runs another grade passes its own value down in the environment.
+ifneq ($(origin TILE_VIEWS),command line)
+TILE_VIEWS := build/tile$(GRADE_SUFFIX)/views
+endif
+export TILE_VIEWS
 
 # A grade other than the released one has the function of revision 1.1: the RTL with the patch of
 # 1.1 applied, in the patched copy of the sources that eco/eco.mk makes
@@ -83,7 +88,7 @@ $(TOP_BUMPS) $(TOP)/floorplan/dtf_top.bumps.csv &: $(TOP)/floorplan/dtf_top.odb 
 	grep -E '^bumps:' $(TOP)/floorplan/bumps.log
 
 # Placed layout picture for the README, a committed file drawn from the placed DEF
-runs/dtf_top_placed.png: $(TOP)/place/dtf_top.def $(TOP_VIEWS) flow/common/picture.tcl flow/common/shrink_picture.py
+runs/dtf_top$(GRADE_SUFFIX)_placed.png: $(TOP)/place/dtf_top.def $(TOP_VIEWS) flow/common/picture.tcl flow/common/shrink_picture.py
 	PICTURE_DEF=$< PICTURE_PNG=$(TOP)/place/dtf_top.png PICTURE_LEFS="$(TOP_SRAM_LEFS) $(TILE_VIEWS)/dtf_tile.lef" \
 	  $(PICTURE) flow/common/picture.tcl > $(TOP)/place/picture.log 2>&1
 	$(SHRINK_PICTURE) -rd source=$(TOP)/place/dtf_top.png -rd target=$@ -rd width=1450 >> $(TOP)/place/picture.log 2>&1
@@ -93,7 +98,7 @@ top-floorplan: $(TOP)/floorplan/dtf_top.def
 top-place: $(TOP)/place/dtf_top.def
 top-report: $(TOP)/report/report.log
 top-equiv: $(TOP)/equiv.log
-top-picture: runs/dtf_top_placed.png
+top-picture: runs/dtf_top$(GRADE_SUFFIX)_placed.png
 top-bumps: $(TOP_BUMPS)
 top: top-place top-report top-checks
 
