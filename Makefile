@@ -29,6 +29,8 @@ TILE := build/tile$(GRADE_SUFFIX)
 TILE_CONSTRAINTS := constraints/tile$(GRADE_SUFFIX)
 # A grade's shift mode reads the released grade's
 TILE_SHARED_SDC := $(if $(GRADE),constraints/tile/shift.sdc)
+# and its own settings after the released grade's
+TILE_SETTINGS := flow/tile/settings.tcl $(if $(GRADE),flow/tile/settings_$(GRADE).tcl)
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
@@ -59,7 +61,7 @@ $(TILE)/synth/dtf_tile.v: $(TILE)/synth/inputs.sha
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
-$(TILE)/floorplan/inputs.sha: $(TILE)/synth/dtf_tile.v $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/floorplan.tcl \
+$(TILE)/floorplan/inputs.sha: $(TILE)/synth/dtf_tile.v $(COMMON_FLOW) $(TILE_SETTINGS) flow/tile/floorplan.tcl \
 	flow/tile/pins.tcl flow/tile/pdn.tcl $(TILE_CONSTRAINTS)/tile.sdc FORCE
 	$(content_stamp)
 
@@ -67,7 +69,7 @@ $(TILE)/floorplan/dtf_tile.def $(TILE)/floorplan/dtf_tile.odb &: $(TILE)/floorpl
 	$(LAYOUT) flow/tile/floorplan.tcl > $(@D)/floorplan.log 2>&1 || { tail -20 $(@D)/floorplan.log; exit 1; }
 	grep -E '^(outline|scan|macros|supplies):' $(@D)/floorplan.log
 
-$(TILE)/place/inputs.sha: $(TILE)/floorplan/dtf_tile.odb $(COMMON_FLOW) flow/common/spares.tcl flow/tile/settings.tcl \
+$(TILE)/place/inputs.sha: $(TILE)/floorplan/dtf_tile.odb $(COMMON_FLOW) flow/common/spares.tcl $(TILE_SETTINGS) \
 	flow/tile/place.tcl $(TILE_CONSTRAINTS)/tile.sdc FORCE
 	$(content_stamp)
 
@@ -76,7 +78,7 @@ $(TILE)/place/dtf_tile.def $(TILE)/place/dtf_tile.odb $(TILE)/place/dtf_tile.v &
 	grep -E '^(chain [0-9]|macros|supplies|constraints|worst slack|tns)' $(@D)/place.log
 
 # Placed timing in every sign-off mode
-$(TILE)/report/report.log: $(TILE)/place/dtf_tile.odb $(COMMON_FLOW) flow/tile/settings.tcl flow/tile/report.tcl \
+$(TILE)/report/report.log: $(TILE)/place/dtf_tile.odb $(COMMON_FLOW) $(TILE_SETTINGS) flow/tile/report.tcl \
 	$(addprefix $(TILE_CONSTRAINTS)/,tile.sdc func.sdc shift.sdc bist.sdc jtag.sdc) $(TILE_SHARED_SDC)
 	@mkdir -p $(@D)
 	$(LAYOUT) flow/tile/report.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }

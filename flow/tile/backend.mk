@@ -6,7 +6,7 @@ TILE_FINAL := $(TILE)/final
 TILE_CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 TILE_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TILE_CORNERS := slow typical fast
-TILE_BACKEND_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/tile/settings.tcl $(TILE_CONSTRAINTS)/tile.sdc
+TILE_BACKEND_FLOW := flow/common/libraries.tcl flow/common/checks.tcl $(TILE_SETTINGS) $(TILE_CONSTRAINTS)/tile.sdc
 
 .PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff tile-backend
 

@@ -119,6 +119,16 @@ clock_tree_synthesis -clk_nets [$enable_net getName] -buf_list {BUFx4_ASAP7_75t_
   -apply_ndr none -no_timing
 report_cts -out_file $out/scan_enable.rpt
 
+# The repairs below size the enable tree's buffers down, since every mode but shift holds scan_en
+# constant. A grade that sets enable_tree_fixed keeps the tree builder's sizes, because sign-off's
+# extraction put a downsized upper level over the slew limit.
+if {[info exists enable_tree_fixed] && $enable_tree_fixed} {
+  set tree_buffers [get_cells -quiet "clkbuf_*_[$enable_net getName]"]
+  if {![llength $tree_buffers]} { error "no buffers of the scan enable tree on [$enable_net getName]" }
+  set_dont_touch $tree_buffers
+  puts "scan enable: [llength $tree_buffers] tree buffers held at their sizes"
+}
+
 join_centre
 detailed_placement
 

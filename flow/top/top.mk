@@ -32,7 +32,8 @@ TOP_SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_128x64.lib faker
 TOP_SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram_256x64.lef fakeram7_256x32.lef)
 TOP_MACRO_LIBS := $(subst $(space),$(comma),$(TOP_SRAM_LIBS) $(TILE_VIEWS)/dtf_tile_slow.lib)
 TOP_VIEWS := $(TILE_VIEWS)/dtf_tile.lef $(TILE_VIEWS)/dtf_tile_slow.lib $(TILE_VIEWS)/dtf_tile_fast.lib
-TOP_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/modes.tcl flow/top/settings.tcl flow/top/views.tcl
+TOP_SETTINGS := flow/top/settings.tcl $(if $(GRADE),flow/top/settings_$(GRADE).tcl)
+TOP_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/modes.tcl $(TOP_SETTINGS) flow/top/views.tcl
 
 .PHONY: top top-synth top-floorplan top-place top-report top-checks top-equiv top-picture top-bumps clean-top
 
@@ -83,7 +84,7 @@ $(TOP)/equiv.log: $(TOP)/place/dtf_top.v $(TOP)/synth/dtf_top.v $(TOP_RTL) $(TIL
 	grep -E 'Verdict' $@
 
 # Bump feed points for sign-off, a committed file that follows the outline
-$(TOP_BUMPS) $(TOP)/floorplan/dtf_top.bumps.csv &: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl flow/top/settings.tcl
+$(TOP_BUMPS) $(TOP)/floorplan/dtf_top.bumps.csv &: $(TOP)/floorplan/dtf_top.odb flow/top/bumps.tcl $(TOP_SETTINGS)
 	$(LAYOUT) flow/top/bumps.tcl > $(TOP)/floorplan/bumps.log 2>&1 || { tail -20 $(TOP)/floorplan/bumps.log; exit 1; }
 	grep -E '^bumps:' $(TOP)/floorplan/bumps.log
 
