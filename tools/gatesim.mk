@@ -2,7 +2,7 @@
 # Included by the project Makefile after tools/tools.mk. Each run is pinned to THREADS threads.
 
 THREADS ?= 4
-GATESIM := build/gatesim
+GATESIM := build/gatesim$(GRADE_SUFFIX)
 GATESIM_RUN := THREADS=$(THREADS) tools/gatesim.sh
 
 # Final netlists and their chains
@@ -10,12 +10,12 @@ GATESIM_RUN := THREADS=$(THREADS) tools/gatesim.sh
 # inverter pairs on some scan paths, which break the per-flop inversion counts that
 # scan_patterns.py checks. The hand-off chain definitions, traced through the final netlists,
 # prove that order, lengths and polarity are unchanged, so they must be made first.
-GATESIM_TILE_NETLIST ?= build/tile/final/dtf_tile.v
-GATESIM_TILE_CHAINS ?= build/tile/place/dtf_tile.chains.json
-GATESIM_TILE_TRACED ?= build/handoff/dtf_tile/dtf_tile.chains.json
-GATESIM_TOP_NETLIST ?= build/top/final/dtf_top.v
-GATESIM_TOP_CHAINS ?= build/top/place/dtf_top.chains.json
-GATESIM_TOP_TRACED ?= build/handoff/dtf_top/dtf_top.chains.json
+GATESIM_TILE_NETLIST ?= build/tile$(GRADE_SUFFIX)/final/dtf_tile.v
+GATESIM_TILE_CHAINS ?= build/tile$(GRADE_SUFFIX)/place/dtf_tile.chains.json
+GATESIM_TILE_TRACED ?= build/handoff$(GRADE_SUFFIX)/dtf_tile/dtf_tile.chains.json
+GATESIM_TOP_NETLIST ?= build/top$(GRADE_SUFFIX)/final/dtf_top.v
+GATESIM_TOP_CHAINS ?= build/top$(GRADE_SUFFIX)/place/dtf_top.chains.json
+GATESIM_TOP_TRACED ?= build/handoff$(GRADE_SUFFIX)/dtf_top/dtf_top.chains.json
 
 # Cell models
 # The kit has models of its R cells only. The L and SL cells have the same functions, so their
@@ -36,12 +36,18 @@ $(GATESIM)/cells/%_SL.v: $(GATESIM_KIT)/asap7sc7p5t_%.v
 	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # Sources of each level
+# A grade other than the released one has the function of revision 1.1, so its top runs take the
+# RTL, bench and tests from the patched copy of the sources, and its bench runs at the grade's clock.
 GATESIM_JSON = $(shell test -f $(1) && python3 -c 'import json; print(" ".join($(2)))' < $(1))
+GATESIM_SOURCES := $(if $(GRADE),build/eco1/src/)
 GATESIM_TILE_RTL := $(call GATESIM_JSON,designs/dtf_tile.json,json.load(open(0))["files"])
-GATESIM_TOP_RTL := $(call GATESIM_JSON,design.json,json.load(open(0))["files"])
-GATESIM_BENCH := $(call GATESIM_JSON,design.json,f for f in json.load(open(0))["bench"]["files"] if f.startswith("tb/"))
-GATESIM_TESTS := tests/gate
-GATESIM_JTAG := tb/jtag_master.sv
+GATESIM_TOP_RTL := $(addprefix $(GATESIM_SOURCES),$(call GATESIM_JSON,design.json,json.load(open(0))["files"]))
+GATESIM_BENCH := $(addprefix $(GATESIM_SOURCES),\
+	$(call GATESIM_JSON,design.json,f for f in json.load(open(0))["bench"]["files"] if f.startswith("tb/")))
+GATESIM_TESTS := $(GATESIM_SOURCES)tests/gate
+GATESIM_JTAG := $(GATESIM_SOURCES)tb/jtag_master.sv
+GATESIM_PERIOD := $(if $(GRADE),+period_ns=$(call GATESIM_JSON,designs/dtf_top$(GRADE_SUFFIX).json,\
+	[str(json.load(open(0))["clocks"][0]["period_ns"])]))
 GATESIM_TILE := $(GATESIM_CELLS) $(GATESIM_TILE_NETLIST)
 GATESIM_TOP := $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_TOP_NETLIST)
 
@@ -87,10 +93,10 @@ GATESIM_FAULTS := u_hit_table_L2b:77:5 u_doublet_list_12:200:63:0 u_neighbor_lis
 
 gatesim-bist: $(GATESIM_TOP) $(GATESIM_BENCH)
 	@$(GATESIM_RUN) pass $(GATESIM)/bist_ahb/sim.log '^BENCH PASS' -- --top dtf_tb $(GATESIM_TOP) $(GATESIM_BENCH) \
-	  +test=bist_ahb
+	  +test=bist_ahb $(GATESIM_PERIOD)
 	@for fault in $(GATESIM_FAULTS); do \
 	  $(GATESIM_RUN) pass $(GATESIM)/bist_tap_$${fault%%:*}/sim.log '^BENCH PASS' -- --top dtf_tb $(GATESIM_TOP) \
-	    $(GATESIM_BENCH) +test=bist_tap +sram_fault=$$fault || exit 1; \
+	    $(GATESIM_BENCH) +test=bist_tap +sram_fault=$$fault $(GATESIM_PERIOD) || exit 1; \
 	done
 
 gatesim: gatesim-tile gatesim-top gatesim-bist
@@ -139,7 +145,7 @@ gatesim-selftest-top: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD)/dtf_top_bro
 	  $(GATESIM_TOP) $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
 	  +vectors=$(GATESIM)/top_shift/vectors +no_scan_mode
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/bist_ahb_fault/sim.log '^BENCH FAIL at .*all memories pass' -- --top dtf_tb \
-	  $(GATESIM_TOP) $(GATESIM_BENCH) +test=bist_ahb +sram_fault=u_neighbor_list_in:9:2
+	  $(GATESIM_TOP) $(GATESIM_BENCH) +test=bist_ahb +sram_fault=u_neighbor_list_in:9:2 $(GATESIM_PERIOD)
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_reset_x/sim.log 'RESET X FAIL: hit2_ready is x' 'dtf_top, 1 failures' \
 	  -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_x.v \
 	  $(GATESIM_TOP_RESET_BENCH)
