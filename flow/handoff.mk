@@ -1,12 +1,13 @@
 # Hand-off views of the tile and the top for chip integration
 # Included by the project Makefile after the back-end includes, which give TILE_FINAL and TOP_FINAL.
 
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_TILE := $(HANDOFF)/dtf_tile
 HANDOFF_TOP := $(HANDOFF)/dtf_top
-# A revision's hand-off replaces the top's final layout and TAP RTL
+# A revision's hand-off replaces the top's final layout and TAP RTL. A grade other than the released
+# one has the function of revision 1.1, whose TAP is in the patched copy of the sources.
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
-HANDOFF_TAP_RTL := rtl/top/jtag_tap.sv
+HANDOFF_TAP_RTL := $(if $(GRADE),build/eco1/src/)rtl/top/jtag_tap.sv
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist jtag
@@ -42,24 +43,28 @@ HANDOFF_MODE_CORNERS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDO
 HANDOFF_TILE_SDC := $(foreach name,$(HANDOFF_MODE_CORNERS),$(HANDOFF_TILE)/sdc/$(name).sdc)
 HANDOFF_TOP_SDC := $(foreach name,$(HANDOFF_MODE_CORNERS),$(HANDOFF_TOP)/sdc/$(name).sdc)
 
-# handoff_applied LEVEL, MACRO_LEFS, MACRO_LIBS: one timer session on the stem's mode and corner
+# handoff_applied LEVEL, MACRO_LEFS, MACRO_LIBS, CONSTRAINTS: one timer session on the stem's mode and
+# corner
 define handoff_applied
 @mkdir -p $(@D)
 HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) HANDOFF_CORNER=$(word 2,$(subst _, ,$*)) \
+  HANDOFF_CONSTRAINTS=$(4) \
   HANDOFF_NETLIST=$(HANDOFF)/$(1)/$(1).v HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
   HANDOFF_MACRO_LEFS="$(2)" HANDOFF_MACRO_LIBS="$(3)" HANDOFF_OUT=$(HANDOFF_APPLIED)/$(1)_$* \
   $(HANDOFF_TIMER) scripts/handoff_constraints.tcl > $(HANDOFF_APPLIED)/$(1)_$*.log 2>&1 \
   || { grep -v STA-1212 $(HANDOFF_APPLIED)/$(1)_$*.log | tail -20; exit 1; }
 endef
 
+# A grade's mode files read the released grade's, so both folders count
 $(HANDOFF_APPLIED)/dtf_tile_%.sdc $(HANDOFF_APPLIED)/dtf_tile_%.arrivals $(HANDOFF_APPLIED)/dtf_tile_%.ports: \
-	$(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_TILE)/dtf_tile.spef $(wildcard constraints/tile/*.sdc) $(HANDOFF_CONSTRAINT_SESSION)
-	$(call handoff_applied,dtf_tile,,)
+	$(HANDOFF_TILE)/dtf_tile.v $(HANDOFF_TILE)/dtf_tile.spef \
+	$(sort $(wildcard $(TILE_CONSTRAINTS)/*.sdc constraints/tile/*.sdc)) $(HANDOFF_CONSTRAINT_SESSION)
+	$(call handoff_applied,dtf_tile,,,$(TILE_CONSTRAINTS))
 
 $(HANDOFF_APPLIED)/dtf_top_%.sdc $(HANDOFF_APPLIED)/dtf_top_%.arrivals $(HANDOFF_APPLIED)/dtf_top_%.ports: \
 	$(HANDOFF_TOP)/dtf_top.v $(HANDOFF_TOP)/dtf_top.spef $(HANDOFF_TILE)/dtf_tile.lef $(HANDOFF_TILE_VIEW_COPIES) \
-	$(wildcard constraints/top/*.sdc) $(HANDOFF_CONSTRAINT_SESSION)
-	$(call handoff_applied,dtf_top,$(HANDOFF_TOP_MACRO_LEFS),$(HANDOFF_TILE)/dtf_tile_$(word 2,$(subst _, ,$*)).lib $(HANDOFF_SRAM_LIBS))
+	$(sort $(wildcard $(TOP_CONSTRAINTS)/*.sdc constraints/top/*.sdc)) $(HANDOFF_CONSTRAINT_SESSION)
+	$(call handoff_applied,dtf_top,$(HANDOFF_TOP_MACRO_LEFS),$(HANDOFF_TILE)/dtf_tile_$(word 2,$(subst _, ,$*)).lib $(HANDOFF_SRAM_LIBS),$(TOP_CONSTRAINTS))
 
 # handoff_sdc LEVEL, CONSTRAINTS: the plain SDC of the stem's mode and corner
 define handoff_sdc
@@ -71,11 +76,11 @@ endef
 
 $(HANDOFF_TILE)/sdc/%.sdc: $(HANDOFF_APPLIED)/dtf_tile_%.sdc $(HANDOFF_APPLIED)/dtf_tile_%.arrivals \
 	$(HANDOFF_APPLIED)/dtf_tile_%.ports scripts/handoff_sdc.py
-	$(call handoff_sdc,dtf_tile,constraints/tile)
+	$(call handoff_sdc,dtf_tile,$(TILE_CONSTRAINTS))
 
 $(HANDOFF_TOP)/sdc/%.sdc: $(HANDOFF_APPLIED)/dtf_top_%.sdc $(HANDOFF_APPLIED)/dtf_top_%.arrivals \
 	$(HANDOFF_APPLIED)/dtf_top_%.ports scripts/handoff_sdc.py
-	$(call handoff_sdc,dtf_top,constraints/top)
+	$(call handoff_sdc,dtf_top,$(TOP_CONSTRAINTS))
 
 # Chain definitions traced through the final netlist
 # The placement's chain file comes after the netlist, because the placement stage writes it
@@ -98,8 +103,9 @@ $(HANDOFF_TOP)/dtf_top.chains.json: $(HANDOFF_TOP_FINAL)/dtf_top.v $(HANDOFF_TOP
 	cat $(HANDOFF_LOGS)/dtf_top.chains.log
 
 # TAP instruction table, checked against Engine interface
-# Engine interface gives each revision's IDCODE, and the RTL in rtl/ is that of 1.0.
-HANDOFF_TAP_REVISION ?= 1.0
+# Engine interface gives each revision's IDCODE. The RTL in rtl/ is that of 1.0, and a grade other than
+# the released one takes that of 1.1.
+HANDOFF_TAP_REVISION ?= $(if $(GRADE),1.1,1.0)
 
 $(HANDOFF_TOP)/dtf_top.tap.txt: $(HANDOFF_TAP_RTL) doc/interface.rst scripts/tap_table.py
 	scripts/tap_table.py --rtl $(HANDOFF_TAP_RTL) --revision $(HANDOFF_TAP_REVISION) --doc doc/interface.rst --out $@
@@ -114,7 +120,7 @@ $(HANDOFF_TOP_COPIES): $(HANDOFF_TOP)/%: $(HANDOFF_TOP_FINAL)/%
 # Top views, one corner a session, on the routed tile's views of the same corner
 HANDOFF_TOP_VIEW_INPUTS := $(HANDOFF_TOP_FINAL)/dtf_top.odb $(HANDOFF_TOP_FINAL)/dtf_top.spef \
 	$(HANDOFF_TILE_VIEWS)/dtf_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEWS)/dtf_tile_$(corner).lib) \
-	flow/common/libraries.tcl flow/top/final_views.tcl constraints/top/views.sdc
+	flow/common/libraries.tcl flow/top/final_views.tcl $(TOP_CONSTRAINTS)/views.sdc
 HANDOFF_TOP_LAYOUT = TILE_VIEWS=$(HANDOFF_TILE_VIEWS) VIEW_FINAL=$(HANDOFF_TOP_FINAL) VIEW_OUT=$(HANDOFF_TOP) $(LAYOUT)
 
 $(HANDOFF_LOGS)/top_views.sha: $(HANDOFF_TOP_VIEW_INPUTS) FORCE
@@ -218,7 +224,7 @@ handoff-selftest: $(HANDOFF_TILE)/sdc/func_slow.sdc $(HANDOFF_TILE)/dtf_tile.v $
 	$(call expect_failure,chains_missing,chain_defs: .*none.chains.json: .*No such file,scripts/chain_defs.py \
 	  --chains $(HANDOFF_BAD)/none.chains.json $(HANDOFF_CHAIN_ARGS))
 	@head -c 20000 $(TILE)/place/dtf_tile.chains.json > $(HANDOFF_BAD)/truncated.chains.json
-	$(call expect_failure,chains_truncated,chain_defs: .*truncated.chains.json: Expecting,scripts/chain_defs.py \
+	$(call expect_failure,chains_truncated,chain_defs: .*truncated.chains.json: .*\(char [0-9]+\),scripts/chain_defs.py \
 	  --chains $(HANDOFF_BAD)/truncated.chains.json $(HANDOFF_CHAIN_ARGS))
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); elements = design["chains"][2]["elements"]; \
 	  elements[9], elements[10] = elements[10], elements[9]; json.dump(design, open(sys.argv[2], "w"))' \

@@ -141,6 +141,74 @@ def drop_spares(arguments):
     print(f"{removed['COMPONENTS']} spare cells and {removed['NETS']} nets taken out of {arguments.target}")
 
 
+def def_units(lines):
+    for line in lines:
+        if line.startswith("UNITS DISTANCE MICRONS"):
+            return int(line.split()[3])
+    raise SystemExit("no UNITS DISTANCE MICRONS line")
+
+
+def move_pin(arguments):
+    """Move one pin of a DEF east along its edge."""
+    with open(arguments.source) as file:
+        lines = file.readlines()
+    step = int(arguments.microns * def_units(lines))
+    placed = re.compile(r"^(\s*\+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \).*)$", re.DOTALL)
+    section = False
+    inside = False
+    moved = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PINS"]:
+            section = True
+        elif words[:2] == ["END", "PINS"]:
+            section = False
+        if not section:
+            continue
+        if words[:1] == ["-"]:
+            inside = words[1] == arguments.pin
+        match = placed.match(line)
+        if inside and match:
+            lines[index] = f"{match.group(1)}{int(match.group(2)) + step}{match.group(3)}"
+            moved += 1
+    if moved != 1:
+        raise SystemExit(f"pin {arguments.pin}: placed {moved} times in {arguments.source}")
+    with open(arguments.target, "w") as file:
+        file.writelines(lines)
+    print(f"pin {arguments.pin} moved {arguments.microns} um in {arguments.target}")
+
+
+def move_macro(arguments):
+    """Move one macro of a DEF east."""
+    with open(arguments.source) as file:
+        lines = file.readlines()
+    step = int(arguments.microns * def_units(lines))
+    placed = re.compile(rf"^(\s*- {re.escape(arguments.instance)} \S+ .*(?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \).*)$",
+                        re.DOTALL)
+    matches = [index for index, line in enumerate(lines) if placed.match(line)]
+    if len(matches) != 1:
+        raise SystemExit(f"{arguments.instance}: found {len(matches)} times in {arguments.source}")
+    match = placed.match(lines[matches[0]])
+    lines[matches[0]] = f"{match.group(1)}{int(match.group(2)) + step}{match.group(3)}"
+    with open(arguments.target, "w") as file:
+        file.writelines(lines)
+    print(f"{arguments.instance} moved {arguments.microns} um in {arguments.target}")
+
+
+def move_feed_point(arguments):
+    """Move the first VDD feed point of a bump file north."""
+    with open(arguments.source) as file:
+        text = file.read()
+    point = re.compile(r"(sources\.VDD = \[\s*\[\"M9\", [0-9.]+, )([0-9.]+)(\])")
+    match = point.search(text)
+    if not match:
+        raise SystemExit(f"no VDD feed point in {arguments.source}")
+    moved = f"{float(match.group(2)) + arguments.microns:.3f}"
+    with open(arguments.target, "w") as file:
+        file.write(text[:match.start(2)] + moved + text[match.end(2):])
+    print(f"first VDD feed point moved from y = {match.group(2)} to {moved} um in {arguments.target}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(required=True)
@@ -187,6 +255,26 @@ def main():
     command.add_argument("target")
     command.add_argument("--keep", type=int, default=0, help="groups kept, counted from the first")
     command.set_defaults(run=drop_spares)
+
+    command = commands.add_parser("move-pin", help="move one pin of a DEF east")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--pin", required=True)
+    command.add_argument("--microns", type=float, required=True)
+    command.set_defaults(run=move_pin)
+
+    command = commands.add_parser("move-macro", help="move one macro of a DEF east")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--instance", required=True)
+    command.add_argument("--microns", type=float, required=True)
+    command.set_defaults(run=move_macro)
+
+    command = commands.add_parser("move-feed-point", help="move the first VDD feed point of a bump file north")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--microns", type=float, required=True)
+    command.set_defaults(run=move_feed_point)
 
     arguments = parser.parse_args()
     arguments.run(arguments)

@@ -198,7 +198,7 @@ result macro_orient [expr {![llength $turned]}] "[llength $macros] macros, [llen
 
 # Routing layers
 # Signals and pins stay at or under the locked top layer, supply wires at or under the supply layer.
-set limits [open signoff/dtf_$level.limits.toml]
+set limits [open signoff/dtf_$level$grade_suffix.limits.toml]
 set limit_text [read $limits]
 close $limits
 regexp -line {^top_layer\s*=\s*"(M\d)"} $limit_text -> top_layer
@@ -435,7 +435,7 @@ if {$stage ne "floorplan"} {
 # planned size counts synthesized cells, as the flow does when it sizes the groups, because repair
 # and the clock tree add buffers later (about 40% more cells at the top).
 if {$stage ne "floorplan"} {
-  set limits [open signoff/dtf_$level.limits.toml]
+  set limits [open signoff/dtf_$level$grade_suffix.limits.toml]
   regexp -line {^cells\s*=\s*(\d+)} [read $limits] -> planned_cells
   close $limits
   set spare_groups [dict create]

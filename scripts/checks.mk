@@ -1,9 +1,9 @@
 # Own checks of the targets that sign-off doesn't measure
 # Included by the project Makefile, which gives the tool commands, THREADS, TILE and TOP.
 
-CHECKS ?= build/checks
-CHECKS_TILE_SIGNOFF ?= build/signoff/dtf_tile
-CHECKS_TOP_SIGNOFF ?= build/signoff/dtf_top
+CHECKS ?= build/checks$(GRADE_SUFFIX)
+CHECKS_TILE_SIGNOFF ?= build/signoff/dtf_tile$(GRADE_SUFFIX)
+CHECKS_TOP_SIGNOFF ?= build/signoff/dtf_top$(GRADE_SUFFIX)
 
 .PHONY: flat-timing ir-sum final-targets own-checks checks-selftest
 
@@ -32,10 +32,12 @@ FLAT_TOP_NETLIST ?= $(CHECKS_TOP_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF ?= $(CHECKS_TOP_SIGNOFF)/parasitics/CORNER.spef
 FLAT_TILE_NETLIST ?= $(CHECKS_TILE_SIGNOFF)/layout/final.v
 FLAT_TILE_SPEF ?= $(CHECKS_TILE_SIGNOFF)/parasitics/CORNER.spef
-FLAT_CONSTRAINTS ?= constraints/top
+FLAT_CONSTRAINTS ?= constraints/top$(GRADE_SUFFIX)
+# A grade's mode files read the released grade's files from the folder beside their own
 FLAT_FILES = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
 	$(foreach corner,SS FF,$(subst CORNER,$(corner),$(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF))) \
-	$(wildcard $(FLAT_CONSTRAINTS)/*.sdc) scripts/flat_timing.tcl flow/common/libraries.tcl flow/common/checks.tcl
+	$(wildcard $(FLAT_CONSTRAINTS)/*.sdc $(if $(GRADE),$(FLAT_CONSTRAINTS)/../top/*.sdc)) scripts/flat_timing.tcl \
+	flow/common/libraries.tcl flow/common/checks.tcl
 FLAT_LOGS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)_$(corner).log))
 
 $(FLAT)/inputs.sha: FORCE
@@ -91,11 +93,20 @@ checks-selftest:
 	  $(CHECKS_SELFTEST)/chain/final $(CHECKS_SELFTEST)/chain/place $(CHECKS_SELFTEST)/hop/final $(CHECKS_SELFTEST)/hop/place \
 	  $(CHECKS_SELFTEST)/bumps/floorplan
 
-# Flat timing: the core clock period cut from 1,250 to 600 ps, which must fail setup by 500 ps or
-# more, and a tile parasitics file missing
+# Flat timing: the core clock period cut by about 650 ps, which must fail setup by 500 ps or more, and
+# a tile parasitics file missing. The released grade sets the period in clocks.sdc (1,250 to 600 ps).
+# The 900 MHz grade sets it in each mode file (1,111 to 450 ps), and the copies of those read a copy of
+# the released grade's folder beside them.
 	cp $(FLAT_CONSTRAINTS)/*.sdc $(CHECKS_SELFTEST)/constraints/
+ifeq ($(GRADE),)
 	sed -i 's/{ set core_period 1250 }/{ set core_period 600 }/' $(CHECKS_SELFTEST)/constraints/clocks.sdc
 	grep -q 'set core_period 600 ' $(CHECKS_SELFTEST)/constraints/clocks.sdc
+else
+	mkdir -p $(CHECKS_SELFTEST)/top
+	cp $(FLAT_CONSTRAINTS)/../top/*.sdc $(CHECKS_SELFTEST)/top/
+	sed -i 's/^set core_period 1111$$/set core_period 450/' $(CHECKS_SELFTEST)/constraints/func.sdc
+	grep -q '^set core_period 450$$' $(CHECKS_SELFTEST)/constraints/func.sdc
+endif
 	$(call checks_expect_failure,flat_period,$(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS_SELFTEST)/period \
 	  FLAT_CONSTRAINTS=$(CHECKS_SELFTEST)/constraints FLAT_MODES=func FLAT_CORNERS=slow,^setup +FAIL  func slow: WNS -([5-9][0-9][0-9]|[0-9][0-9][0-9][0-9]+)\.[0-9])
 	$(call checks_expect_failure,flat_missing,$(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS_SELFTEST)/missing \

@@ -55,8 +55,13 @@ def main():
         print(f"{name:<14} {'pass' if passed else 'FAIL'}  {text}")
         failures += not passed
 
-    die, pins, macros, components = sections(args.layout)
-    reference_die, reference_pins, reference_macros, reference_components = sections(args.reference)
+    try:
+        die, pins, macros, components = sections(args.layout)
+        reference_die, reference_pins, reference_macros, reference_components = sections(args.reference)
+    except OSError as error:
+        result("inputs", False, str(error))
+        print(f"compare_floorplan: {failures} checks failed")
+        return 1
 
     if die is None or reference_die is None:
         result("outline", False, "no DIEAREA in " + (args.layout if die is None else args.reference))

@@ -10,7 +10,7 @@ set spef $::env(HANDOFF_SPEF)
 set macro_lefs $::env(HANDOFF_MACRO_LEFS)
 set macro_libs $::env(HANDOFF_MACRO_LIBS)
 set out $::env(HANDOFF_OUT)
-set constraints constraints/[dict get {dtf_tile tile dtf_top top} $level]/$mode.sdc
+set constraints $::env(HANDOFF_CONSTRAINTS)/$mode.sdc
 
 # Design at one corner
 set library_corners [list $corner [dict get {slow SS typical TT fast FF} $corner]]

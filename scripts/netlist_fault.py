@@ -50,6 +50,17 @@ def x_output(lines, port):
     raise ValueError(f"no cell output drives {port}")
 
 
+def x_input(lines, name, pin):
+    """Drives one input pin of a cell with X."""
+    first, last = instance_span(lines, name)
+    pattern = re.compile(r"\." + re.escape(pin) + r"\([^)]*\)")
+    for number in range(first, last + 1):
+        if pattern.search(lines[number]):
+            lines[number] = pattern.sub(f".{pin}(1'bx)", lines[number])
+            return f"{name} has its {pin} driven with X"
+    raise ValueError(f"{name} has no {pin} connection")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -58,6 +69,7 @@ def main():
     kind.add_argument("--break-scan", nargs=3, metavar=("CHAINS", "CHAIN", "POSITION"),
                       help="chain definition file, chain number and element position from 1")
     kind.add_argument("--x-output", metavar="PORT", help="output port name, such as hit2_ready or scan_out[3]")
+    kind.add_argument("--x-input", nargs=2, metavar=("INSTANCE", "PIN"), help="cell instance and one of its inputs")
     args = parser.parse_args()
 
     lines = Path(args.netlist).read_text().splitlines(keepends=True)
@@ -65,6 +77,8 @@ def main():
         if args.break_scan:
             chains_file, chain, position = args.break_scan
             what = break_scan(lines, chains_file, int(chain), int(position))
+        elif args.x_input:
+            what = x_input(lines, *args.x_input)
         else:
             what = x_output(lines, args.x_output)
     except (ValueError, StopIteration, IndexError) as error:
