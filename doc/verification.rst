@@ -416,6 +416,33 @@ checks compare the netlist of 1.1 with that RTL, but no bench run measures their
 this run those four counters step only by 2, so a step of theirs with bit 0 set is not made to
 set the flag here.
 
+Revision 2.0
+------------
+
+The 900 MHz grade runs the bench of 1.1 unchanged, with every run of 1.1, at the grade's clock
+from its design file. The bench makes ``clk`` with a half period of 1.111 / 2 ns on its 1 ps grid,
+so the clock runs at 1.112 ns, and keeps ``hclk`` at 2.5 ns. The tile runs its own bench at
+1.111 ns.
+
+Eleven of the twelve top runs pass. ``test=dropped`` fails two of its 362 checks, both in the
+timing sweep above. The sweep starts each AHB access on a falling edge of ``hclk`` and offers
+the word some ``clk`` cycles later. At 800 MHz every such edge meets ``clk`` at the same phase,
+since ``hclk`` is exactly half of it, so the two-flop synchronizer takes the request in the same
+``clk`` cycle in every probe. At 1.112 and 2.5 ns the phase walks from probe to probe, the
+synchronizer takes the request a cycle earlier in some probes than in others, and the
+``STATUS`` and counter sweeps, which run at different times, came out 4 and 0 offsets apart
+where the check wants 3 and 1. The flag's latency in ``clk`` cycles is that of the RTL of 1.1,
+which the grade does not change. Counting the offsets from the cycle in which the core takes
+the request would make the check hold at any clock ratio. The bench is locked for the grade, so
+the run stays a listed miss (``signoff/pending``), and with it the coverage and mutant checks,
+which first run every bench run and stop on this one, and the two netlist runs of
+``test=dropped``.
+
+As a stand-in, not a sign-off check, we ran coverage and mutants of ``dtf_top_900`` from a copy of
+its design file without ``test=dropped`` (``make standin-900``, run g900-standin): 29 of 30 mutants
+and 19 of 20 control mutants caught, 98.2% of lines and 94.7% of branches covered. That run does
+not exercise the drop flag, which only ``test=dropped`` does.
+
 Status
 ------
 
