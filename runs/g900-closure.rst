@@ -29,6 +29,8 @@ top-2      synthesis at 1,111 ps                      -134.0       not routed   
 top-3      tile-2's views, scan hops between clk      +21.0        +4.4/-2.4    +33.7/+7.9   8.3%
            and hclk false outside shift
 top-4      the released top's 66 spare groups         -74.4        -33.1/+0.3   +27.8/+7.7   7.7%
+top-5      scan enable tree held at the tree          -74.4        -23.1/+0.5   +11.8/+8.0   5.0%
+           builder's sizes
 =========  =========================================  ===========  ===========  ===========  ======
 
 top-2's placement missed only on the scan hops through the lockup latches between clk and hclk,
@@ -57,6 +59,18 @@ control (``u_bank_state`` into ``u_cand_out``),     > +60 ps
 SRAM reads and writes, tile pins, BIST compare
 ==================================================  ============
 
+top-4's whole sign-off run (top900-signoff-1) failed its electrical check on five pins of the
+scan enable tree, 338 ps of slew against 320 at the slow corner, with everything else that it
+reached passing but for the listed miss of ``test=dropped``. The tree builder gives that tree
+BUFx4 and BUFx8 cells, and the repairs after it had sized its upper levels down to BUFx2, since
+every mode but shift holds ``scan_en`` constant and sees no slack on it. The flow's own timing
+read 44 ps at those pins. top-5 holds the tree's 570 buffers at the builder's sizes
+(``enable_tree_fixed`` in the grade's settings), which changed the tree stage onwards. We checked
+it by running the tree, route, ECO and finish stages on top-4's placement in a scratch folder and
+sign-off's electrical and slack checks on the result (25 of 25 and 96 of 96 items), before the
+clean-clone run (release-2.0) rebuilt it. That run's final layout equals the scratch one byte for
+byte.
+
 The class table comes from ``scripts/path_classes.tcl`` on the final database and the flow's
-parasitics. The SLVT share stayed far under the 32% bound at both levels (tile 9.6%, top 7.7%
-in the final layouts), so no recovery of SLVT cells to LVT or RVT was needed for the share.
+parasitics, on top-4. The SLVT share stayed far under the 32% bound at both levels, so no
+recovery of SLVT cells to LVT or RVT was needed for the share.
