@@ -31,6 +31,8 @@ top-3      tile-2's views, scan hops between clk      +21.0        +4.4/-2.4    
 top-4      the released top's 66 spare groups         -74.4        -33.1/+0.3   +27.8/+7.7   7.7%
 top-5      scan enable tree held at the tree          -74.4        -23.1/+0.5   +11.8/+8.0   5.0%
            builder's sizes
+top-6      scan hops bounded by one core period       -74.4        -8.1/+0.9    +31.0/+7.7   7.1%
+           (release-2.0)
 =========  =========================================  ===========  ===========  ===========  ======
 
 top-2's placement missed only on the scan hops through the lockup latches between clk and hclk,
@@ -46,18 +48,18 @@ placement, mended by the tree stage's repair) and the configuration registers in
 (-33.1 ps on the routed wires, mended by the ECO stage). The final layout has no class within
 27 ps:
 
-==================================================  ============
+==================================================  ===========
 class, final layout of top-4, func                  worst setup
-==================================================  ============
+==================================================  ===========
 ``u_seed_dispatch`` into the quadruplet drop count  +27.8 ps
 candidate output unit                               +33.0 ps
 doublet builders                                    +42.6 ps
 linker state                                        +43.3 ps
 hit and strip inputs                                +43.7 ps
-configuration registers into the builders          +44.2 ps
+configuration registers into the builders           +44.2 ps
 control (``u_bank_state`` into ``u_cand_out``),     > +60 ps
 SRAM reads and writes, tile pins, BIST compare
-==================================================  ============
+==================================================  ===========
 
 top-4's whole sign-off run (top900-signoff-1) failed its electrical check on five pins of the
 scan enable tree, 338 ps of slew against 320 at the slow corner, with everything else that it
@@ -70,6 +72,13 @@ it by running the tree, route, ECO and finish stages on top-4's placement in a s
 sign-off's electrical and slack checks on the result (25 of 25 and 96 of 96 items), before the
 clean-clone run (release-2.0) rebuilt it. That run's final layout equals the scratch one byte for
 byte.
+
+top-5 was built by the first clean clone of release-2.0, whose sign-off failed the crossing and
+exception audits on the scan hops between ``clk`` and ``hclk``: the crossing check takes only a
+``set_max_delay`` as a crossing's bound, and top-3 to top-5 had declared the hops false. top-6
+bounds them by one core period from the lockup latch instead. The tree stage's repair then sees
+those three paths as timed and made other choices, so the layout differs from the tree stage on
+(+3.0 ps at the tree stage against +21.4 ps for top-5), and the ECO stage closed it at +31.0 ps.
 
 The class table comes from ``scripts/path_classes.tcl`` on the final database and the flow's
 parasitics, on top-4. The SLVT share stayed far under the 32% bound at both levels, so no

@@ -38,20 +38,20 @@ buffers and ties aside). ``scripts/unit_cells.py`` assigns every gate of a flat 
 unit of the first register that it feeds, since the flat netlist keeps module names only in
 register names. The largest units:
 
-=========================  =====  =====  =====  ======  ==========================
-unit                       1.0    1.1    change  grade   area 1.0 / 1.1 / grade
-                                                         (Liberty units)
-=========================  =====  =====  =====  ======  ==========================
-``u_core.u_isolation``     9,869  9,333  -536   9,569   1,262 / 1,246 / 1,260
-``u_core.u_ca_linker``     8,944  8,366  -578   8,846   1,215 / 1,194 / 1,219
-``u_core.u_strip_check``   8,691  8,135  -556   8,190   1,303 / 1,285 / 1,291
-``u_core.u_cand_out``      8,319  8,047  -272   8,186   1,289 / 1,256 / 1,267
-``u_core.u_seed_dispatch`` 6,811  6,670  -141   6,872   1,072 / 1,062 / 1,071
-``u_core.u_phi_sweep``     4,465  4,216  -249   4,430   640 / 616 / 623
-three doublet builders     12,340 11,850 -490   12,341  1,864 / 1,834 / 1,885
-``u_regs``                 1,488  1,445  -43    1,487   216 / 216 / 217
-whole top                  71,912 68,882 -3,030 70,774  10,680 / 10,524 / 10,649
-=========================  =====  =====  =====  ======  ==========================
+==========================  ======  ======  ======  ======  ========================
+unit                        1.0     1.1     change  grade   area 1.0 / 1.1 / grade
+                                                            (Liberty units)
+==========================  ======  ======  ======  ======  ========================
+``u_core.u_isolation``      9,869   9,333   -536    9,569   1,262 / 1,246 / 1,260
+``u_core.u_ca_linker``      8,944   8,366   -578    8,846   1,215 / 1,194 / 1,219
+``u_core.u_strip_check``    8,691   8,135   -556    8,190   1,303 / 1,285 / 1,291
+``u_core.u_cand_out``       8,319   8,047   -272    8,186   1,289 / 1,256 / 1,267
+``u_core.u_seed_dispatch``  6,811   6,670   -141    6,872   1,072 / 1,062 / 1,071
+``u_core.u_phi_sweep``      4,465   4,216   -249    4,430   640 / 616 / 623
+three doublet builders      12,340  11,850  -490    12,341  1,864 / 1,834 / 1,885
+``u_regs``                  1,488   1,445   -43     1,487   216 / 216 / 217
+whole top                   71,912  68,882  -3,030  70,774  10,680 / 10,524 / 10,649
+==========================  ======  ======  ======  ======  ========================
 
 The cells went from units that the change does not touch (isolation, linker, strip check,
 builders), and their area fell only 1.5% while their count fell 4.2%. By cell kind, 1.1 has

@@ -38,3 +38,10 @@ eco-1,2026-12-23,dtf_top_eco1,metal-only ECO on the release-1.0 build (30 checks
 release-1.1,2026-12-23,dtf_tile,clean-clone make signoff at c9e5ae8 (PASS; --release PASS),25.4,0.0,7.1,,0,2824.8,16333
 release-1.1,2026-12-23,dtf_top,clean-clone make signoff at c9e5ae8 (PASS; --release PASS),51.6,0.0,6.8,,0,14924.9,102151
 release-1.1,2026-12-23,dtf_top_eco1,clean-clone make signoff at c9e5ae8 (PASS; --release PASS),50.8,0.0,6.7,,0,14924.9,102151
+g900-baseline,2026-12-24,dtf_tile_900,1.0 tile layout timed at 1.111 ns (sign-off timing),-107.0,,7.1,,,2824.8,16333
+g900-baseline,2026-12-24,dtf_top_900,1.0 top layout timed at 1.111 ns (classes; scan hop artefact -506.6),-88.7,,0.8,,,14924.9,102151
+g900-tile-1,2026-12-24,dtf_tile_900,final (provisional port split),46.9,0.0,8.7,0,0,,
+g900-tile-2,2026-12-24,dtf_tile_900,sign-off PASS (27 checks),20.8,0.0,8.7,0,0,2902.5,17073
+g900-top-3,2026-12-24,dtf_top_900,final; sign-off slack 96 of 96,33.7,0.0,7.9,0,0,,99624
+g900-top-4,2026-12-24,dtf_top_900,sign-off: electrical failed (enable tree slew 338 ps),27.8,0.0,7.7,0,0,,98165
+release-2.0a,2026-12-24,dtf_top_900,clean-clone make signoff-900 at 0fa4e2a (FAIL: constrained and exceptions; open: bench),28.7,0.0,7.4,0,0,14994.4,98451
