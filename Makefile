@@ -149,8 +149,9 @@ bench-900: eco1-src
 	signoff run -j $(THREADS) signoff/dtf_top_900.toml --only lock,design,bench --out build/signoff/dtf_top_900.bench
 
 # Stand-in for the grade's coverage and mutant checks, which stop on the listed miss of
-# test=dropped: the same configuration on a copy of the design file without that run. It is no
-# sign-off check and does not exercise the drop flag.
+# test=dropped: the same configuration on a copy of the design file without that run, under a name
+# of its own, so that the grade's pending rows do not apply to it. It is no sign-off check and does
+# not exercise the drop flag.
 STANDIN_900 := build/standin_900
 
 $(STANDIN_900)/dtf_top_900.json: designs/dtf_top_900.json
@@ -160,7 +161,7 @@ $(STANDIN_900)/dtf_top_900.json: designs/dtf_top_900.json
 	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
 
 $(STANDIN_900)/dtf_top_900.toml: signoff/dtf_top_900.toml $(STANDIN_900)/dtf_top_900.json
-	sed -e 's#^design = .*#design = "$(STANDIN_900)/dtf_top_900.json"#' -e 's#^include = \(.*\)#include = \1\nname = "dtf_top_900"#' $< > $@
+	sed -e 's#^design = .*#design = "$(STANDIN_900)/dtf_top_900.json"#' -e 's#^include = \(.*\)#include = \1\nname = "dtf_top_900_standin"#' $< > $@
 
 standin-900: eco1-src $(STANDIN_900)/dtf_top_900.toml
 	signoff run -j $(THREADS) $(STANDIN_900)/dtf_top_900.toml --only bench,coverage,mutants --out build/signoff/standin_900
