@@ -149,9 +149,9 @@ bench-900: eco1-src
 	signoff run -j $(THREADS) signoff/dtf_top_900.toml --only lock,design,bench --out build/signoff/dtf_top_900.bench
 
 # Stand-in for the grade's coverage and mutant checks, which stop on the listed miss of
-# test=dropped: the same configuration on a copy of the design file without that run, under a name
-# of its own, so that the grade's pending rows do not apply to it. It is no sign-off check and does
-# not exercise the drop flag.
+# test=dropped: the same configuration on a copy of the design file without that run. It still reads
+# the grade's pending rows, which find nothing failing here and are reported as such, so its figures
+# are what it is for, not its verdict. It is no sign-off check and does not exercise the drop flag.
 STANDIN_900 := build/standin_900
 
 $(STANDIN_900)/dtf_top_900.json: designs/dtf_top_900.json
