@@ -470,6 +470,15 @@ gate-level runs on the 1.1 netlist         pass, shift, reset with ``DROPPED``, 
 mutants and coverage of 1.1                30 of 30 and 19 of 20, 98.3% lines and 94.8%
                                            branches (release-1.1)
 flat timing of 1.1                         pass, +29.4 ps setup, +0.6 ps hold (release-1.1)
+bench of the 900 MHz grade, top            11 of 12 runs, ``test=dropped`` a listed miss
+                                           (release-2.0)
+bench and mutants of the grade's tile      pass, 28 of 30 and 20 of 20 (release-2.0)
+coverage and mutants of the grade's top    stand-in without ``test=dropped``: 29 of 30, 19
+                                           of 20, 98.2% lines, 94.7% branches (release-2.0)
+gate-level runs on the grade's netlists    pass, shift, reset with ``DROPPED``, BIST
+                                           (release-2.0)
+flat timing of the grade                   pass, +5.8 ps setup, +6.8 ps hold (release-2.0)
+floorplan comparison with 1.0              pass at both levels (release-2.0)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
 channel use at global route                pass at placement (top-place-5)
 =========================================  ==============================================

@@ -48,11 +48,11 @@ Verdicts
 
 ::
 
-    TILE21
-    TOP21
+    SIGNOFF PASS dtf_tile_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN dtf_top_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
 
     signoff run -j 4 signoff/dtf_tile_900.toml --release
-    RELEASE_TILE
+    SIGNOFF PASS dtf_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
 The open checks of the top are the listed miss of ``signoff/pending``: ``test=dropped`` fails 2 of
 its 362 checks at 900 MHz, because the bench's flag-timing sweep relies on ``hclk`` being exactly
@@ -93,20 +93,20 @@ all modes, setup at the slow corner and hold at the fast one.
 figure                       dtf_tile         dtf_tile_900         dtf_top_eco1    dtf_top_900
 ===========================  ===============  ===================  ==============  ==================
 clk period                   1.25 ns          1.111 ns             1.25 ns         1.111 ns
-setup slack, slow            +25.4 ps         +20.8 ps             +50.8 ps        +28.7 ps
-hold slack, fast             +7.1 ps          +8.7 ps              +6.7 ps         +7.4 ps
-setup slack, shift / bist    --               +337.5 / +20.8 ps    --              +273.0 / +30.9 ps
+setup slack, slow            +25.4 ps         +20.8 ps             +50.8 ps        +38.3 ps
+hold slack, fast             +7.1 ps          +8.7 ps              +6.7 ps         +6.8 ps
+setup slack, shift / bist    --               +337.5 / +20.8 ps    --              +298.2 / +52.4 ps
 cells at synthesis           14,666           15,116               68,884          70,776
-cells as placed              16,333           17,073               102,151         98,451
-cell area (um2)              2,824.9          2,902.5              14,924.9        14,994.4
-SLVT / LVT / RVT, final      10.6% / -- / --  9.6 / 20.3 / 70.2%   4.8% / -- / --  5.0 / 12.6 / 82.4%
+cells as placed              16,333           17,073               102,151         98,195
+cell area (um2)              2,824.9          2,902.5              14,924.9        14,878.0
+SLVT / LVT / RVT, final      10.6% / -- / --  9.6 / 20.3 / 70.2%   4.8% / -- / --  7.1 / 14.4 / 78.5%
 SLVT / LVT / RVT, placement  --               10.9 / 19.6 / 69.6%  --              9.9 / 17.6 / 72.6%
 start utilization            57.9%            58.96%               53.6%           53.5%
 power at the workload        8.92 mW          10.30 mW             143.4 mW        164.0 mW
-static IR drop, VDD / VSS    0.26 / 0.27%     0.28 / 0.31%         1.37 / 1.26%    1.54 / 1.42%
-drop summed at 1.25 x power  --               --                   2.04 / 1.91%    2.27 / 2.16%
-clock latency / skew         --               178 / 12 ps          --              393 / 30 ps
-clock slew, top              --               --                   35.4 ps         30.4 ps
+static IR drop, VDD / VSS    0.26 / 0.27%     0.28 / 0.31%         1.37 / 1.26%    1.53 / 1.42%
+drop summed at 1.25 x power  --               --                   2.04 / 1.91%    2.266 / 2.154%
+clock latency / skew         --               178 / 12 ps          --              392 / 30 ps
+clock slew, top              --               --                   35.4 ps         30.7 ps
 chains                       845-846          845-846              4172-4173       4173-4174
 longest hop                  15.8 um          15.1 um              21.4 um         24.7 um
 spare groups                 14               14                   66              66
@@ -119,20 +119,30 @@ counted apart; the placed cell count holds them.
 Own checks, gate-level runs and hand-off
 ----------------------------------------
 
-``make GRADE=900 grade-after-signoff`` on the second clone's layouts:
+The grade's own checks, gate-level runs and hand-off views on the second clone's layouts. The
+gate-level runs and the hand-off ran beside the top's sign-off (``make GRADE=900 gatesim
+handoff``). The own checks ran once the top's parasitics existed, with the floorplan comparison
+pointed at the first clone's layouts of 1.0, which are byte-identical to the released ones, and
+the summed drop once its report was written.
 
-======================================  ==============================================
-check                                   result
-======================================  ==============================================
-flat timing, every mode                 pass, +5.8 ps setup (inside tile 4), +7.4 ps hold;
-                                        paths into the tiles +32.5 ps (tile 7) and more
-clk insertion across levels, slow       365.8 to 411.5 ps, skew 45.8 ps
-IR drop summed at 1.25 x power          pass, 2.267% VDD, 2.155% VSS (at most 3%)
-floorplan, SLVT, chains, hops, spares   pass at both levels
-pins, macros, outline, bumps            pass against the final DEFs of 1.0
-gate-level runs                         GATESIM
-hand-off views and their timing check   HANDOFF
-======================================  ==============================================
+=====================================  ==================================================
+check                                  result
+=====================================  ==================================================
+flat timing, every mode                pass, +5.8 ps setup (inside tile 4), +6.8 ps hold;
+                                       paths into the tiles +99.2 ps (tile 0) and more
+clk insertion across levels, slow      364.3 to 410.4 ps, skew 46.1 ps
+IR drop summed at 1.25 x power         pass, 2.266% VDD, 2.154% VSS (at most 3%)
+floorplan, SLVT, chains, hops, spares  pass at both levels
+pins, macros, outline, bumps           pass against the final DEFs of 1.0
+gate-level runs                        pass: shift through the tile's 4 chains and the
+                                       engine's 36, four-state reset with DROPPED on
+                                       netlist and RTL, BIST from AHB and from the TAP
+                                       with a fault named in each SRAM kind
+hand-off views and their timing check  pass: 41 files, 16 sessions, worst setup +19.9 ps
+                                       (tile) and +36.3 ps (top), hold +7.8 ps
+stand-in bench, coverage, mutants      11 of 11 runs, 98.2% lines, 94.7% branches,
+                                       29 of 30 and 19 of 20 mutants (at 80fbe86)
+=====================================  ==================================================
 
 What failed or went unchecked
 -----------------------------

@@ -48,19 +48,19 @@ dtf_top,timed_endpoints,140962
 dtf_top,wire_length_um,806503
 dtf_top_900,bench_cycles,5063
 dtf_top_900,bench_fits_per_crossing,1440
-dtf_top_900,cell_area_um2,14994.4
+dtf_top_900,cell_area_um2,14878
 dtf_top_900,core_area_um2,85665.9
 dtf_top_900,die_area_um2,87487.7
-dtf_top_900,excepted_endpoints,1664
+dtf_top_900,excepted_endpoints,1682
 dtf_top_900,exceptions,28
-dtf_top_900,hold_slack_ns,0.007446
+dtf_top_900,hold_slack_ns,0.006814
 dtf_top_900,max_delays_ns,70.882
 dtf_top_900,period_ns,1.111
-dtf_top_900,power_mw,164.036
-dtf_top_900,setup_slack_ns,0.028675
+dtf_top_900,power_mw,163.987
+dtf_top_900,setup_slack_ns,0.038291
 dtf_top_900,synth_cells,70776
-dtf_top_900,timed_endpoints,141001
-dtf_top_900,wire_length_um,808163
+dtf_top_900,timed_endpoints,141010
+dtf_top_900,wire_length_um,804348
 dtf_top_eco1,bench_cycles,5058
 dtf_top_eco1,bench_fits_per_crossing,1440
 dtf_top_eco1,cell_area_um2,14924.9
