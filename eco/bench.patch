@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/dtf_tb.sv b/tb/dtf_tb.sv
 --- a/tb/dtf_tb.sv
 +++ b/tb/dtf_tb.sv
-@@ -17,7 +17,7 @@
+@@ -21,7 +21,7 @@
    localparam logic [11:0] REG_BIST_STATUS = 12'h084;
  
    localparam logic [31:0] BLOCK_ID = 32'h4454_4631;
@@ -23,7 +23,7 @@ diff -ruN a/tb/dtf_tb.sv b/tb/dtf_tb.sv
    localparam logic [2:0] SIZE_WORD = 3'b010;
  
    localparam logic [3:0] IR_EXTEST = 4'b0000;
-@@ -1436,7 +1436,7 @@
+@@ -1583,7 +1583,7 @@
      reg_expect(REG_CROSSINGS, 32'h0, "CROSSINGS is read-only");
      reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS is read-only");
  
@@ -32,7 +32,7 @@ diff -ruN a/tb/dtf_tb.sv b/tb/dtf_tb.sv
                   12'h800, 12'hFFC};
      foreach (unmapped[u]) begin
        reg_write(unmapped[u], 32'hFFFF_FFFF);
-@@ -1515,11 +1515,463 @@
+@@ -1662,11 +1662,495 @@
      check(data_out[31:0] === status, "TAP and AHB BIST_STATUS agree");
    endtask
  
@@ -231,15 +231,47 @@ diff -ruN a/tb/dtf_tb.sv b/tb/dtf_tb.sv
 +  // Timing of the flag against the counter of the same step
 +  //
 +  // Layer 0 already holds 128 hits and the bitmap 32 words, so each further word steps HIT_DROP0
-+  // or STRIP_DROP. We start an access on a falling edge of hclk and offer one word some clk
-+  // cycles later, over a sweep of offsets. A
++  // or STRIP_DROP. We start an access on a falling edge of hclk, at the same phase of clk in
++  // every probe, and offer one word some clk cycles later, over a sweep of offsets. A
 +  // counter takes its step one cycle after it and is cleared one cycle after the write, while
 +  // the flag takes it two cycles after and is cleared in the write's own cycle. A STATUS read
 +  // must therefore miss a step from one offset earlier than a counter read, and a STATUS clear
 +  // must keep a step from three offsets earlier than a counter clear.
 +  localparam int SWEEP_OFFSETS = 24;
++  localparam int COMMON_PHASE_WAITS = 2000;
 +
 +  typedef enum int {CLEAR_STATUS, CLEAR_COUNTER, READ_STATUS, READ_COUNTER} probe_t;
++
++  realtime clk_fall = -1.0;
++  longint sweep_phase_ps = -1;
++
++  always @(negedge clk) clk_fall = $realtime;
++
++  // The clocks are asynchronous, so a probe starts on a falling edge of hclk that lies as far
++  // after the last falling edge of clk as it did for the first probe. That phase recurs at the
++  // common period of the two clocks, and every probe then meets the request synchronizer alike
++  // whatever the ratio. The phase is read 1 ps after the hclk edge, once a clk edge at the same
++  // instant has been taken.
++  task automatic common_phase();
++    realtime hclk_fall;
++    longint phase_ps;
++    int waits;
++    waits = 0;
++    do begin
++      @(negedge hclk);
++      hclk_fall = $realtime;
++      #0.001;
++      phase_ps = longint'((hclk_fall - clk_fall) * 1000.0);
++      if (sweep_phase_ps < 0) begin
++        sweep_phase_ps = phase_ps;
++      end
++      waits++;
++    end while (phase_ps != sweep_phase_ps && waits < COMMON_PHASE_WAITS);
++    if (phase_ps != sweep_phase_ps) begin
++      check(1'b0, $sformatf("no falling edge of hclk %0d ps after one of clk in %0d hclk cycles", sweep_phase_ps,
++                            waits));
++    end
++  endtask
 +
 +  task automatic timing_probe(input probe_t kind, input bit strip, input int offset, output bit seen);
 +    logic [31:0] data;
@@ -256,7 +288,7 @@ diff -ruN a/tb/dtf_tb.sv b/tb/dtf_tb.sv
 +    address = (kind == CLEAR_STATUS || kind == READ_STATUS) ? REG_STATUS : counter;
 +    write = kind == CLEAR_STATUS || kind == CLEAR_COUNTER;
 +    write_data = (kind == CLEAR_STATUS) ? STATUS_DROPPED : 32'h0;
-+    @(negedge hclk);
++    common_phase();
 +    fork
 +      u_ahb.transfer(address, write, SIZE_WORD, write_data, 1'b1, data, outcome);
 +      begin
@@ -496,7 +528,7 @@ diff -ruN a/tb/dtf_tb.sv b/tb/dtf_tb.sv
        default: return 150.0e3;
      endcase
    endfunction
-@@ -1560,6 +2012,7 @@
+@@ -1712,6 +2196,7 @@
        "bist_ahb": run_bist_ahb();
        "bist_tap": run_bist_tap();
        "tap_regs": run_tap_regs();
