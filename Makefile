@@ -148,6 +148,9 @@ bench-900: eco1-src
 	signoff run -j $(THREADS) signoff/dtf_tile_900.toml --only lock,design,bench --out build/signoff/dtf_tile_900.bench
 	signoff run -j $(THREADS) signoff/dtf_top_900.toml --only lock,design,bench --out build/signoff/dtf_top_900.bench
 
+# Flag-timing sweep of 1.1 at a third clock ratio, and on a flag one cycle late
+bench-sweep: sweep
+
 # Stand-in for the grade's coverage and mutant checks, which stop on the listed miss of
 # test=dropped: the same configuration on a copy of the design file without that run. It still reads
 # the grade's pending rows, which find nothing failing here and are reported as such, so its figures
@@ -191,7 +194,7 @@ tools-check:
 	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
 
 # The benches need no layout, so CI runs them beside the flow; make -k ci runs every stage that can
-CI_STAGES := bench bench-900 tile tile-equiv tile-early top top-equiv top-early tile-900 top-900
+CI_STAGES := bench bench-900 bench-sweep tile tile-equiv tile-early top top-equiv top-early tile-900 top-900
 
 ci: $(CI_STAGES)
 
@@ -203,6 +206,7 @@ ci-stages:
 -include flow/handoff.mk
 -include eco/eco.mk
 -include flow/grade.mk
+include tools/sweep.mk
 
 # Whole sign-off of the 800 MHz grade from a clean checkout: both levels of release 1.0 to GDS, the
 # sign-off command at each level, then the metal-only change of revision 1.1 on the top and its
