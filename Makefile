@@ -34,7 +34,7 @@ TILE_SETTINGS := flow/tile/settings.tcl $(if $(GRADE),flow/tile/settings_$(GRADE
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: eco1-bench bench-900 standin-900 tile-900 top-900 all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+.PHONY: eco1-bench bench-900 tile-900 top-900 all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
 	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
@@ -150,24 +150,6 @@ bench-900: eco1-src
 
 # Flag-timing sweep of 1.1 at a third clock ratio, and on a flag one cycle late
 bench-sweep: sweep
-
-# Stand-in for the grade's coverage and mutant checks, which stop on the listed miss of
-# test=dropped: the same configuration on a copy of the design file without that run. It still reads
-# the grade's pending rows, which find nothing failing here and are reported as such, so its figures
-# are what it is for, not its verdict. It is no sign-off check and does not exercise the drop flag.
-STANDIN_900 := build/standin_900
-
-$(STANDIN_900)/dtf_top_900.json: designs/dtf_top_900.json
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p != "+test=dropped"]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=2)' $< $@
-
-$(STANDIN_900)/dtf_top_900.toml: signoff/dtf_top_900.toml $(STANDIN_900)/dtf_top_900.json
-	sed -e 's#^design = .*#design = "$(STANDIN_900)/dtf_top_900.json"#' -e 's#^include = \(.*\)#include = \1\nname = "dtf_top_900_standin"#' $< > $@
-
-standin-900: eco1-src $(STANDIN_900)/dtf_top_900.toml
-	signoff run -j $(THREADS) $(STANDIN_900)/dtf_top_900.toml --only bench,coverage,mutants --out build/signoff/standin_900
 
 # The grade's flows through placement, with their floorplan and scan checks
 tile-900:

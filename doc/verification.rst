@@ -394,7 +394,9 @@ the unmapped addresses, and adds a twelfth run, ``test=dropped``, written from E
   bits 0 to 5 stay;
 * sweeps the offset between an AHB access and one dropped hit word (``HIT_DROP0``) or strip word
   (``STRIP_DROP``) over 24 ``clk`` cycles, for a ``STATUS`` clear, a counter clear, a ``STATUS``
-  read and a counter read. Each sweep must change its result at exactly one offset, a
+  read and a counter read. Every probe starts on a falling edge of ``hclk`` that lies as far after
+  a falling edge of ``clk`` as the first probe's did, so the request meets the synchronizer at one
+  phase in every probe. Each sweep must change its result at exactly one offset, a
   ``STATUS`` clear must keep a step from three offsets earlier than a counter clear, and a
   ``STATUS`` read must miss one from one offset earlier than a counter read: this is the flag's
   two cycles behind the counter's one, and a step in the clear's cycle or the cycles around it;
@@ -419,29 +421,40 @@ set the flag here.
 Revision 2.0
 ------------
 
-The 900 MHz grade runs the bench of 1.1 unchanged, with every run of 1.1, at the grade's clock
-from its design file. The bench makes ``clk`` with a half period of 1.111 / 2 ns on its 1 ps grid,
-so the clock runs at 1.112 ns, and keeps ``hclk`` at 2.5 ns. The tile runs its own bench at
-1.111 ns.
+The 900 MHz grade runs the bench of 1.1, with every run of 1.1, at the grade's clock from its
+design file. The bench makes ``clk`` with a half period of 1.111 / 2 ns on its 1 ps grid, so the
+clock runs at 1.112 ns, and keeps ``hclk`` at 2.5 ns. The tile runs its own bench at 1.111 ns.
 
-Eleven of the twelve top runs pass. ``test=dropped`` fails two of its 362 checks, both in the
-timing sweep above. The sweep starts each AHB access on a falling edge of ``hclk`` and offers
-the word some ``clk`` cycles later. At 800 MHz every such edge meets ``clk`` at the same phase,
-since ``hclk`` is exactly half of it, so the two-flop synchronizer takes the request in the same
-``clk`` cycle in every probe. At 1.112 and 2.5 ns the phase walks from probe to probe, the
-synchronizer takes the request a cycle earlier in some probes than in others, and the
-``STATUS`` and counter sweeps, which run at different times, came out 4 and 0 offsets apart
-where the check wants 3 and 1. The flag's latency in ``clk`` cycles is that of the RTL of 1.1,
-which the grade does not change. Counting the offsets from the cycle in which the core takes
-the request would make the check hold at any clock ratio. The bench is locked for the grade, so
-the run stays a listed miss (``signoff/pending``), and with it the coverage and mutant checks,
-which first run every bench run and stop on this one, and the two netlist runs of
-``test=dropped``.
+The grade's first run showed that the flag-timing sweep of ``test=dropped`` only held when
+``hclk`` is exactly half of ``clk``. It started each probe on the next falling edge of ``hclk``
+and counted ``clk`` cycles from there. At 800 MHz every such edge lies 0.37 ns after a falling
+edge of ``clk``, but at 1.112 and 2.5 ns that phase walks from probe to probe. The two-flop
+synchronizer then took the request a cycle earlier in some probes than in others, and the
+``STATUS`` and counter sweeps came out 4 and 0 offsets apart where the check wants 3 and 1 (2 of
+362 checks). The clocks are asynchronous, so the sweep was wrong, not the design. The corrected
+sweep notes the phase of the first probe's ``hclk`` edge against the last falling edge of ``clk``
+and starts every later probe on an ``hclk`` edge with exactly that phase. The phase recurs at the
+common period of the two clocks (every 2.5 ns at 800 MHz, 695 ns at 900 MHz), and it is read
+from the two clock ports alone, so the sweep runs unchanged on the netlists. Its offsets, its
+expected differences and every other check of the bench are those of 1.1.
 
-As a stand-in, not a sign-off check, we ran coverage and mutants of ``dtf_top_900`` from a copy of
-its design file without ``test=dropped`` (``make standin-900``, run g900-standin): 29 of 30 mutants
-and 19 of 20 control mutants caught, 98.2% of lines and 94.7% of branches covered. That run does
-not exercise the drop flag, which only ``test=dropped`` does.
+=============================================  ============================  ==================
+sweep run                                      result                        run
+=============================================  ============================  ==================
+``dtf_top_eco1``, RTL, 1.25 ns                 17 of 17 bench items          sweep-1
+``dtf_top_900``, RTL, 1.112 ns                 17 of 17 bench items          sweep-1
+``test=dropped``, RTL, 1.3 ns                  pass                          sweep-1
+flag one cycle late, 1.25 ns                   fails, 4 and 2 offsets apart  sweep-1
+flag one cycle late, 1.112 ns                  fails, 4 and 2 offsets apart  sweep-1
+=============================================  ============================  ==================
+
+The third ratio and the late flag run in the simulator from ``make sweep``, which CI runs. The
+late flag is a copy of the 1.1 RTL in the build folder with ``scripts/late_flag.patch`` applied,
+which registers the drop steps once more before the flag. It is no design of the project.
+
+With the sweep corrected, coverage and mutants run on the grade's own bench (run sweep-1): 30 of
+30 mutants and 19 of 20 control mutants caught, 98.3% of lines and 94.8% of branches, the same
+figures as 1.1's at 800 MHz with the corrected bench.
 
 Status
 ------
@@ -470,11 +483,13 @@ gate-level runs on the 1.1 netlist         pass, shift, reset with ``DROPPED``, 
 mutants and coverage of 1.1                30 of 30 and 19 of 20, 98.3% lines and 94.8%
                                            branches (release-1.1)
 flat timing of 1.1                         pass, +29.4 ps setup, +0.6 ps hold (release-1.1)
-bench of the 900 MHz grade, top            11 of 12 runs, ``test=dropped`` a listed miss
-                                           (release-2.0)
+bench of 1.1 with the corrected sweep      pass, 17 of 17 items, 30 of 30 and 19 of 20
+                                           mutants, 98.3% lines, 94.8% branches (sweep-1)
+bench of the 900 MHz grade, top            pass, twelve runs (sweep-1)
+sweep at a third ratio, late flag          pass, and fails on the late flag (sweep-1)
 bench and mutants of the grade's tile      pass, 28 of 30 and 20 of 20 (release-2.0)
-coverage and mutants of the grade's top    stand-in without ``test=dropped``: 29 of 30, 19
-                                           of 20, 98.2% lines, 94.7% branches (release-2.0)
+coverage and mutants of the grade's top    30 of 30 and 19 of 20, 98.3% lines, 94.8%
+                                           branches (sweep-1)
 gate-level runs on the grade's netlists    pass, shift, reset with ``DROPPED``, BIST
                                            (release-2.0)
 flat timing of the grade                   pass, +5.8 ps setup, +6.8 ps hold (release-2.0)

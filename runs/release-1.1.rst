@@ -201,3 +201,12 @@ What failed or went unchecked
   (Verification plan, Revision 1.1).
 * Two whole sign-off runs shared the machine at a time, which the machine notes advise
   against; neither ran short of memory.
+
+Later correction
+----------------
+
+The flag-timing sweep of ``test=dropped`` has since been corrected so that every probe starts at
+one phase of ``clk`` against ``hclk`` (run sweep-1). The runs above used the sweep as it was. Rerun
+on the RTL of 1.1 at 800 MHz with the corrected bench, the bench passed 17 of 17 items, coverage
+read 98.3% of lines and 94.8% of branches, and 30 of 30 mutants and 19 of 20 control mutants were
+caught, the figures of this release.
