@@ -5,8 +5,8 @@ The plan was read against the requirements by working
 concrete cases through it step by step and recomputing its budgets. Findings 1 to 13 come
 from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
 plan, findings 14 and 15 from a reading of the first full pass, and findings 16 to 19 from a
-reading of the plan of revision 1.1, and findings 20 and 21 from a reading of the plan of the
-900 MHz grade (revision 2.0). The fixes below are in
+reading of the plan of revision 1.1, findings 20 and 21 from a reading of the plan of the
+900 MHz grade (revision 2.0), and finding 22 from the grade's first run. The fixes below are in
 Engine specification and Engine interface. A finding is closed when the run or test named
 under "covered by" passes. The bench figures are from the bench check of the sign-off
 command on commit 94ca992.
@@ -264,3 +264,16 @@ command on commit 94ca992.
        band by 0.04 points) and its centre at 53.5%.
      - floorplan check of both grade levels, in CI
      - closed: g900-synth, the floorplan checks pass
+   * - 22
+     - The flag-timing sweep of ``test=dropped`` starts each probe on the next falling edge of
+       ``hclk`` and counts ``clk`` cycles from there. At 1.25 and 2.5 ns every probe meets the
+       synchronizer at one phase. At 1.112 and 2.5 ns the phase walks, and the ``STATUS`` and
+       counter sweeps came out 4 and 0 offsets apart where the check wants 3 and 1 (2 of 362
+       checks). The flag's latency in ``clk`` cycles is that of 1.1.
+     - high
+     - Only the sweep changes. Every probe starts on an ``hclk`` edge at the first probe's phase
+       against ``clk``, read from the two clock ports, which recurs at the clocks' common
+       period. Offsets and expected differences stay.
+     - ``test=dropped`` of both grades on RTL and netlists, the run at 1.3 ns, the late flag
+       that must fail (``make sweep``)
+     - closed: sweep-1 and release-2.0

@@ -30,6 +30,9 @@ late flag, RTL                      1.250 ns            4 / 8, 4 / 6         fai
 late flag, RTL                      1.112 ns            5 / 9, 5 / 7         fails as it must
 ==================================  ==================  ===================  =======================
 
+On the netlists of 1.1 at 800 MHz, synthesized and final, the sign-off's gate-level check ran
+the twelve bench runs with the corrected sweep and passed 24 of 24 items (680 s).
+
 The sweep edges are the offsets at which the ``STATUS`` clear and the counter clear first keep a
 step, then those at which the ``STATUS`` read and the counter read first miss one. They are the
 same for ``HIT_DROP0`` and ``STRIP_DROP`` in every run. At 1.112 ns the run now takes 222 us of
@@ -63,5 +66,5 @@ What went unchecked
 -------------------
 
 * The netlist runs of ``test=dropped`` at 900 MHz belong to the grade's sign-off run
-  (release-2.0); this run covers RTL only at 900 MHz.
+  (release-2.0); this run covers the grade's RTL only.
 * The late flag is judged on RTL only, not on a netlist.
