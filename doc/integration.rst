@@ -559,11 +559,25 @@ identification (its part number or its own IDCODE), and firmware must take the e
 limit from there.
 
 The grade is a new layout, not a change of 1.0. Its hand-off (``make GRADE=900 handoff``) has its
-own netlists, parasitics, timing views at 900 MHz and chain definitions. Its chains are stitched
-in its own placement order, 36 of them as in 1.0, and the drop flag and its five ``drop_seen``
-registers are ordinary scan flops there, so the unscanned flops of revision 1.1 above do not
-apply to it. Pattern generation needs the grade's own chain definitions. The grade keeps the
+own netlists, parasitics, timing views at 900 MHz, constraints and chain definitions. Its chains
+are stitched in its own placement order, 36 of them as in 1.0, and the drop flag and its five
+``drop_seen`` registers are ordinary scan flops there, so the unscanned flops of revision 1.1
+above do not apply to it. Pattern generation needs the grade's own chain definitions. The grade keeps the
 66 spare groups of 1.0 at the top and the 14 of each tile, in the same places, all unused.
+
+The top's chains pass between ``clk`` and ``hclk`` flops through lockup latches, as in 1.0. At
+1,111 and 2,500 ps the two clocks have no common period, so outside shift the grade bounds these
+scan hops as crossings are bounded. The top's hand-off SDC for func, bist and jtag lists them
+under a heading of their own, with two lines for the latches of the grade's top:
+
+* ``set_max_delay -ignore_clock_latency`` of 1,111 ps from the latches to the ``clk`` and ``hclk``
+  flops
+* ``set_false_path -hold`` on the same paths
+
+The shift files carry neither line and time the hops in full, with both clocks from one 100 MHz
+source in phase. A chip that merges the engine's constraints into its own must keep both lines.
+Without them the timer pairs ``clk`` and ``hclk`` edges 28 ps apart on these paths, and a plain
+false path in their place would leave the hops without any bound.
 
 Estimates
 ---------

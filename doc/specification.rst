@@ -758,9 +758,12 @@ one core period becomes 1,111 ps, and the core reset's bound 560 + 1,111 = 1,671
 At 1,111 and 2,500 ps, ``clk`` and ``hclk`` have no common period, and the timer pairs the
 nearest edges, 28 ps apart. The only paths between the two clocks that no crossing bound covers
 are the scan hops through the lockup latches between clk and hclk flops. They carry data only
-while ``scan_en`` is high, which only the shift mode allows, and shift times them with both
-clocks in phase. The grade's func, bist and jtag modes therefore declare those hops false, from
-the latch outputs to the other clock only.
+while ``scan_en`` is high, which only the shift mode allows, and shift times them in full with
+both clocks in phase. In func, bist and jtag the grade bounds each hop as a crossing is bounded.
+The path from the lockup latch to a ``clk`` or ``hclk`` flop must arrive within one core period
+(1,111 ps) without clock latency, and its hold is not checked in these modes. A false path is
+not used, because it would leave the hop without any bound and the crossing check does not
+accept it as one.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
