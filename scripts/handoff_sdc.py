@@ -293,14 +293,44 @@ def build(args, arrivals, all_ports):
         out.append(f"set_{direction}_delay {number(value)} {' '.join(flags)} {port_list(names, all_ports)}")
     out.append("")
 
-    exceptions = [line for command in KEPT[1:] for line in kept[command]]
-    if exceptions:
+    exceptions = [tidy(line) for command in KEPT[1:] for line in kept[command]]
+    hops = [line for line in exceptions if scan_hop(line)]
+    crossings = [line for line in exceptions if line not in hops]
+    if crossings:
         out.append("# Clock-domain crossings and asynchronous inputs, as the block is signed off")
-        for line in exceptions:
-            out.append(tidy(line))
+        out.extend(crossings)
+        out.append("")
+
+    if hops:
+        out.append("# Scan hops from the lockup latches to the flops of the other clock")
+        out.append("# A hop carries data only while scan_en is high, and the shift mode times it in full. In this mode")
+        out.append(f"# {hop_timing(hops)}.")
+        out.extend(hops)
         out.append("")
 
     return "\n".join(out)
+
+
+def hop_timing(hops):
+    """What the scan hop lines do, in words."""
+    said = []
+    bounds = [line for line in hops if line.startswith("set_max_delay")]
+    if bounds:
+        latency = " without clock latency" if all("-ignore_clock_latency" in line for line in bounds) else ""
+        said.append(f"its setup is bounded from the latch{latency}, as at a crossing")
+    if any(re.match(r"set_false_path -hold\b", line) for line in hops):
+        said.append("its hold is not checked")
+    if any(re.fullmatch(r"set_false_path (?!-setup|-hold).*", line, re.S) for line in hops):
+        said.append("it is not timed")
+    if any(line.startswith(("set_min_delay", "set_multicycle_path", "set_disable_timing")) for line in hops):
+        said.append("it has the further exceptions below")
+    return ", and ".join(said) if said else "it has the exceptions below"
+
+
+def scan_hop(line):
+    """An exception from lockup latches alone."""
+    start = re.search(r"-from \[get_cells \{([^}]+)\}\]", line)
+    return bool(start) and all(name.startswith("scan_lockup_") for name in start.group(1).replace("\\", " ").split())
 
 
 if __name__ == "__main__":
