@@ -48,6 +48,14 @@ GATESIM_TESTS := $(GATESIM_SOURCES)tests/gate
 GATESIM_JTAG := $(GATESIM_SOURCES)tb/jtag_master.sv
 GATESIM_PERIOD := $(if $(GRADE),+period_ns=$(call GATESIM_JSON,designs/dtf_top$(GRADE_SUFFIX).json,\
 	[str(json.load(open(0))["clocks"][0]["period_ns"])]))
+
+# clk period of the reset runs, from each level's design file at the grade
+# The bench prints the period it was given, and a run passes only if that is the design file's.
+GATESIM_CLK = $(call GATESIM_JSON,$(1),["%.3f" % clock["period_ns"] for clock in json.load(open(0))["clocks"] if clock["port"] == "clk"])
+GATESIM_TILE_CLK := $(call GATESIM_CLK,designs/dtf_tile$(GRADE_SUFFIX).json)
+GATESIM_TOP_CLK := $(call GATESIM_CLK,$(if $(GRADE),designs/dtf_top$(GRADE_SUFFIX).json,design.json))
+GATESIM_TILE_CLK_LINE := '^RESET X clk period $(GATESIM_TILE_CLK) ns'
+GATESIM_TOP_CLK_LINE := '^RESET X clk period $(GATESIM_TOP_CLK) ns'
 GATESIM_TILE := $(GATESIM_CELLS) $(GATESIM_TILE_NETLIST)
 GATESIM_TOP := $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_TOP_NETLIST)
 
@@ -71,21 +79,21 @@ $(GATESIM)/top_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TOP_CHAINS
 gatesim-tile: $(GATESIM_TILE) $(GATESIM_TILE_RTL) $(GATESIM)/tile_shift/vectors/in.mem
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_shift/sim.log '^SHIFT PASS' -- --top tile_shift_tb $(GATESIM_TILE) \
 	  $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
-	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset/sim.log '^RESET X PASS' -- --top tile_reset_tb $(GATESIM_TILE) \
-	  $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv
-	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset_rtl/sim.log '^RESET X PASS' -- --top tile_reset_tb $(GATESIM_TILE_RTL) \
-	  $(GATESIM_ICG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv
+	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset/sim.log '^RESET X PASS' $(GATESIM_TILE_CLK_LINE) -- --top tile_reset_tb $(GATESIM_TILE) \
+	  $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
+	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset_rtl/sim.log '^RESET X PASS' $(GATESIM_TILE_CLK_LINE) -- --top tile_reset_tb $(GATESIM_TILE_RTL) \
+	  $(GATESIM_ICG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
 
 # Top with the tile's netlist in place: shift through all 36 chains, outputs from reset on
 gatesim-top: $(GATESIM_TOP) $(GATESIM_TOP_RTL) $(GATESIM)/top_shift/vectors/in.mem
 	@$(GATESIM_RUN) pass $(GATESIM)/top_shift/sim.log '^SHIFT PASS' -- --top top_shift_tb $(GATESIM_TOP) \
 	  $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
 	  +vectors=$(GATESIM)/top_shift/vectors
-	@$(GATESIM_RUN) pass $(GATESIM)/top_reset/sim.log '^RESET X PASS' -- --top top_reset_tb $(GATESIM_TOP) \
-	  $(GATESIM_TOP_RESET_BENCH)
-	@$(GATESIM_RUN) pass $(GATESIM)/top_reset_rtl/sim.log '^RESET X PASS' -- --top top_reset_tb $(GATESIM_TOP_RTL) \
+	@$(GATESIM_RUN) pass $(GATESIM)/top_reset/sim.log '^RESET X PASS' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_TOP) \
+	  $(GATESIM_TOP_RESET_BENCH) +period_ns=$(GATESIM_TOP_CLK)
+	@$(GATESIM_RUN) pass $(GATESIM)/top_reset_rtl/sim.log '^RESET X PASS' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_TOP_RTL) \
 	  $(GATESIM_ICG) $(GATESIM_SRAMS) $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/top_reset_tb.sv \
-	  $(addprefix +define+,$(GATESIM_TOP_RTL_RESET_DEFINES))
+	  $(addprefix +define+,$(GATESIM_TOP_RTL_RESET_DEFINES)) +period_ns=$(GATESIM_TOP_CLK)
 
 # Memory BIST in the self-checking bench, unchanged: every memory passes from AHB, and one stuck bit
 # in each macro type is named from the TAP
@@ -132,8 +140,16 @@ gatesim-selftest-tile: $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATES
 	  -- --top tile_shift_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATESIM_TESTS)/scan_shift_checker.sv \
 	  $(GATESIM_TESTS)/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_reset_x/sim.log 'RESET X FAIL: res_valid is x' 'dtf_tile, 1 failures' \
-	  -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v $(GATESIM_TESTS)/unknown_monitor.sv \
-	  $(GATESIM_TESTS)/tile_reset_tb.sv
+	  $(GATESIM_TILE_CLK_LINE) -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v $(GATESIM_TESTS)/unknown_monitor.sv \
+	  $(GATESIM_TESTS)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
+	@if $(GATESIM_RUN) pass $(GATESIM_BAD)/tile_reset_period/sim.log '^RESET X PASS' $(GATESIM_TILE_CLK_LINE) -- \
+	  --top tile_reset_tb $(GATESIM_TILE) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv \
+	  +period_ns=1.0 > $(GATESIM_BAD)/tile_reset_period.log; then \
+	  echo "gatesim tile_reset_period: FAIL, a run at 1 ns was taken for one at $(GATESIM_TILE_CLK) ns"; exit 1; fi
+	@grep -q "no line matches ^RESET X clk period $(GATESIM_TILE_CLK) ns" $(GATESIM_BAD)/tile_reset_period.log \
+	  || { cat $(GATESIM_BAD)/tile_reset_period.log; echo "gatesim tile_reset_period: FAIL, not on its period"; exit 1; }
+	@echo "gatesim tile_reset_period: failed as expected" \
+	  && grep -E 'clk period|no line' $(GATESIM_BAD)/tile_reset_period.log | sed 's/^/  /'
 
 gatesim-selftest-top: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD)/dtf_top_broken.v $(GATESIM_BAD)/dtf_top_x.v \
 	$(GATESIM)/top_shift/vectors/in.mem
@@ -147,7 +163,7 @@ gatesim-selftest-top: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD)/dtf_top_bro
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/bist_ahb_fault/sim.log '^BENCH FAIL at .*all memories pass' -- --top dtf_tb \
 	  $(GATESIM_TOP) $(GATESIM_BENCH) +test=bist_ahb +sram_fault=u_neighbor_list_in:9:2 $(GATESIM_PERIOD)
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_reset_x/sim.log 'RESET X FAIL: hit2_ready is x' 'dtf_top, 1 failures' \
-	  -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_x.v \
-	  $(GATESIM_TOP_RESET_BENCH)
+	  $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_x.v \
+	  $(GATESIM_TOP_RESET_BENCH) +period_ns=$(GATESIM_TOP_CLK)
 
 gatesim-selftest: gatesim-selftest-tile gatesim-selftest-top
