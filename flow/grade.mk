@@ -91,8 +91,8 @@ $(GRADE_FLAG_X): $(GATESIM_TOP_NETLIST) $(GRADE_FLAG) scripts/netlist_fault.py
 
 grade-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(ECO1)/src/applied.log
 	@$(GATESIM_RUN) fail $(GATESIM)/selftest/top_reset_flag_x/sim.log 'RESET X FAIL: DROPPED is x' \
-	  'RESET X FAIL: STATUS reads' 'dtf_top, 3 failures' -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) \
-	  $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(GATESIM_TOP_RESET_BENCH)
+	  'RESET X FAIL: STATUS reads' 'dtf_top, 3 failures' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) \
+	  $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(GATESIM_TOP_RESET_BENCH) +period_ns=$(GATESIM_TOP_CLK)
 
 gatesim-selftest: grade-flag-selftest
 endif
