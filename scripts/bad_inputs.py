@@ -24,6 +24,18 @@ def remove_rail(arguments):
         json.dump(report, file, indent=1)
 
 
+def other_grade(arguments):
+    """A sign-off report that names another design, or gives another clk period, with its figures kept."""
+    with open(arguments.source) as file:
+        report = json.load(file)
+    if arguments.name:
+        report["name"] = arguments.name
+    if arguments.period_ns:
+        report["figures"]["period_clk_ns"] = arguments.period_ns
+    with open(arguments.target, "w") as file:
+        json.dump(report, file, indent=1)
+
+
 def pair_bumps(arguments):
     """The bump pattern of the first routed layout: VDD at (25 + 50i, 25 + 50j) um and VSS 25 um east."""
     with open(arguments.source) as file:
@@ -225,6 +237,13 @@ def main():
     command.add_argument("target")
     command.add_argument("--rail", default="VSS")
     command.set_defaults(run=remove_rail)
+
+    command = commands.add_parser("other-grade", help="set the design name or the clk period of a sign-off report")
+    command.add_argument("source")
+    command.add_argument("target")
+    command.add_argument("--name")
+    command.add_argument("--period-ns", type=float)
+    command.set_defaults(run=other_grade)
 
     command = commands.add_parser("pair-bumps", help="write the paired bump pattern over a bump table's outline")
     command.add_argument("source")

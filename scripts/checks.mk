@@ -87,6 +87,10 @@ else \
 fi
 endef
 
+# The tile of the other grade, for the summed drop
+IR_OTHER_NAME := $(if $(GRADE),dtf_tile,dtf_tile_900)
+IR_OTHER_PERIOD := $(if $(GRADE),1.25,1.111)
+
 checks-selftest:
 	rm -rf $(CHECKS_SELFTEST)
 	mkdir -p $(CHECKS_SELFTEST)/constraints $(CHECKS_SELFTEST)/ir $(CHECKS_SELFTEST)/slvt/final $(CHECKS_SELFTEST)/slvt/place \
@@ -113,14 +117,22 @@ endif
 	  FLAT_TILE_SPEF=$(CHECKS_SELFTEST)/missing/CORNER.spef FLAT_MODES=func FLAT_CORNERS=slow,missing/SS.spef is missing)
 
 # IR drop: the tile's report stands for both levels, with the top's VDD drop raised to 2.3%, and
-# with its VSS drop left out
+# with its VSS drop left out. Then the top's own report beside a tile report of the other grade, once
+# by its design name and once by its clk period.
 	python3 scripts/ir_sum.py --tile $(IR_TILE_REPORT) --top $(IR_TILE_REPORT) > $(CHECKS_SELFTEST)/ir_control.log
 	python3 scripts/bad_inputs.py raise-drop $(IR_TILE_REPORT) $(CHECKS_SELFTEST)/ir/raised.json --rail VDD --percent 2.3
 	python3 scripts/bad_inputs.py remove-rail $(IR_TILE_REPORT) $(CHECKS_SELFTEST)/ir/no_vss.json --rail VSS
+	python3 scripts/bad_inputs.py other-grade $(IR_TILE_REPORT) $(CHECKS_SELFTEST)/ir/other_name.json --name $(IR_OTHER_NAME)
+	python3 scripts/bad_inputs.py other-grade $(IR_TILE_REPORT) $(CHECKS_SELFTEST)/ir/other_period.json \
+	  --period-ns $(IR_OTHER_PERIOD)
 	$(call checks_expect_failure,ir_raised,$(MAKE) --no-print-directory ir-sum CHECKS=$(CHECKS_SELFTEST)/raised \
 	  IR_TOP_REPORT=$(CHECKS_SELFTEST)/ir/raised.json IR_TILE_REPORT=$(IR_TILE_REPORT),^drop_VDD +FAIL )
 	$(call checks_expect_failure,ir_missing,$(MAKE) --no-print-directory ir-sum CHECKS=$(CHECKS_SELFTEST)/no_vss \
 	  IR_TOP_REPORT=$(CHECKS_SELFTEST)/ir/no_vss.json IR_TILE_REPORT=$(IR_TILE_REPORT),no drop for VSS)
+	$(call checks_expect_failure,ir_other_name,$(MAKE) --no-print-directory ir-sum CHECKS=$(CHECKS_SELFTEST)/other_name \
+	  IR_TILE_REPORT=$(CHECKS_SELFTEST)/ir/other_name.json IR_TOP_REPORT=$(IR_TOP_REPORT),^grade +FAIL  tile $(IR_OTHER_NAME) .*different grades)
+	$(call checks_expect_failure,ir_other_period,$(MAKE) --no-print-directory ir-sum CHECKS=$(CHECKS_SELFTEST)/other_period \
+	  IR_TILE_REPORT=$(CHECKS_SELFTEST)/ir/other_period.json IR_TOP_REPORT=$(IR_TOP_REPORT),^grade +FAIL .*clk $(IR_OTHER_PERIOD) ns.*different grades)
 
 # Final layout: the tile's final DEF with 40% of its cells moved to SLVT, its first chain cut by
 # a tenth, and one chain flop moved 45 um

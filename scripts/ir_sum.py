@@ -13,10 +13,25 @@ POWER_SCALE = 1.25
 LIMIT_PCT = 3.0
 
 
-def rail_drops(path):
-    """Drop of each rail in percent, from the ir check of a sign-off report."""
+def read_report(path):
     with open(path) as file:
-        report = json.load(file)
+        return json.load(file)
+
+
+def grade(path, report):
+    """Speed grade and clk period of a sign-off report, from its design name and its timing figures."""
+    name, top = report.get("name"), report.get("top")
+    match = re.fullmatch(rf"{re.escape(top)}(?:_(\d+))?(?:_[a-z]\w*)?", name or "") if top else None
+    if not match:
+        raise ValueError(f"{path}: design name {name} is not {top}, {top}_GRADE or either with a revision")
+    period = report.get("figures", {}).get("period_clk_ns")
+    if not isinstance(period, (int, float)):
+        raise ValueError(f"{path}: no clk period among the figures")
+    return name, match.group(1) or "released", float(period)
+
+
+def rail_drops(path, report):
+    """Drop of each rail in percent, from the ir check of a sign-off report."""
     check = report["checks"].get("ir")
     if check is None or check.get("status") not in ("pass", "fail"):
         raise ValueError(f"{path}: the ir check did not run ({None if check is None else check.get('status')})")
@@ -42,7 +57,9 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        levels = {"tile": rail_drops(arguments.tile), "top": rail_drops(arguments.top)}
+        reports = {"tile": read_report(arguments.tile), "top": read_report(arguments.top)}
+        grades = {"tile": grade(arguments.tile, reports["tile"]), "top": grade(arguments.top, reports["top"])}
+        levels = {"tile": rail_drops(arguments.tile, reports["tile"]), "top": rail_drops(arguments.top, reports["top"])}
     except (OSError, KeyError, ValueError, json.JSONDecodeError) as error:
         print(f"ir_sum         FAIL  {error}")
         print("ir_sum: 1 checks failed")
@@ -51,8 +68,17 @@ def main():
     for name, path in (("tile", arguments.tile), ("top", arguments.top)):
         print(f"{'source':<14} info  {name}: {path}, verdict {levels[name][0]}")
 
-    # Both maxima are added although they need not lie under the same cell, which errs on the safe side
+    # The drops of two grades don't add, because each grade's power and grid are its own
     failures = 0
+    tile_name, tile_grade, tile_period = grades["tile"]
+    top_name, top_grade, top_period = grades["top"]
+    same = tile_grade == top_grade and tile_period == top_period
+    failures += not same
+    print(f"{'grade':<14} {'pass' if same else 'FAIL'}  tile {tile_name} ({tile_grade} grade, clk {tile_period:g} ns), "
+          f"top {top_name} ({top_grade} grade, clk {top_period:g} ns)"
+          f"{'' if same else ': the reports are of different grades'}")
+
+    # Both maxima are added although they need not lie under the same cell, which errs on the safe side
     for rail in RAILS:
         tile = levels["tile"][1][rail]
         top = levels["top"][1][rail]
