@@ -370,6 +370,9 @@ case                   bad input
 ``flat_missing``       a tile parasitics file that does not exist
 ``ir_raised``          the tile's report standing in for the top, with its VDD drop at 2.3%
 ``ir_missing``         the same report with the VSS drop left out
+``ir_other_name``      the top's own report beside a copy of the tile's that names the
+                       tile of the other grade (``dtf_tile`` beside ``dtf_top_900``)
+``ir_other_period``    the same, with the copy's ``clk`` period set to the other grade's
 ``final_slvt``         the tile's final DEF with 40% of its cells moved to SLVT
 ``final_chain``        the tile's chain file with its first chain cut by a tenth
 ``final_hop``          the tile's final DEF with one chain flop moved 45 um
@@ -424,6 +427,14 @@ from its design file. The bench makes ``clk`` with a half period of 1.111 / 2 ns
 so the clock runs at 1.112 ns, and keeps ``hclk`` at 2.5 ns. The tile runs its own bench at
 1.111 ns.
 
+The four-state reset runs take the ``clk`` period from each level's design file in the same way
+(``+period_ns``), with ``hclk``, ``tck`` and the shift runs' 100 MHz as in 1.0. Each log states
+the period it was given and the period as applied, and a run passes only if the first is the
+design file's. On the final netlists of the build of commit 3e094e1 and on the RTL, both levels
+pass at 1.111 ns (1.112 ns as applied), with ``DROPPED`` at the top, and a tile run at 1 ns fails
+on its period line (``make GRADE=900 gatesim-selftest-tile``). The release run had made these
+runs at the 800 MHz clocks.
+
 Eleven of the twelve top runs pass. ``test=dropped`` fails two of its 362 checks, both in the
 timing sweep above. The sweep starts each AHB access on a falling edge of ``hclk`` and offers
 the word some ``clk`` cycles later. At 800 MHz every such edge meets ``clk`` at the same phase,
@@ -476,7 +487,8 @@ bench and mutants of the grade's tile      pass, 28 of 30 and 20 of 20 (release-
 coverage and mutants of the grade's top    stand-in without ``test=dropped``: 29 of 30, 19
                                            of 20, 98.2% lines, 94.7% branches (release-2.0)
 gate-level runs on the grade's netlists    pass, shift, reset with ``DROPPED``, BIST
-                                           (release-2.0)
+                                           (release-2.0), reset at 1.111 ns (build of
+                                           3e094e1)
 flat timing of the grade                   pass, +5.8 ps setup, +6.8 ps hold (release-2.0)
 floorplan comparison with 1.0              pass at both levels (release-2.0)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
