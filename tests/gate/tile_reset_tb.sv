@@ -3,23 +3,8 @@
 // unknown while their valid is low
 module tile_reset_tb;
 
-  // A speed grade gives its own clk period
-  real clk_period_ns = 1.25;
   logic clk = 1'b0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", clk_period_ns));
-    forever #(clk_period_ns / 2.0) clk = ~clk;
-  end
-
-  // Half periods round to the time precision, so the applied period is measured
-  initial begin
-    realtime first_edge;
-    @(posedge clk);
-    first_edge = $realtime;
-    @(posedge clk);
-    $display("RESET X clk period %0.3f ns, %0.3f ns as applied", clk_period_ns, $realtime - first_edge);
-  end
+  always #0.625 clk = ~clk;
 
   logic rst_n = 1'b0;
   logic scan_en = 1'b0;
