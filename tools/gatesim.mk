@@ -56,13 +56,20 @@ GATESIM_TILE_CLK := $(call GATESIM_CLK,designs/dtf_tile$(GRADE_SUFFIX).json)
 GATESIM_TOP_CLK := $(call GATESIM_CLK,$(if $(GRADE),designs/dtf_top$(GRADE_SUFFIX).json,design.json))
 GATESIM_TILE_CLK_LINE := '^RESET X clk period $(GATESIM_TILE_CLK) ns'
 GATESIM_TOP_CLK_LINE := '^RESET X clk period $(GATESIM_TOP_CLK) ns'
+# Reset benches at that period: copies of the committed ones, whose clk is fixed at 1.25 ns
+GATESIM_RESET := $(GATESIM)/reset_bench
+
+$(GATESIM_RESET)/%_reset_tb.sv: $(GATESIM_TESTS)/%_reset_tb.sv scripts/reset_bench_clock.py
+	@mkdir -p $(@D)
+	scripts/reset_bench_clock.py $< $@
+
 GATESIM_TILE := $(GATESIM_CELLS) $(GATESIM_TILE_NETLIST)
 GATESIM_TOP := $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_TOP_NETLIST)
 
 # Macros of the top's reset runs, NAME=VALUE each, for a bench that names registers of the design
 GATESIM_TOP_RESET_DEFINES :=
 GATESIM_TOP_RTL_RESET_DEFINES :=
-GATESIM_TOP_RESET_BENCH = $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/top_reset_tb.sv \
+GATESIM_TOP_RESET_BENCH = $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_RESET)/top_reset_tb.sv \
 	$(addprefix +define+,$(GATESIM_TOP_RESET_DEFINES))
 
 .PHONY: gatesim gatesim-tile gatesim-top gatesim-bist gatesim-selftest gatesim-selftest-tile gatesim-selftest-top
@@ -76,23 +83,23 @@ $(GATESIM)/top_shift/vectors/in.mem: $(GATESIM_TILE_CHAINS) $(GATESIM_TOP_CHAINS
 	scripts/scan_patterns.py --tile $(GATESIM_TILE_CHAINS) --top $(GATESIM_TOP_CHAINS) --out $(@D)
 
 # Tile: shift through its four chains, outputs from reset on in the netlist and the RTL
-gatesim-tile: $(GATESIM_TILE) $(GATESIM_TILE_RTL) $(GATESIM)/tile_shift/vectors/in.mem
+gatesim-tile: $(GATESIM_TILE) $(GATESIM_TILE_RTL) $(GATESIM)/tile_shift/vectors/in.mem $(GATESIM_RESET)/tile_reset_tb.sv
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_shift/sim.log '^SHIFT PASS' -- --top tile_shift_tb $(GATESIM_TILE) \
 	  $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset/sim.log '^RESET X PASS' $(GATESIM_TILE_CLK_LINE) -- --top tile_reset_tb $(GATESIM_TILE) \
-	  $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
+	  $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_RESET)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
 	@$(GATESIM_RUN) pass $(GATESIM)/tile_reset_rtl/sim.log '^RESET X PASS' $(GATESIM_TILE_CLK_LINE) -- --top tile_reset_tb $(GATESIM_TILE_RTL) \
-	  $(GATESIM_ICG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
+	  $(GATESIM_ICG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_RESET)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
 
 # Top with the tile's netlist in place: shift through all 36 chains, outputs from reset on
-gatesim-top: $(GATESIM_TOP) $(GATESIM_TOP_RTL) $(GATESIM)/top_shift/vectors/in.mem
+gatesim-top: $(GATESIM_TOP) $(GATESIM_TOP_RTL) $(GATESIM)/top_shift/vectors/in.mem $(GATESIM_RESET)/top_reset_tb.sv
 	@$(GATESIM_RUN) pass $(GATESIM)/top_shift/sim.log '^SHIFT PASS' -- --top top_shift_tb $(GATESIM_TOP) \
 	  $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
 	  +vectors=$(GATESIM)/top_shift/vectors
 	@$(GATESIM_RUN) pass $(GATESIM)/top_reset/sim.log '^RESET X PASS' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_TOP) \
 	  $(GATESIM_TOP_RESET_BENCH) +period_ns=$(GATESIM_TOP_CLK)
 	@$(GATESIM_RUN) pass $(GATESIM)/top_reset_rtl/sim.log '^RESET X PASS' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_TOP_RTL) \
-	  $(GATESIM_ICG) $(GATESIM_SRAMS) $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/top_reset_tb.sv \
+	  $(GATESIM_ICG) $(GATESIM_SRAMS) $(GATESIM_JTAG) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_RESET)/top_reset_tb.sv \
 	  $(addprefix +define+,$(GATESIM_TOP_RTL_RESET_DEFINES)) +period_ns=$(GATESIM_TOP_CLK)
 
 # Memory BIST in the self-checking bench, unchanged: every memory passes from AHB, and one stuck bit
@@ -131,7 +138,7 @@ $(GATESIM_BAD)/dtf_tile_parity.chains.json: $(GATESIM_TILE_CHAINS)
 	  chain["inverting"] = not chain["inverting"]; json.dump(design, open(sys.argv[2], "w"), indent=1)' $< $@
 
 gatesim-selftest-tile: $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATESIM_BAD)/dtf_tile_x.v \
-	$(GATESIM)/tile_shift/vectors/in.mem $(GATESIM_BAD)/dtf_tile_parity.chains.json
+	$(GATESIM)/tile_shift/vectors/in.mem $(GATESIM_BAD)/dtf_tile_parity.chains.json $(GATESIM_RESET)/tile_reset_tb.sv
 	@if scripts/scan_patterns.py --tile $(GATESIM_BAD)/dtf_tile_parity.chains.json --out $(GATESIM_BAD)/parity \
 	  > $(GATESIM_BAD)/parity.log 2>&1; then echo "gatesim parity: FAIL, a wrong inversion was taken"; exit 1; fi
 	@grep -qE 'chain 0 with [0-9]+ flops is listed inverting=' $(GATESIM_BAD)/parity.log \
@@ -141,18 +148,22 @@ gatesim-selftest-tile: $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_broken.v $(GATES
 	  $(GATESIM_TESTS)/tile_shift_tb.sv +vectors=$(GATESIM)/tile_shift/vectors
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/tile_reset_x/sim.log 'RESET X FAIL: res_valid is x' 'dtf_tile, 1 failures' \
 	  $(GATESIM_TILE_CLK_LINE) -- --top tile_reset_tb $(GATESIM_CELLS) $(GATESIM_BAD)/dtf_tile_x.v $(GATESIM_TESTS)/unknown_monitor.sv \
-	  $(GATESIM_TESTS)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
+	  $(GATESIM_RESET)/tile_reset_tb.sv +period_ns=$(GATESIM_TILE_CLK)
 	@if $(GATESIM_RUN) pass $(GATESIM_BAD)/tile_reset_period/sim.log '^RESET X PASS' $(GATESIM_TILE_CLK_LINE) -- \
-	  --top tile_reset_tb $(GATESIM_TILE) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_TESTS)/tile_reset_tb.sv \
+	  --top tile_reset_tb $(GATESIM_TILE) $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_RESET)/tile_reset_tb.sv \
 	  +period_ns=1.0 > $(GATESIM_BAD)/tile_reset_period.log; then \
 	  echo "gatesim tile_reset_period: FAIL, a run at 1 ns was taken for one at $(GATESIM_TILE_CLK) ns"; exit 1; fi
 	@grep -q "no line matches ^RESET X clk period $(GATESIM_TILE_CLK) ns" $(GATESIM_BAD)/tile_reset_period.log \
 	  || { cat $(GATESIM_BAD)/tile_reset_period.log; echo "gatesim tile_reset_period: FAIL, not on its period"; exit 1; }
 	@echo "gatesim tile_reset_period: failed as expected" \
 	  && grep -E 'clk period|no line' $(GATESIM_BAD)/tile_reset_period.log | sed 's/^/  /'
+	@if scripts/reset_bench_clock.py $(GATESIM_TESTS)/unknown_monitor.sv $(GATESIM_BAD)/no_clock.sv \
+	  > $(GATESIM_BAD)/no_clock.log 2>&1; then echo "gatesim no_clock: FAIL, a bench without its clk line was copied"; exit 1; fi
+	@grep -q 'expected exactly one' $(GATESIM_BAD)/no_clock.log && echo "gatesim no_clock: failed as expected" \
+	  && sed 's/^/  /' $(GATESIM_BAD)/no_clock.log
 
 gatesim-selftest-top: $(GATESIM_TOP) $(GATESIM_BENCH) $(GATESIM_BAD)/dtf_top_broken.v $(GATESIM_BAD)/dtf_top_x.v \
-	$(GATESIM)/top_shift/vectors/in.mem
+	$(GATESIM)/top_shift/vectors/in.mem $(GATESIM_RESET)/top_reset_tb.sv
 	@$(GATESIM_RUN) fail $(GATESIM_BAD)/top_shift_broken/sim.log '^SHIFT FAIL: chain 2:' 'eight dtf_tile, 1 failures' \
 	  -- --top top_shift_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GATESIM_BAD)/dtf_top_broken.v \
 	  $(GATESIM_JTAG) $(GATESIM_TESTS)/scan_shift_checker.sv $(GATESIM_TESTS)/top_shift_tb.sv \
