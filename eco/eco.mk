@@ -133,7 +133,7 @@ $(ECO1_FLAG_X): $(ECO1)/final/dtf_top.v
 	  assert count == 1, f"{count} reset inputs on the flag gate"; \
 	  open(sys.argv[2], "w").write(text[:gate.start()] + new + text[gate.end():])' $< $@
 
-eco1-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(ECO1_FLAG_X)
+eco1-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(ECO1_FLAG_X) $(GATESIM_RESET)/top_reset_tb.sv
 	@$(GATESIM_RUN) fail $(GATESIM)/selftest/top_reset_flag_x/sim.log 'RESET X FAIL: DROPPED is x' \
 	  'RESET X FAIL: STATUS reads' 'dtf_top, 3 failures' -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) \
 	  $(GATESIM_TILE_NETLIST) $(ECO1_FLAG_X) $(GATESIM_TOP_RESET_BENCH)

@@ -59,6 +59,7 @@ ifneq ($(GRADE),)
 $(filter-out $(TOP_RTL),$(GATESIM_BENCH)): $(ECO1)/src/applied.log ;
 
 gatesim-tile gatesim-top gatesim-bist gatesim-selftest-tile gatesim-selftest-top: $(ECO1)/src/applied.log
+$(GATESIM_TESTS)/tile_reset_tb.sv $(GATESIM_TESTS)/top_reset_tb.sv: $(ECO1)/src/applied.log ;
 
 # The DROPPED flag is a synthesized register here, not the spare flop of revision 1.1. The reset runs
 # name its output net, which synthesis numbers, so it is read from the netlist. A flop with QN alone
@@ -89,7 +90,7 @@ GRADE_FLAG_X := $(GATESIM)/selftest/dtf_top_flag_x.v
 $(GRADE_FLAG_X): $(GATESIM_TOP_NETLIST) $(GRADE_FLAG) scripts/netlist_fault.py
 	scripts/netlist_fault.py $< $@ --x-input '$(word 1,$(file <$(GRADE_FLAG)))' D
 
-grade-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(ECO1)/src/applied.log
+grade-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(ECO1)/src/applied.log $(GATESIM_RESET)/top_reset_tb.sv
 	@$(GATESIM_RUN) fail $(GATESIM)/selftest/top_reset_flag_x/sim.log 'RESET X FAIL: DROPPED is x' \
 	  'RESET X FAIL: STATUS reads' 'dtf_top, 3 failures' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) \
 	  $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(GATESIM_TOP_RESET_BENCH) +period_ns=$(GATESIM_TOP_CLK)
