@@ -370,6 +370,9 @@ case                   bad input
 ``flat_missing``       a tile parasitics file that does not exist
 ``ir_raised``          the tile's report standing in for the top, with its VDD drop at 2.3%
 ``ir_missing``         the same report with the VSS drop left out
+``ir_other_name``      the top's own report beside a copy of the tile's that names the
+                       tile of the other grade (``dtf_tile`` beside ``dtf_top_900``)
+``ir_other_period``    the same, with the copy's ``clk`` period set to the other grade's
 ``final_slvt``         the tile's final DEF with 40% of its cells moved to SLVT
 ``final_chain``        the tile's chain file with its first chain cut by a tenth
 ``final_hop``          the tile's final DEF with one chain flop moved 45 um
@@ -456,6 +459,14 @@ With the sweep corrected, coverage and mutants run on the grade's own bench (run
 30 mutants and 19 of 20 control mutants caught, 98.3% of lines and 94.8% of branches, the same
 figures as 1.1's at 800 MHz with the corrected bench.
 
+The four-state reset runs on the netlists and the RTL run at each level's ``clk`` period from
+its design file too, with ``hclk``, ``tck`` and the shift runs' 100 MHz as in 1.0. The committed
+reset benches hold ``clk`` at 1.25 ns, so make runs copies of them in the build folder whose clock
+line takes the period from ``+period_ns`` and prints it as applied
+(``scripts/reset_bench_clock.py``, which refuses a bench without that line). A run passes only if
+its log states the design file's period, and a tile run at 1 ns fails on its period line (``make
+GRADE=900 gatesim-selftest-tile``). Before this the grade's reset runs used the 800 MHz clock.
+
 Status
 ------
 
@@ -491,7 +502,8 @@ bench and mutants of the grade's tile      pass, 28 of 30 and 20 of 20 (release-
 coverage and mutants of the grade's top    30 of 30 and 19 of 20, 98.3% lines, 94.8%
                                            branches (sweep-1)
 gate-level runs on the grade's netlists    pass, shift, reset with ``DROPPED``, BIST
-                                           (release-2.0)
+                                           (release-2.0), reset at 1.111 ns (build of
+                                           3e094e1)
 flat timing of the grade                   pass, +5.8 ps setup, +6.8 ps hold (release-2.0)
 floorplan comparison with 1.0              pass at both levels (release-2.0)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
