@@ -566,7 +566,7 @@ above do not apply to it. Pattern generation needs the grade's own chain definit
 66 spare groups of 1.0 at the top and the 14 of each tile, in the same places, all unused.
 
 The top's chains pass between ``clk`` and ``hclk`` flops through lockup latches, as in 1.0. At
-1,111 and 2,500 ps the two clocks have no common period, so outside shift the grade bounds these
+1,111 and 2,500 ps the two clocks line up only every 2.78 us, so outside shift the grade bounds these
 scan hops as crossings are bounded. The top's hand-off SDC for func, bist and jtag lists them
 under a heading of their own, with two lines for the latches of the grade's top:
 

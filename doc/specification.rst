@@ -755,8 +755,8 @@ The top's port budgets are the specification's absolute figures, so a ``clk`` in
 1,111 - 560 = 551 ps inside the block and an output 1,111 - 500 = 611 ps. Each crossing bound of
 one core period becomes 1,111 ps, and the core reset's bound 560 + 1,111 = 1,671 ps.
 
-At 1,111 and 2,500 ps, ``clk`` and ``hclk`` have no common period, and the timer pairs the
-nearest edges, 28 ps apart. The only paths between the two clocks that no crossing bound covers
+At 1,111 and 2,500 ps, ``clk`` and ``hclk`` line up only every 2.78 us, and the timer pairs
+the nearest edges, 28 ps apart. The only paths between the two clocks that no crossing bound covers
 are the scan hops through the lockup latches between clk and hclk flops. They carry data only
 while ``scan_en`` is high, which only the shift mode allows, and shift times them in full with
 both clocks in phase. In func, bist and jtag the grade bounds each hop as a crossing is bounded.
