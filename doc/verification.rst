@@ -496,14 +496,14 @@ mutants and coverage of 1.1                30 of 30 and 19 of 20, 98.3% lines an
 flat timing of 1.1                         pass, +29.4 ps setup, +0.6 ps hold (release-1.1)
 bench of 1.1 with the corrected sweep      pass, 17 of 17 items, 30 of 30 and 19 of 20
                                            mutants, 98.3% lines, 94.8% branches (sweep-1)
-bench of the 900 MHz grade, top            pass, twelve runs (sweep-1)
+bench of the 900 MHz grade, top            pass, 17 of 17 items, and 24 of 24 on the
+                                           netlists (release-2.0)
 sweep at a third ratio, late flag          pass, and fails on the late flag (sweep-1)
 bench and mutants of the grade's tile      pass, 28 of 30 and 20 of 20 (release-2.0)
 coverage and mutants of the grade's top    30 of 30 and 19 of 20, 98.3% lines, 94.8%
-                                           branches (sweep-1)
-gate-level runs on the grade's netlists    pass, shift, reset with ``DROPPED``, BIST
-                                           (release-2.0), reset at 1.111 ns (build of
-                                           3e094e1)
+                                           branches (release-2.0)
+gate-level runs on the grade's netlists    pass, shift, reset at 1.111 ns with ``DROPPED``,
+                                           BIST (release-2.0)
 flat timing of the grade                   pass, +5.8 ps setup, +6.8 ps hold (release-2.0)
 floorplan comparison with 1.0              pass at both levels (release-2.0)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout

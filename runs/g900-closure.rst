@@ -32,11 +32,11 @@ top-4      the released top's 66 spare groups         -74.4        -33.1/+0.3   
 top-5      scan enable tree held at the tree          -74.4        -23.1/+0.5   +11.8/+8.0   5.0%
            builder's sizes
 top-6      scan hops bounded by one core period       -74.4        -8.1/+0.9    +31.0/+7.7   7.1%
-           (release-2.0)
+           (release-2.0b)
 =========  =========================================  ===========  ===========  ===========  ======
 
 top-2's placement missed only on the scan hops through the lockup latches between clk and hclk,
-which the timer paired with edges 28 ps apart because the two clocks have no common period
+which the timer paired with edges 28 ps apart because the two clocks line up only every 2.78 us
 (g900-baseline). Those hops carry data only in shift, so top-3 declared them false in the other
 modes, and nothing else missed. top-3 passed sign-off's slack check (96 of 96 items, run
 top900-timing-3) and flat timing (+5.8 ps setup, +7.2 ps hold).
@@ -70,10 +70,10 @@ read 44 ps at those pins. top-5 holds the tree's 570 buffers at the builder's si
 (``enable_tree_fixed`` in the grade's settings), which changed the tree stage onwards. We checked
 it by running the tree, route, ECO and finish stages on top-4's placement in a scratch folder and
 sign-off's electrical and slack checks on the result (25 of 25 and 96 of 96 items), before the
-clean-clone run (release-2.0) rebuilt it. That run's final layout equals the scratch one byte for
+first clean-clone run (release-2.0a) rebuilt it. That run's final layout equals the scratch one byte for
 byte.
 
-top-5 was built by the first clean clone of release-2.0, whose sign-off failed the crossing and
+top-5 was built by the first clean clone of the release (release-2.0a), whose sign-off failed the crossing and
 exception audits on the scan hops between ``clk`` and ``hclk``: the crossing check takes only a
 ``set_max_delay`` as a crossing's bound, and top-3 to top-5 had declared the hops false. top-6
 bounds them by one core period from the lockup latch instead. The tree stage's repair then sees

@@ -1,26 +1,26 @@
 Flat timing against the tile's own sign-off, 900 MHz grade (g900-flat)
 =========================================================================
 
-In run release-2.0 the flat timing of both levels put its worst setup path inside tile 4 at
+In run release-2.0b the flat timing of both levels put its worst setup path inside tile 4 at
 +5.8 ps, while the tile's own sign-off read +20.8 ps. At 800 MHz flat timing had been the kinder
 figure, so we read the path in both set-ups to find out whether the tile's block context (the
 clock at its ``clk`` pin, its input slews, its derates) is kinder than the chip's. It is not.
 
-We took the layouts of release-2.0 (commit 3e094e1) and timed one pair at the slow corner in func
+We took the layouts of release-2.0b (commit 3e094e1) and timed one pair at the slow corner in func
 mode: ``u_engine.u_phi0_delay.g_stage[1].held[2]`` to ``u_engine.strip_bins[23]``, with full clock
 expansion. The tile alone was set up as sign-off times it (final netlist, parasitics, the grade's
 tile constraints, propagated clock, 0.95/1.05 derates). Flat timing ran the project's script on
 the same netlists and parasitics under two timers: the router's, which the flat check uses, and
 OpenROAD's, which sign-off uses.
 
-==========================================  ============  ============  =====  ==========  =======
+==========================================  ============  =============  =====  ==========  =======
 set-up, times in ps                         launch clock  capture clock  CRPR   data Q->D   slack
-==========================================  ============  ============  =====  ==========  =======
-tile alone, OpenROAD (as sign-off)          190.5         162.9         19.8   803.8       +121.0
-flat, OpenROAD                              409.2         355.0         46.5   803.8       +121.0
-flat, router's timer, tied-input model off  430.7         373.7         49.4   803.9       +120.9
-flat, router's timer as the check runs it   430.7         373.7         49.4   919.0       +5.8
-==========================================  ============  ============  =====  ==========  =======
+==========================================  ============  =============  =====  ==========  =======
+tile alone, OpenROAD (as sign-off)          190.5         162.9          19.8   803.8       +121.0
+flat, OpenROAD                              409.2         355.0          46.5   803.8       +121.0
+flat, router's timer, tied-input model off  430.7         373.7          49.4   803.9       +120.9
+flat, router's timer as the check runs it   430.7         373.7          49.4   919.0       +5.8
+==========================================  ============  =============  =====  ==========  =======
 
 The clock context is the same in every row. After CRPR the launch is 7.8 ps later than the
 capture for the tile alone and 7.6 to 7.7 ps in the chip. The slew at the tile's first clock

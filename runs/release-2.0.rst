@@ -1,47 +1,21 @@
 Release 2.0, the 900 MHz grade (release-2.0)
 =============================================
 
-The grade took two clean clones, each with an empty build folder. The first, of commit 0fa4e2a
-(run release-2.0a), ran the whole chain as one command::
+The release run is one ``make signoff-900`` on a clean clone of commit 99a1435 with an empty build
+folder, as one command, followed by ``signoff run --release`` at both grade levels on the same
+build::
 
-    git clone <repository> release && cd release      # at 0fa4e2a
+    git clone <repository> release && cd release      # at 99a1435
     make signoff-900 THREADS=4 SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record
-
-It built the released layouts of 1.0 beside the grade's flow (the floorplan comparison reads
-them), built ``dtf_tile_900`` to GDS and signed it off, then built ``dtf_top_900`` on the tile's
-views and signed it off, in 96 minutes (5,746 s). The tile passed. The top failed two audits of
-its constraints::
-
-    SIGNOFF PASS dtf_tile_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF FAIL dtf_top_900 (not signed off): 23 passed; failed: constrained, exceptions;
-      open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
-
-      fail paths: 2 of 28 exceptions match no path in any mode: set_false_path at
-        constraints/top_900/scan_hops.sdc:11, set_false_path at constraints/top_900/scan_hops.sdc:12
-      fail crossings/func: clk to hclk: no bound on the paths to u_ahb.ahb_hrdata[7]$_DFFE_PP_/SI,
-        u_ahb.u_sync.stage1[0]$_DFF_P_/SI; hclk to clk: no bound on the paths to
-        u_core.u_ca_linker.slot[58]$_DFFE_PP_/SI
-
-The grade's constraints had declared the scan hops between ``clk`` and ``hclk`` false outside
-shift, and the crossing check takes only a ``set_max_delay`` as a crossing's bound. Commit 3e094e1
-bounds each hop by one core period from its lockup latch, as the other crossings are bounded.
-That changes what the tree stage's repair sees, so the top comes out as a different layout, and
-its whole sign-off had to run again. The last step of the first run, the grade's own checks,
-gate-level runs and hand-off views, did not exist at 0fa4e2a, and the command stopped before it.
-
-The second clone, of commit 3e094e1 (run release-2.0), rebuilt the grade and signed it off one
-make call a stage::
-
-    git clone <repository> release && cd release      # at 3e094e1
-    make GRADE=900 tile-backend top-backend THREADS=4
-    make GRADE=900 tile-signoff SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
-    make GRADE=900 top-signoff SIGNOFF_JOBS=6 SIGNOFF_FLAGS=--record
-    make GRADE=900 grade-after-signoff THREADS=4
-    make GRADE=900 standin-900 THREADS=4
     signoff run -j 4 signoff/dtf_tile_900.toml --release --out build/signoff/dtf_tile_900_release
+    signoff run -j 6 signoff/dtf_top_900.toml --release --out build/signoff/dtf_top_900_release
 
-The tile's final DEF and netlist of the second clone are byte-identical to the first clone's. The
-top's sign-off ran beside the tile's, and its ``levels`` check read the tile's finished report.
+The make built the released layouts of 1.0 beside the grade's flow (the floorplan comparison
+reads them), built ``dtf_tile_900`` to GDS and signed it off, built ``dtf_top_900`` on the tile's
+views to GDS and signed it off, and then ran the grade's own checks, gate-level runs and hand-off
+views. The tile's release run started once the tile's sign-off had passed, beside the top's flow.
+The command took 146 minutes (8,781 s) and exited 0. The top's release run
+started beside the make command's own sign-off of the top, on the same final layout.
 
 Verdicts
 --------
@@ -49,44 +23,67 @@ Verdicts
 ::
 
     SIGNOFF PASS dtf_tile_900: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF OPEN dtf_top_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS dtf_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
     signoff run -j 4 signoff/dtf_tile_900.toml --release
     SIGNOFF PASS dtf_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The open checks of the top are the listed miss of ``signoff/pending``: ``test=dropped`` fails 2 of
-its 362 checks at 900 MHz, because the bench's flag-timing sweep relies on ``hclk`` being exactly
-half of ``clk`` (``doc/verification.rst``, Revision 2.0). Coverage and mutants stop on that run,
-and the gate-level bench fails it on both netlists. ``signoff run --release`` allows no open
-item, so the top cannot pass it while that row stands. It was started on the first clone's top
-with the corrected constraints and stopped after 12 minutes, once that layout had been replaced.
-By then it had failed bench, coverage and mutants, as expected, and passed the other checks that
-it had reached. It was not run on the second clone's top, for lack of time.
+    signoff run -j 6 signoff/dtf_top_900.toml --release
+    SIGNOFF PASS dtf_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-With ``--record`` the sign-off runs wrote the grade's rows of ``runs/signoff.csv``.
+``signoff/pending`` is empty. With ``--record`` the two sign-off runs wrote the grade's rows of
+``runs/signoff.csv``.
 
-The 800 MHz grade rebuilds
---------------------------
+What changed since the earlier clones
+-------------------------------------
 
-The first clone's final DEFs and netlists of ``dtf_tile`` and ``dtf_top`` (release 1.0) and of the
-ECO of revision 1.1 (``make eco1-backend`` in the same clone) are byte-identical to those built from
-commit 1e09ede, the last commit before the grade (``cmp`` on each):
+Two clean clones had built the grade before. The first, of commit 0fa4e2a (run release-2.0a), ran
+``make signoff-900`` whole in 96 minutes. The tile passed, and the top failed the crossing and
+exception audits, because its constraints declared the scan hops between ``clk`` and ``hclk``
+false where the crossing check wants a bound. The second, of commit 3e094e1 (run release-2.0b),
+rebuilt the grade stage by stage with the hops bounded by one core period. Its tile passed
+sign-off and ``--release``, and its top was open only on ``test=dropped``, whose flag-timing sweep
+held only when ``hclk`` is exactly half of ``clk``. Coverage, mutants and the two netlist runs of
+that test stood in ``signoff/pending`` with it.
 
-==============================  ================
-file                            sha256 (first 16)
-==============================  ================
-``tile/final/dtf_tile.def``     1404eb5ea7bc0e1c
-``tile/final/dtf_tile.v``       887787acabc8240f
-``top/final/dtf_top.def``       06508e614c437fc2
-``top/final/dtf_top.v``         192a00baceaca00e
-``eco1/final/dtf_top.def``      6c038b83b291a0c3
-``eco1/final/dtf_top.v``        ed09214c4da67045
-==============================  ================
+Since then:
+
+* The sweep of ``test=dropped`` starts every probe at one phase of ``clk`` against ``hclk``, read
+  from the two clock ports (``eco/bench.patch``, run sweep-1). It passes at 1.25, 1.112 and 1.3 ns
+  and fails on a copy of the RTL whose flag is one cycle late, at both grades' clocks. The pending
+  rows of that cause are gone.
+* The specification, the integration notes and the hand-off SDC say that the grade bounds the
+  scan hops by one core period from the lockup latch, with hold unchecked, outside shift.
+* The summed drop check fails on reports of two grades (by design name and ``clk`` period), with
+  two new bad-input cases.
+* The grade's four-state reset runs use the grade's ``clk`` (1.111 ns, 1.112 ns as applied on the
+  1 ps grid), from copies of the reset benches made in the build folder.
+* Flat timing's worst path inside tile 4 (+5.8 ps, against the tile's own +20.8 ps) was traced to
+  the flat check's timer, which slows gates with tied inputs, and not to a kinder block context
+  (run g900-flat). The tile's constraints stayed as they were.
+
+None of this touches the layout flow, so the grade's final DEFs and netlists of both levels are
+byte-identical to those of release-2.0b (``cmp``).
+
+The 800 MHz grade
+-----------------
+
+The rerun of 1.1's bench with the corrected sweep is in run sweep-1: bench 17 of 17 items,
+98.3% of lines, 94.8% of branches, 30 of 30 mutants and 19 of 20 control mutants on the RTL, and
+24 of 24 items of the bench on the synthesized and final netlists of 1.1, the figures of
+release-1.1. No flow script, constraint or setting of the 800 MHz grade changed since run
+release-2.0b compared its rebuild, which found 1.0 and 1.1 byte-identical to commit 1e09ede. The
+changes shared with it are the bench patch of 1.1 (which no synthesis or layout reads), the
+hand-off SDC's headings, the summed drop check and the gate-level reset benches. This clone
+rebuilt 1.0's layouts for the floorplan comparison, and their final DEFs and netlists have the
+sha256 sums recorded for 1e09ede (``tile/final/dtf_tile.def`` 1404eb5ea7bc0e1c,
+``tile/final/dtf_tile.v`` 887787acabc8240f, ``top/final/dtf_top.def`` 06508e614c437fc2,
+``top/final/dtf_top.v`` 192a00baceaca00e, first 16 digits). 1.1's ECO was not rebuilt here.
 
 Figures
 -------
 
-From the sign-off runs of the second clone, beside those of 1.1 (release-1.1). Slack is the worst over
+From the sign-off runs of this release run, beside those of 1.1 (release-1.1). Slack is the worst over
 all modes, setup at the slow corner and hold at the fast one.
 
 ===========================  ===============  ===================  ==============  ==================
@@ -110,6 +107,8 @@ clock slew, top              --               --                   35.4 ps      
 chains                       845-846          845-846              4172-4173       4173-4174
 longest hop                  15.8 um          15.1 um              21.4 um         24.7 um
 spare groups                 14               14                   66              66
+lines / branches covered     100 / 100%       100 / 100%           98.3 / 94.8%    98.3 / 94.8%
+mutants / control mutants    28/30, 20/20     28/30, 20/20         30/30, 19/20    30/30, 19/20
 ===========================  ===============  ===================  ==============  ==================
 
 The SRAMs count at the grade's power (the specification's figures scaled by 900/800), and the
@@ -119,40 +118,46 @@ counted apart; the placed cell count holds them.
 Own checks, gate-level runs and hand-off
 ----------------------------------------
 
-The grade's own checks, gate-level runs and hand-off views on the second clone's layouts. The
-gate-level runs and the hand-off ran beside the top's sign-off (``make GRADE=900 gatesim
-handoff``). The own checks ran once the top's parasitics existed, with the floorplan comparison
-pointed at the first clone's layouts of 1.0, which are byte-identical to the released ones, and
-the summed drop once its report was written.
+The grade's own checks, gate-level runs and hand-off views, from the same make command
+(``make GRADE=900 grade-after-signoff``), with the floorplan comparison against the 1.0 layouts that
+the command built beside the grade.
 
 =====================================  ==================================================
 check                                  result
 =====================================  ==================================================
-flat timing, every mode                pass, +5.8 ps setup (inside tile 4), +6.8 ps hold;
-                                       paths into the tiles +99.2 ps (tile 0) and more
+flat timing, every mode                pass, +5.8 ps setup (inside tile 4, see g900-flat),
+                                       +6.8 ps hold (top, BIST into an SRAM port)
 clk insertion across levels, slow      364.3 to 410.4 ps, skew 46.1 ps
-IR drop summed at 1.25 x power         pass, 2.266% VDD, 2.154% VSS (at most 3%)
+IR drop summed at 1.25 x power         pass, 2.266% VDD, 2.154% VSS (at most 3%), both
+                                       reports of the 900 MHz grade at 1.111 ns
 floorplan, SLVT, chains, hops, spares  pass at both levels
 pins, macros, outline, bumps           pass against the final DEFs of 1.0
 gate-level runs                        pass: shift through the tile's 4 chains and the
-                                       engine's 36, four-state reset with DROPPED on
-                                       netlist and RTL, BIST from AHB and from the TAP
-                                       with a fault named in each SRAM kind
-hand-off views and their timing check  pass: 41 files, 16 sessions, worst setup +19.9 ps
-                                       (tile) and +36.3 ps (top), hold +7.8 ps
-stand-in bench, coverage, mutants      11 of 11 runs, 98.2% lines, 94.7% branches,
-                                       29 of 30 and 19 of 20 mutants (at 80fbe86)
+                                       engine's 36, four-state reset at 1.111 ns (1.112 ns
+                                       as applied) with DROPPED on netlist and RTL, BIST
+                                       from AHB and from the TAP with a fault named in
+                                       each SRAM kind
+hand-off views and their timing check  pass: 41 views and a manifest, 16 sessions, worst
+                                       setup +19.9 ps (tile) and +36.3 ps (top), hold
+                                       +7.8 ps; the grade's scan hop lines under their own
+                                       heading in the top's func, bist and jtag SDC
 =====================================  ==================================================
+
+Sign-off's own gate-level check ran the bench's twelve runs on the synthesized and final netlists
+of the top, ``test=dropped`` with the corrected sweep among them (24 of 24 items).
 
 What failed or went unchecked
 -----------------------------
 
-* The top's ``constrained`` and ``exceptions`` checks failed in the first clone's run, as above.
-  The second clone ran the grade stage by stage, not as one ``make signoff-900``.
-* The top's ``--release`` run was not run to its end on the final layout.
-* ``test=dropped`` is a listed miss, and with it the top's coverage and mutant checks and two
-  netlist runs. The stand-in (all other runs) does not exercise the drop flag.
-* The shift and reset benches of the gate-level runs have fixed clocks, and only the BIST runs use
-  the grade's period. All gate-level runs are zero-delay.
+* Nothing failed in the make command or the release runs.
+* The top's release run ran beside the make command's own sign-off of the top, against the
+  machine notes' advice of one sign-off at a time. Memory peaked at 43 GB of 47 GB, with 21 MB
+  of swap in use.
+* 1.1's ECO was not rebuilt in this clone. Its inputs did not change since run release-2.0b
+  found it byte-identical.
+* The gate-level runs are zero-delay. The shift runs use 100 MHz, as both grades specify.
+* Flat timing's +5.8 ps rests on the flat check's timer modelling tied gate inputs as switching
+  together. Sign-off's timer does not model that, and reads the same path at +121 ps (g900-flat).
+* The drop-flag sweep meets the synchronizer at one phase per clock ratio. Three ratios are run.
 * The floorplan comparison reads pins and macros as DEF text. A tile has no macros, so that line
   of the tile's comparison is empty.

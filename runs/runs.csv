@@ -45,5 +45,9 @@ g900-tile-2,2026-12-24,dtf_tile_900,sign-off PASS (27 checks),20.8,0.0,8.7,0,0,2
 g900-top-3,2026-12-24,dtf_top_900,final; sign-off slack 96 of 96,33.7,0.0,7.9,0,0,,99624
 g900-top-4,2026-12-24,dtf_top_900,sign-off: electrical failed (enable tree slew 338 ps),27.8,0.0,7.7,0,0,,98165
 release-2.0a,2026-12-24,dtf_top_900,clean-clone make signoff-900 at 0fa4e2a (FAIL: constrained and exceptions; open: bench),28.7,0.0,7.4,0,0,14994.4,98451
-release-2.0,2026-12-24,dtf_tile_900,clean clone of 3e094e1 stage by stage (PASS; --release PASS),20.8,0.0,8.7,,0,2902.5,17073
-release-2.0,2026-12-24,dtf_top_900,clean clone of 3e094e1 stage by stage (OPEN: test=dropped listed miss),38.3,0.0,6.8,,0,14878.0,98195
+release-2.0b,2026-12-24,dtf_tile_900,clean clone of 3e094e1 stage by stage (PASS; --release PASS),20.8,0.0,8.7,,0,2902.5,17073
+release-2.0b,2026-12-24,dtf_top_900,clean clone of 3e094e1 stage by stage (OPEN: test=dropped listed miss),38.3,0.0,6.8,,0,14878.0,98195
+sweep-1,2026-12-24,dtf_top_eco1 and dtf_top_900,drop-flag sweep corrected (bench 17 of 17 at 1.25 and 1.112 ns; 1.3 ns passes; late flag fails),,,,,,,
+g900-flat,2026-12-24,dtf_top_900,flat path in tile 4 read in both timers (+5.8 with tied-input model; +31.7 without),5.8,,6.8,,,,
+release-2.0,2026-12-24,dtf_tile_900,clean-clone make signoff-900 at 99a1435 (PASS; --release PASS),20.8,0.0,8.7,,0,2902.5,17073
+release-2.0,2026-12-24,dtf_top_900,clean-clone make signoff-900 at 99a1435 (PASS; --release PASS),38.3,0.0,6.8,,0,14878.0,98195

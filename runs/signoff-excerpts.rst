@@ -219,8 +219,8 @@ Release runs
 Release 2.0, the 900 MHz grade
 ------------------------------
 
-From the second clean clone of release-2.0 (commit 3e094e1, 2026-12-24), ``dtf_tile_900`` and then
-``dtf_top_900``, cut and written as above.
+From the release run (run release-2.0, one ``make signoff-900`` on a clean clone of commit
+99a1435, 2026-12-24), ``dtf_tile_900`` and then ``dtf_top_900``, cut and written as above.
 
 Tile of the grade
 ~~~~~~~~~~~~~~~~~
@@ -232,31 +232,31 @@ Tile of the grade
     PASS  lock         3 of 3 items passed, 0 s
     N/A   macros       the layout holds no macro
     N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 12 s
-    PASS  size         2 of 2 items passed, 25 s
-    PASS  structure    7 of 7 items passed, 26 s
-    PASS  design       14 of 14 items passed, 34 s
-    PASS  grid         7 of 7 items passed, 60 s
-    PASS  lvs          7 of 7 items passed, 62 s
-    PASS  equiv        5 of 5 items passed, 119 s
-    PASS  routing      6 of 6 items passed, 197 s
-    PASS  crossings    6 of 6 items passed, 216 s
-    PASS  parasitics   3 of 3 items passed, 326 s
-    PASS  bench        6 of 6 items passed, 326 s
-    PASS  electrical   25 of 25 items passed, 326 s
-    PASS  slack        60 of 60 items passed, 327 s
-    PASS  corners      17 of 17 items passed, 327 s
-    PASS  coverage     3 of 3 items passed, 336 s
-    PASS  power        3 of 3 items passed, 369 s
-    PASS  ir           2 of 2 items passed, 466 s
-    PASS  rtl          6 of 6 items passed, 484 s
-    PASS  gatesim      6 of 6 items passed, 506 s
-    PASS  exceptions   3 of 3 items passed, 533 s
-    PASS  constrained  33 of 33 items passed, 533 s
-    PASS  clocks       20 of 20 items passed, 533 s
-    PASS  sdc          38 of 38 items passed, 534 s
-    PASS  drc          3 of 3 items passed, 701 s
-    PASS  mutants      2 of 2 items passed, 708 s
+    PASS  placement    4 of 4 items passed, 11 s
+    PASS  size         2 of 2 items passed, 28 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  design       14 of 14 items passed, 36 s
+    PASS  grid         7 of 7 items passed, 59 s
+    PASS  equiv        5 of 5 items passed, 68 s
+    PASS  lvs          7 of 7 items passed, 74 s
+    PASS  crossings    6 of 6 items passed, 222 s
+    PASS  routing      6 of 6 items passed, 228 s
+    PASS  bench        6 of 6 items passed, 228 s
+    PASS  parasitics   3 of 3 items passed, 276 s
+    PASS  electrical   25 of 25 items passed, 276 s
+    PASS  slack        60 of 60 items passed, 277 s
+    PASS  corners      17 of 17 items passed, 277 s
+    PASS  power        3 of 3 items passed, 285 s
+    PASS  ir           2 of 2 items passed, 330 s
+    PASS  gatesim      6 of 6 items passed, 340 s
+    PASS  coverage     3 of 3 items passed, 360 s
+    PASS  exceptions   3 of 3 items passed, 434 s
+    PASS  constrained  33 of 33 items passed, 434 s
+    PASS  clocks       20 of 20 items passed, 434 s
+    PASS  sdc          38 of 38 items passed, 435 s
+    PASS  rtl          6 of 6 items passed, 467 s
+    PASS  drc          3 of 3 items passed, 478 s
+    PASS  mutants      2 of 2 items passed, 485 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -271,40 +271,40 @@ Top of the grade
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 1 s
-    PASS  size         2 of 2 items passed, 46 s
-    PASS  design       14 of 14 items passed, 49 s
-    PASS  structure    7 of 7 items passed, 56 s
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    7 of 7 items passed, 47 s
     N/A   antenna      the kit has no antenna rules
-    OPEN  coverage     1 of 2 items passed, 186 s
-            error run: run test=dropped of dtf_tb does not pass: BENCH FAIL at 30695.092 ns: first step kept: offset 5 by a STATUS clear, 9 by a counte...
-    OPEN  bench        16 of 17 items passed, 188 s
-            fail run/test=dropped: BENCH FAIL at 30695.092 ns: first step kept: offset 5 by a STATUS clear, 9 by a counter clear, after: [1955.370 ns] ...
-    PASS  placement    4 of 4 items passed, 195 s
-    PASS  lvs          7 of 7 items passed, 649 s
-    PASS  equiv        6 of 6 items passed, 723 s
-    OPEN  mutants      0 of 1 items passed, 861 s
-            error run: with no mutant on, run test=dropped of dtf_tb does not pass on the RTL as Yosys reads it: BENCH FAIL at 30695.092 ns: first step...
-    PASS  rtl          7 of 7 items passed, 1171 s
-    PASS  crossings    12 of 12 items passed, 1171 s
-    PASS  power        5 of 5 items passed, 1308 s
-    OPEN  gatesim      22 of 24 items passed, 1479 s
-            fail synth/test=dropped: fails from seed1, seed2, seed3, ones: BENCH FAIL at 30695.092 ns: first step kept: offset 5 by a STATUS clear, 9 b...
-            fail final/test=dropped: fails from seed1, seed2, seed3, ones: BENCH FAIL at 30695.092 ns: first step kept: offset 5 by a STATUS clear, 9 b...
-    PASS  grid         7 of 7 items passed, 2156 s
-    PASS  parasitics   3 of 3 items passed, 2316 s
-    PASS  electrical   25 of 25 items passed, 2316 s
-    PASS  slack        96 of 96 items passed, 2324 s
-    PASS  corners      17 of 17 items passed, 2325 s
-    PASS  ir           2 of 2 items passed, 2485 s
-    PASS  macros       19 of 19 items passed, 2550 s
-    PASS  drc          3 of 3 items passed, 2998 s
-    PASS  exceptions   3 of 3 items passed, 5229 s
-    PASS  constrained  33 of 33 items passed, 5230 s
-    PASS  clocks       44 of 44 items passed, 5230 s
-    PASS  sdc          40 of 40 items passed, 5231 s
-    PASS  routing      6 of 6 items passed, 5447 s
+    PASS  bench        17 of 17 items passed, 143 s
+    PASS  design       14 of 14 items passed, 170 s
+    PASS  placement    4 of 4 items passed, 203 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  equiv        6 of 6 items passed, 330 s
+    PASS  crossings    12 of 12 items passed, 446 s
+    PASS  lvs          7 of 7 items passed, 580 s
+    PASS  rtl          7 of 7 items passed, 896 s
+    PASS  gatesim      24 of 24 items passed, 1726 s
+    PASS  grid         7 of 7 items passed, 1853 s
+    PASS  parasitics   3 of 3 items passed, 2039 s
+    PASS  electrical   25 of 25 items passed, 2040 s
+    PASS  slack        96 of 96 items passed, 2047 s
+    PASS  corners      17 of 17 items passed, 2047 s
+    PASS  power        5 of 5 items passed, 2134 s
+    PASS  ir           2 of 2 items passed, 2594 s
+    PASS  macros       19 of 19 items passed, 2616 s
+    PASS  mutants      2 of 2 items passed, 3108 s
+    PASS  drc          3 of 3 items passed, 3125 s
+    PASS  exceptions   3 of 3 items passed, 4548 s
+    PASS  constrained  33 of 33 items passed, 4548 s
+    PASS  clocks       44 of 44 items passed, 4548 s
+    PASS  sdc          40 of 40 items passed, 4549 s
+    PASS  routing      6 of 6 items passed, 4756 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN dtf_top_900 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults, re...
+    SIGNOFF PASS dtf_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The release runs on the same build ended::
+
+    SIGNOFF PASS dtf_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dtf_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults

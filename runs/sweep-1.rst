@@ -4,7 +4,7 @@ Drop-flag sweep at any clock ratio (sweep-1)
 The flag-timing sweep of ``test=dropped`` started each probe on the next falling edge of
 ``hclk`` and counted ``clk`` cycles from there. That only gives every probe the same
 synchronizer phase when ``hclk`` is exactly half of ``clk``, and at 900 MHz two of the run's 362
-checks failed (run release-2.0). The corrected sweep in ``eco/bench.patch`` notes how far the
+checks failed (run release-2.0b). The corrected sweep in ``eco/bench.patch`` notes how far the
 first probe's ``hclk`` edge lies after the last falling edge of ``clk`` and starts every later
 probe on an ``hclk`` edge at exactly that distance, read in whole picoseconds from the two clock
 ports. The offsets, the expected differences and the other 360 checks are unchanged.
