@@ -143,13 +143,13 @@ eco1-bench: eco1-design
 
 bench: tile-bench top-bench eco1-bench
 
-# 900 MHz grade: lock, design and bench of both levels, on the patched sources
+# 900 MHz grade: lock, design and bench of both levels, on the patched sources, then the drop-flag
+# sweep at a third clock ratio and on a flag one cycle late. The sweep runs after the bench runs and
+# not as a stage of its own, since stages that run side by side would each remake the patched sources.
 bench-900: eco1-src
 	signoff run -j $(THREADS) signoff/dtf_tile_900.toml --only lock,design,bench --out build/signoff/dtf_tile_900.bench
 	signoff run -j $(THREADS) signoff/dtf_top_900.toml --only lock,design,bench --out build/signoff/dtf_top_900.bench
-
-# Flag-timing sweep of 1.1 at a third clock ratio, and on a flag one cycle late
-bench-sweep: sweep
+	$(MAKE) --no-print-directory sweep
 
 # The grade's flows through placement, with their floorplan and scan checks
 tile-900:
@@ -176,7 +176,7 @@ tools-check:
 	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
 
 # The benches need no layout, so CI runs them beside the flow; make -k ci runs every stage that can
-CI_STAGES := bench bench-900 bench-sweep tile tile-equiv tile-early top top-equiv top-early tile-900 top-900
+CI_STAGES := bench bench-900 tile tile-equiv tile-early top top-equiv top-early tile-900 top-900
 
 ci: $(CI_STAGES)
 
