@@ -150,6 +150,10 @@ What failed or went unchecked
 -----------------------------
 
 * Nothing failed in the make command or the release runs.
+* The run is of commit 99a1435. The commits after it add these records and move the drop-flag
+  sweep into the grade's bench stage of CI (the sweep stage had raced the bench stages on the
+  patched sources). Neither touches a target that ``make signoff-900`` runs, and the final commit
+  was not rebuilt in a clean clone of its own.
 * The top's release run ran beside the make command's own sign-off of the top, against the
   machine notes' advice of one sign-off at a time. Memory peaked at 43 GB of 47 GB, with 21 MB
   of swap in use.
