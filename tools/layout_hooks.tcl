@@ -9,3 +9,9 @@ proc keep_net_layers {nets layers} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# Placement and repair price the power of a workload, from a dump of its port activity
+proc price_workload_power {vcd scope area_per_power} {
+  set_power_test -input_vcd $vcd -scope $scope
+  set_opt_config -area_per_power $area_per_power
+}

@@ -48,7 +48,18 @@ read_rtl -top $top {*}$rtl_options {*}$sources
 read_sdc -read_dir /opt/signoff -read_dir [file normalize constraints] $option(sdc)
 
 set_thread_count $option(threads)
-synthesize -stages $out/stages
+
+# Workload activity at the ports and a weight on power, where a grade asks for them
+if {[info exists option(activity)]} { read_activity -scope $option(scope) $option(activity) }
+
+# A weight on power also gates the clocks of registers with enables. Such gates would have their test
+# enable tied off, which stops scan shift behind them, so the clock gates stay those of the RTL.
+if {[info exists option(power)]} { set_clock_gating -off }
+set synth_options {}
+foreach {key flag} {power -power effort -effort tries -tries seed -seed} {
+  if {[info exists option($key)]} { lappend synth_options $flag $option($key) }
+}
+synthesize -stages $out/stages {*}$synth_options
 report_results
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
