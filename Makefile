@@ -18,6 +18,7 @@ export GRADE
 
 include tools/tools.mk
 include tools/gatesim.mk
+include tools/power.mk
 
 # build/ may be a link to a cache; a clean checkout gets a plain folder
 $(shell if [ -L build ] && [ ! -e build ]; then mkdir -p "$$(readlink build)"; fi; mkdir -p build)
@@ -30,11 +31,11 @@ TILE_CONSTRAINTS := constraints/tile$(GRADE_SUFFIX)
 # A grade's shift mode reads the released grade's
 TILE_SHARED_SDC := $(if $(GRADE),constraints/tile/shift.sdc)
 # and its own settings after the released grade's
-TILE_SETTINGS := flow/tile/settings.tcl $(if $(GRADE),flow/tile/settings_$(GRADE).tcl)
+TILE_SETTINGS := flow/tile/settings.tcl $(if $(GRADE),flow/tile/settings_$(GRADE).tcl) flow/common/power_test.tcl tools/layout_hooks.tcl $(TILE_POWER_INPUTS)
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: eco1-bench bench-900 tile-900 top-900 all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+.PHONY: eco1-bench bench-900 tile-900 top-900 bench-lp tile-lp top-lp all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
 	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
@@ -52,12 +53,12 @@ endef
 COMMON_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/modes.tcl flow/common/scan_swap.tcl \
 	flow/common/scan_stitch.tcl
 
-$(TILE)/synth/inputs.sha: STAMP_EXTRA = $(TILE_PARAMS)
-$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS)/tile.sdc FORCE
+$(TILE)/synth/inputs.sha: STAMP_EXTRA = $(TILE_PARAMS) $(TILE_SYNTH_OPTIONS)
+$(TILE)/synth/inputs.sha: $(TILE_RTL) tools/synth.tcl $(TILE_CONSTRAINTS)/tile.sdc $(TILE_SYNTH_INPUTS) FORCE
 	$(content_stamp)
 
 $(TILE)/synth/dtf_tile.v: $(TILE)/synth/inputs.sha
-	$(SYNTHESIZE) top=dtf_tile out=$(@D) sdc=$(TILE_CONSTRAINTS)/tile.sdc params=$(TILE_PARAMS) -- $(TILE_RTL) \
+	$(SYNTHESIZE) top=dtf_tile out=$(@D) sdc=$(TILE_CONSTRAINTS)/tile.sdc params=$(TILE_PARAMS) $(TILE_SYNTH_OPTIONS) -- $(TILE_RTL) \
 	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
@@ -158,6 +159,18 @@ tile-900:
 top-900: eco1-src
 	$(MAKE) --no-print-directory GRADE=900 top
 
+# Power-recovered 800 MHz part: lock, design and bench of both levels, then both flows through
+# placement with their floorplan and scan checks
+bench-lp: eco1-src
+	signoff run -j $(THREADS) signoff/dtf_tile_lp.toml --only lock,design,bench --out build/signoff/dtf_tile_lp.bench
+	signoff run -j $(THREADS) signoff/dtf_top_lp.toml --only lock,design,bench --out build/signoff/dtf_top_lp.bench
+
+tile-lp:
+	$(MAKE) --no-print-directory GRADE=lp tile
+
+top-lp: eco1-src
+	$(MAKE) --no-print-directory GRADE=lp top
+
 tile-early: $(TILE)/place/dtf_tile.def
 	signoff run -j $(THREADS) signoff/dtf_tile$(GRADE_SUFFIX).toml --early $(TILE)/place/dtf_tile.def \
 	  --out build/signoff/dtf_tile$(GRADE_SUFFIX).early
@@ -176,7 +189,7 @@ tools-check:
 	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
 
 # The benches need no layout, so CI runs them beside the flow; make -k ci runs every stage that can
-CI_STAGES := bench bench-900 tile tile-equiv tile-early top top-equiv top-early tile-900 top-900
+CI_STAGES := bench bench-900 bench-lp tile tile-equiv tile-early top top-equiv top-early tile-900 top-900 tile-lp top-lp
 
 ci: $(CI_STAGES)
 
@@ -211,6 +224,15 @@ signoff-900:
 	if [ $$status = 0 ]; then $(MAKE) GRADE=900 grade-after-signoff || status=1; fi; \
 	exit $$status
 
+# Whole sign-off of the power-recovered 800 MHz part, run as the 900 MHz grade's
+signoff-lp:
+	$(MAKE) tile-backend top-backend & released=$$!; status=0; \
+	$(MAKE) GRADE=lp tile-backend tile-signoff || status=1; \
+	if [ $$status = 0 ]; then $(MAKE) GRADE=lp top-backend top-signoff || status=1; fi; \
+	wait $$released || status=1; \
+	if [ $$status = 0 ]; then $(MAKE) GRADE=lp grade-after-signoff || status=1; fi; \
+	exit $$status
+
 # Both grades side by side, once the released layouts that both read are built
 signoff:
 	$(MAKE) tile-backend top-backend
@@ -219,4 +241,4 @@ signoff:
 	wait $$released || status=1; \
 	exit $$status
 
-.PHONY: signoff signoff-800 signoff-900
+.PHONY: signoff signoff-800 signoff-900 signoff-lp

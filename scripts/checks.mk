@@ -89,7 +89,7 @@ endef
 
 # The tile of the other grade, for the summed drop
 IR_OTHER_NAME := $(if $(GRADE),dtf_tile,dtf_tile_900)
-IR_OTHER_PERIOD := $(if $(GRADE),1.25,1.111)
+IR_OTHER_PERIOD := $(if $(filter 900,$(GRADE)),1.25,1.111)
 
 checks-selftest:
 	rm -rf $(CHECKS_SELFTEST)
@@ -100,16 +100,22 @@ checks-selftest:
 # Flat timing: the core clock period cut by about 650 ps, which must fail setup by 500 ps or more, and
 # a tile parasitics file missing. The released grade sets the period in clocks.sdc (1,250 to 600 ps).
 # The 900 MHz grade sets it in each mode file (1,111 to 450 ps), and the copies of those read a copy of
-# the released grade's folder beside them.
+# the released grade's folder beside them. The power-recovered part's mode files read the released
+# grade's, so the period is cut in that copy of clocks.sdc.
 	cp $(FLAT_CONSTRAINTS)/*.sdc $(CHECKS_SELFTEST)/constraints/
 ifeq ($(GRADE),)
 	sed -i 's/{ set core_period 1250 }/{ set core_period 600 }/' $(CHECKS_SELFTEST)/constraints/clocks.sdc
 	grep -q 'set core_period 600 ' $(CHECKS_SELFTEST)/constraints/clocks.sdc
-else
+else ifeq ($(GRADE),900)
 	mkdir -p $(CHECKS_SELFTEST)/top
 	cp $(FLAT_CONSTRAINTS)/../top/*.sdc $(CHECKS_SELFTEST)/top/
 	sed -i 's/^set core_period 1111$$/set core_period 450/' $(CHECKS_SELFTEST)/constraints/func.sdc
 	grep -q '^set core_period 450$$' $(CHECKS_SELFTEST)/constraints/func.sdc
+else
+	mkdir -p $(CHECKS_SELFTEST)/top
+	cp $(FLAT_CONSTRAINTS)/../top/*.sdc $(CHECKS_SELFTEST)/top/
+	sed -i 's/{ set core_period 1250 }/{ set core_period 600 }/' $(CHECKS_SELFTEST)/top/clocks.sdc
+	grep -q 'set core_period 600 ' $(CHECKS_SELFTEST)/top/clocks.sdc
 endif
 	$(call checks_expect_failure,flat_period,$(MAKE) --no-print-directory flat-timing CHECKS=$(CHECKS_SELFTEST)/period \
 	  FLAT_CONSTRAINTS=$(CHECKS_SELFTEST)/constraints FLAT_MODES=func FLAT_CORNERS=slow,^setup +FAIL  func slow: WNS -([5-9][0-9][0-9]|[0-9][0-9][0-9][0-9]+)\.[0-9])

@@ -21,9 +21,9 @@ def read_report(path):
 def grade(path, report):
     """Speed grade and clk period of a sign-off report, from its design name and its timing figures."""
     name, top = report.get("name"), report.get("top")
-    match = re.fullmatch(rf"{re.escape(top)}(?:_(\d+))?(?:_[a-z]\w*)?", name or "") if top else None
+    match = re.fullmatch(rf"{re.escape(top)}(?:_(\d+|lp))?(?:_[a-z]\w*)?", name or "") if top else None
     if not match:
-        raise ValueError(f"{path}: design name {name} is not {top}, {top}_GRADE or either with a revision")
+        raise ValueError(f"{path}: design name {name} is not {top}, {top}_GRADE, {top}_lp or one with a revision")
     period = report.get("figures", {}).get("period_clk_ns")
     if not isinstance(period, (int, float)):
         raise ValueError(f"{path}: no clk period among the figures")

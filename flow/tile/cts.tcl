@@ -10,6 +10,7 @@ read_db $build/place/dtf_tile.odb
 read_constraints $sdc_dir/tile.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+source flow/common/power_test.tcl
 
 # Clock tree
 # Clock wires are estimated with M5's resistance, near that of the upper layers that the clock routes
@@ -18,9 +19,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* 
 # trading skew for setup slack, which the port registers and the top's hold budget cannot afford.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set clock_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+if {![info exists clock_cells]} { set clock_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} }
+if {![info exists clock_root]} { set clock_root BUFx16f_ASAP7_75t_L }
+if {![info exists clock_tree_options]} { set clock_tree_options {} }
 set max_skew 20
-clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root -max_skew $max_skew {*}$clock_tree_options
 report_cts -out_file $out/cts.rpt
 
 # Scan enable tree

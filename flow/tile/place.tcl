@@ -8,6 +8,7 @@ read_db $build/floorplan/dtf_tile.odb
 read_constraints $sdc_dir/tile.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+source flow/common/power_test.tcl
 
 global_placement -timing_driven -density $place_density -skip_io
 source flow/common/spares.tcl

@@ -12,6 +12,7 @@ read_constraints $sdc_dir/tile.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+source flow/common/power_test.tcl
 
 # Global route
 set_routing_layers -signal $routing_layers -clock $routing_layers

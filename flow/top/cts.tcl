@@ -12,6 +12,7 @@ read_db $build/place/dtf_top.odb
 set scenes [read_modes $sdc_dir $modes]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+source flow/common/power_test.tcl
 set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
@@ -32,9 +33,12 @@ foreach inst [$block getInsts] {
 # timing views (max_clock_tree_path), so a tile pin is clocked early by the tile's own tree.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set clock_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+if {![info exists clock_cells]} { set clock_cells {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} }
+if {![info exists clock_root]} { set clock_root BUFx16f_ASAP7_75t_L }
+if {![info exists clock_tree_options]} { set clock_tree_options {} }
 set max_skew 25
-clock_tree_synthesis -buf_list $clock_cells -root_buf BUFx16f_ASAP7_75t_L -max_skew $max_skew -apply_ndr root_only
+clock_tree_synthesis -buf_list $clock_cells -root_buf $clock_root -max_skew $max_skew -apply_ndr root_only \
+  {*}$clock_tree_options
 report_cts -out_file $out/cts.rpt
 
 # SRAM clock buffers

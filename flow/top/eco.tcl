@@ -24,6 +24,7 @@ foreach mode $modes {
   set_propagated_clock [all_clocks]
 }
 set_mode [lindex $modes 0]
+source flow/common/power_test.tcl
 file mkdir $out/before
 report_modes $scenes $out/before
 

@@ -11,6 +11,7 @@ read_db $build/floorplan/dtf_top.odb
 set scenes [read_modes $sdc_dir $modes]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+source flow/common/power_test.tcl
 
 # New cells join the centre's fence
 # The legalizer keeps cells of no group out of the fence, so buffers and latches that repair and

@@ -18,6 +18,7 @@ foreach mode $modes {
 set_mode [lindex $modes 0]
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DHL* DLL*}
+source flow/common/power_test.tcl
 
 # Global route
 set_routing_layers -signal $routing_layers -clock $routing_layers

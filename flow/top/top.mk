@@ -32,19 +32,20 @@ TOP_SRAM_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_128x64.lib faker
 TOP_SRAM_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,fakeram7_128x64.lef fakeram_256x64.lef fakeram7_256x32.lef)
 TOP_MACRO_LIBS := $(subst $(space),$(comma),$(TOP_SRAM_LIBS) $(TILE_VIEWS)/dtf_tile_slow.lib)
 TOP_VIEWS := $(TILE_VIEWS)/dtf_tile.lef $(TILE_VIEWS)/dtf_tile_slow.lib $(TILE_VIEWS)/dtf_tile_fast.lib
-TOP_SETTINGS := flow/top/settings.tcl $(if $(GRADE),flow/top/settings_$(GRADE).tcl)
+TOP_SETTINGS := flow/top/settings.tcl $(if $(GRADE),flow/top/settings_$(GRADE).tcl) flow/common/power_test.tcl tools/layout_hooks.tcl $(TOP_POWER_INPUTS)
 TOP_FLOW := flow/common/libraries.tcl flow/common/checks.tcl flow/common/modes.tcl $(TOP_SETTINGS) flow/top/views.tcl
 
 .PHONY: top top-synth top-floorplan top-place top-report top-checks top-equiv top-picture top-bumps clean-top
 
 # Synthesis
 # The tile is a black box with its slow view, and the SRAMs are macros.
-$(TOP)/synth/inputs.sha: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_VIEWS)/dtf_tile_slow.lib design.json FORCE
+$(TOP)/synth/inputs.sha: STAMP_EXTRA = $(TOP_SYNTH_OPTIONS)
+$(TOP)/synth/inputs.sha: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TILE_VIEWS)/dtf_tile_slow.lib design.json $(TOP_SYNTH_INPUTS) FORCE
 	$(content_stamp)
 
 $(TOP)/synth/dtf_top.v: $(TOP)/synth/inputs.sha
 	$(SYNTHESIZE) top=dtf_top out=$(@D) sdc=$(TOP_CONSTRAINTS)/func.sdc macro_libs=$(TOP_MACRO_LIBS) blackboxes=dtf_tile \
-	  -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	  $(TOP_SYNTH_OPTIONS) -- $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
 
 # Floorplan: outline, tiles, SRAMs, pins, taps, scan flops, power grid

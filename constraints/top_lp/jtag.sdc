@@ -1,0 +1,3 @@
+# dtf_top, power-recovered implementation at 800 MHz, jtag mode
+# The constraints are those of the released grade.
+source [file join [file dirname [info script]] .. top jtag.sdc]

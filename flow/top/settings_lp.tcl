@@ -1,0 +1,19 @@
+# Engine top, power-recovered implementation at 800 MHz: settings that differ from the released
+# grade, by stage
+
+# Placement
+# The part keeps the released top's 66 spare groups.
+set spare_group_count 66
+
+# Placement and repair
+set power_test_vcd build/activity/top_ports.vcd
+set power_test_scope dtf_tb/dut
+set area_per_power 1
+
+# Clock trees
+set clock_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_root BUFx16f_ASAP7_75t_L
+set clock_tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 50}
+
+# The scan enable tree keeps the sizes that the tree builder gives it.
+set enable_tree_fixed 1
