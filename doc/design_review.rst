@@ -6,7 +6,8 @@ concrete cases through it step by step and recomputing its budgets. Findings 1 t
 from the first reading. Findings R2-1 to R2-6 come from a second reading of the revised
 plan, findings 14 and 15 from a reading of the first full pass, and findings 16 to 19 from a
 reading of the plan of revision 1.1, findings 20 and 21 from a reading of the plan of the
-900 MHz grade (revision 2.0), and finding 22 from the grade's first run. The fixes below are in
+900 MHz grade (revision 2.0), finding 22 from the grade's first run, and findings 23 to 27
+from a reading of the plan of the power-recovered 800 MHz part (revision 3.0). The fixes below are in
 Engine specification and Engine interface. A finding is closed when the run or test named
 under "covered by" passes. The bench figures are from the bench check of the sign-off
 command on commit 94ca992.
@@ -277,3 +278,47 @@ command on commit 94ca992.
      - ``test=dropped`` of both grades on RTL and netlists, the run at 1.3 ns, the late flag
        that must fail (``make sweep``)
      - closed: sweep-1 and release-2.0
+   * - 23
+     - The limits fixed workload and mode but not the corner, and the top's configuration could
+       count a tile at a figure of its own. At the slow corner the 1.1 layouts read about 81% of
+       their power and would meet both goals unchanged.
+     - high
+     - The part's limits fix workload, window, mode and the typical corner. Its configurations
+       set no power key but the top's bump sources and count each tile at its own run.
+     - the 1.1 layouts under the part's configurations read 8.919 and 143.4 mW
+     - closed: lp-baseline (8.9192 and 143.38 mW)
+   * - 24
+     - The lever budget counted the flops' own power and clock pins, fixed by the locked RTL, as
+       movable, and borrowed slack from the 900 MHz closure although 1.0 was synthesized at
+       1.25 ns.
+     - medium
+     - The baseline split comes from the 1.1 layouts, separates the fixed part (3.38 mW a tile,
+       11.93 mW of the top's own logic) and gives each lever an expected saving. The targets ask
+       11% and 14% of what can move.
+     - baseline split and lever record, then sign-off's power check at both levels
+     - closed: lp-baseline, lp-levers, lp-closure-1
+   * - 25
+     - A tile netlist 2% smaller than 1.0's starts at 56.7%, outside the floorplan check's band.
+     - high
+     - Synthesis savings stay inside the band. The part's tile, weighed by the workload, starts
+       at 58.9% and its centre at 53.8%; its further savings come from placement, repair and the
+       trees.
+     - floorplan check of both levels of the part, in CI
+     - closed: the floorplan checks pass (lp-levers, lp-closure-1)
+   * - 26
+     - Recovery after routing shrinks nets that only the electrical limits govern, as the 900 MHz
+       grade's repair did to its scan enable tree (338 ps at sign-off).
+     - high
+     - The scan enable trees keep the tree builder's sizes at the top, the port buffers and trees
+       stay, and no recovery stage was kept (lp-levers). The electrical check judges the result.
+     - electrical check at both levels
+     - closed: dtf_tile_lp and dtf_top_lp pass electrical (lp-closure-1)
+   * - 27
+     - Recovery judged by the level's own timer can break flat timing: flat hold on
+       ``hit2_data[46]`` was +0.6 ps in 1.1, and the flat timer reads adder paths with tied
+       inputs far slower than sign-off.
+     - high
+     - The hit and strip input buffers stay, the part has no downsizing pass, and the flat
+       check runs at both corners on the part's layouts.
+     - flat timing of both levels of the part
+     - open until the flat check of lp-closure-1

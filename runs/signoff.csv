@@ -31,6 +31,22 @@ dtf_tile_900,setup_slack_ns,0.020848
 dtf_tile_900,synth_cells,15116
 dtf_tile_900,timed_endpoints,27484
 dtf_tile_900,wire_length_um,68698
+dtf_tile_lp,bench_cycles,9598
+dtf_tile_lp,bench_fits_end_ns,12042
+dtf_tile_lp,bench_fits_start_ns,44
+dtf_tile_lp,bench_tile_fits_per_crossing,180
+dtf_tile_lp,cell_area_um2,2839.92
+dtf_tile_lp,core_area_um2,4544.41
+dtf_tile_lp,die_area_um2,4857.36
+dtf_tile_lp,excepted_endpoints,0
+dtf_tile_lp,exceptions,2
+dtf_tile_lp,hold_slack_ns,0.006501
+dtf_tile_lp,period_ns,1.25
+dtf_tile_lp,power_mw,8.23884
+dtf_tile_lp,setup_slack_ns,0.043464
+dtf_tile_lp,synth_cells,15360
+dtf_tile_lp,timed_endpoints,27484
+dtf_tile_lp,wire_length_um,65086.9
 dtf_top,bench_cycles,5058
 dtf_top,bench_fits_per_crossing,1440
 dtf_top,cell_area_um2,14924.9

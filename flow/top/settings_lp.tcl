@@ -5,12 +5,14 @@
 # The part keeps the released top's 66 spare groups.
 set spare_group_count 66
 
-# Placement and repair
+# Placement and every repair price the power of the workload's port activity, one percent of power
+# against two percent of area.
 set power_test_vcd build/activity/top_ports.vcd
 set power_test_scope dtf_tb/dut
-set area_per_power 1
+set area_per_power 2
 
 # Clock trees
+# Leaf clusters of up to 48 flops within 50 um, on buffers of x4 to x8
 set clock_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_root BUFx16f_ASAP7_75t_L
 set clock_tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 50}
