@@ -579,6 +579,28 @@ source in phase. A chip that merges the engine's constraints into its own must k
 Without them the timer pairs ``clk`` and ``hclk`` edges 28 ps apart on these paths, and a plain
 false path in their place would leave the hops without any bound.
 
+Revision 3.0: the power-recovered 800 MHz part
+-----------------------------------------------
+
+The power-recovered part (``dtf_tile_lp`` and ``dtf_top_lp``) has the function of revision 1.1 at
+800 MHz and is implemented again for power: synthesis weighed by the workload, placement and
+repair that price its power, and clock trees of smaller leaf buffers. Its outline, pins, macro
+places and bumps are those of release 1.0, so it drops into 1.0's slot. Clocks, modes, port
+budgets, the 36 chains and their limits, lockup latches and spare groups are those of 1.0, and
+``REVISION`` and IDCODE read as in 1.1. As with the 900 MHz grade, the chip must tell the part
+apart by its own identification.
+
+Its hand-off (``make GRADE=lp handoff``) has the same files as the table above, from the part's own
+netlists, parasitics and timing views at 800 MHz, and its own chain definitions, since its chains
+are stitched in its own placement order. Pattern generation needs those. The drop flag and its
+``drop_seen`` registers are ordinary scan flops, so the unscanned flops of revision 1.1 do not
+apply. The hand-off SDC is that of 1.0.
+
+At the sustained workload a tile of the part takes 8.239 mW and the engine 136.62 mW, against 8.919
+and 143.4 mW in 1.1 (runs lp-levers and lp-closure-1). The clock trees give the most of it (a
+tile's tree 0.95 mW against 1.35, the top's 4.37 against 5.42), then the repair buffers and the
+combinational logic. The flops' own power and clock pins, fixed by the RTL, are unchanged.
+
 Estimates
 ---------
 
