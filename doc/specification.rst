@@ -813,3 +813,49 @@ therefore comes first from the threshold choice at synthesis, and sizing comes a
 where it no longer moves the start figure. SLVT may take at most 32% of the cells at each level,
 which the floorplan check's ``vt_mix`` line measures at every stage with the RVT and LVT shares
 beside it.
+
+Revision 3.0: the power-recovered 800 MHz part
+----------------------------------------------
+
+Revision 3.0 is the 800 MHz part's next tape-out: the function of revision 1.1 at 1.25 ns,
+implemented again for power on the outline, pins, macro places and bumps of 1.0. An accelerator
+carries 108 engines, so a milliwatt of an engine is about a tenth of a watt on the board. The part
+signs off as ``dtf_tile_lp`` and ``dtf_top_lp`` and builds with ``make GRADE=lp``. Its constraints
+are those of 1.0 (``constraints/tile_lp`` and ``constraints/top_lp`` read them), and so are its
+clocks, modes, port budgets, chains and spare groups.
+
+Power is sign-off's figure at the typical corner in func on the sustained workload: the tile over
+the steady fits of its own full-rate run, the top over its whole workload run with each tile at its
+own run's figure and each SRAM at its Liberty power plus the figure above. The goals are 8.3 mW a
+tile and 137.0 mW for the engine, against 8.919 and 143.4 mW in 1.1. The flops' own power and their
+clock pins are fixed by the RTL (3.38 mW of a tile, 11.93 mW of the top's own 21.86 mW), so the
+goals take 11% of a tile's movable 5.55 mW and, with tiles at 8.3 mW, 14% of the top's 9.93 mW
+(run lp-baseline).
+
+Where the power is recovered
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ==========================================================
+step                                   setting of the part
+=====================================  ==========================================================
+synthesis                              workload's port activity, 1% of power worth 0.7% of area,
+                                       best of four draws, no clock gates beyond the RTL's
+placement and every repair             priced by the workload's power at 2% of area a percent
+tile placement density                 0.76 (released 0.68)
+clock trees                            leaf clusters of up to 48 flops within 50 um; tile on x4f
+                                       and x6f under an x12f root, top on x4f to x8 under x16f
+=====================================  ==========================================================
+
+The synthesis weight is bounded by the start utilization. With the fixed outline the tile's band
+ends at 59.0%, 51 um2 of cells above the released start of 57.9%. A weight of 0.7 grows the tile by
+48 um2 to 58.9%, and a weight of 1 reached 59.3%. The top's centre starts at 53.8% (1.0: 53.6%).
+Further power came after placement, where it no longer moves the start figure. Leaf clusters of 48
+flops on small buffers took a tile's clock tree from 191 buffers (162 of them leaves) to 135
+(111 leaves) and its power from 1.35 to 0.95 mW. The skew bounds (20 ps in the tile, 25 ps at the top) and the tile's hold margin stay as
+in 1.0, and the top's scan enable tree keeps the tree builder's sizes.
+
+Each tried idea and its figure are in run lp-levers. Synthesized clock gates and a recovery stage
+after routing were tried and left out there. The grid totals of the isolation sum are clocked
+every cycle and change in about one cycle of a hundred. A clock gate on them in the RTL would save
+about 0.6 mW of the top in a later revision.
+

@@ -55,7 +55,8 @@ SRAMs (Liberty)           \-        \-          13        29.768
 leakage, all classes                0.016                 1.796
 ========================  ========  ==========  ========  ==========
 
-The tile's leaf buffers take 1.097 mW of its tree (302 leaves, the scan enable tree's included),
+The tile's leaf buffers take 1.097 mW of its tree (302 leaves, 141 of them on the scan enable
+tree, which draws almost nothing),
 the top's 4.404 mW (1,101 leaves). The twelve multipliers take 5.6 mW of the tile. At the top the
 strip check is the largest unit of logic (3.99 mW), 1.53 mW of it in slew and load buffers, then
 the CA linker (2.03 mW) and the seed dispatch (1.77 mW). The slew buffers at the top hang from
