@@ -56,7 +56,8 @@ set pins_before [net_pins]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 30
-repair_timing -hold -hold_margin 8
+if {![info exists eco_hold_margin]} { set eco_hold_margin 8 }
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legal places for new and resized cells alone
 set locked {}

@@ -19,3 +19,10 @@ set clock_tree_options {-sink_clustering_size 48 -sink_clustering_max_diameter 5
 
 # The scan enable tree keeps the sizes that the tree builder gives it.
 set enable_tree_fixed 1
+
+# ECO on the routed wires
+# Hold is padded to 14 ps. Flat timing counts the stream inputs from a reference 9.8 ps earlier
+# than the top's own, and the first routed top read hold -1.4 ps there (hit2_data into the hit
+# tables' write data) where the top alone read about +8 ps.
+set eco_hold_margin 14
+
