@@ -296,7 +296,7 @@ command on commit 94ca992.
        11.93 mW of the top's own logic) and gives each lever an expected saving. The targets ask
        11% and 14% of what can move.
      - baseline split and lever record, then sign-off's power check at both levels
-     - closed: lp-baseline, lp-levers, lp-closure-1
+     - closed: lp-baseline, lp-levers, lp-closure-2 (8.239 and 136.69 mW)
    * - 25
      - A tile netlist 2% smaller than 1.0's starts at 56.7%, outside the floorplan check's band.
      - high
@@ -304,7 +304,7 @@ command on commit 94ca992.
        at 58.9% and its centre at 53.8%; its further savings come from placement, repair and the
        trees.
      - floorplan check of both levels of the part, in CI
-     - closed: the floorplan checks pass (lp-levers, lp-closure-1)
+     - closed: the floorplan checks pass (lp-levers, lp-closure-2, CI)
    * - 26
      - Recovery after routing shrinks nets that only the electrical limits govern, as the 900 MHz
        grade's repair did to its scan enable tree (338 ps at sign-off).
@@ -312,7 +312,7 @@ command on commit 94ca992.
      - The scan enable trees keep the tree builder's sizes at the top, the port buffers and trees
        stay, and no recovery stage was kept (lp-levers). The electrical check judges the result.
      - electrical check at both levels
-     - closed: dtf_tile_lp and dtf_top_lp pass electrical (lp-closure-1)
+     - closed: dtf_tile_lp and dtf_top_lp pass electrical (lp-closure-1, lp-closure-2)
    * - 27
      - Recovery judged by the level's own timer can break flat timing: flat hold on
        ``hit2_data[46]`` was +0.6 ps in 1.1, and the flat timer reads adder paths with tied
@@ -321,4 +321,5 @@ command on commit 94ca992.
      - The hit and strip input buffers stay, the part has no downsizing pass, and the flat
        check runs at both corners on the part's layouts.
      - flat timing of both levels of the part
-     - open until the flat check of lp-closure-1
+     - closed: flat timing passes at both corners, +36.9 ps setup and +4.5 ps hold
+       (lp-closure-2), after failing hold by 1.4 ps in lp-closure-1

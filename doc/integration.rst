@@ -596,10 +596,12 @@ are stitched in its own placement order. Pattern generation needs those. The dro
 ``drop_seen`` registers are ordinary scan flops, so the unscanned flops of revision 1.1 do not
 apply. The hand-off SDC is that of 1.0.
 
-At the sustained workload a tile of the part takes 8.239 mW and the engine 136.62 mW, against 8.919
-and 143.4 mW in 1.1 (runs lp-levers and lp-closure-1). The clock trees give the most of it (a
+At the sustained workload a tile of the part takes 8.239 mW and the engine 136.69 mW, against 8.919
+and 143.4 mW in 1.1 (run lp-closure-2). The clock trees give the most of it (a
 tile's tree 0.95 mW against 1.35, the top's 4.37 against 5.42), then the repair buffers and the
 combinational logic. The flops' own power and clock pins, fixed by the RTL, are unchanged.
+The static drop reads 0.33% in a tile and 1.36% at the top, 2.11% together at 1.25 times the
+power.
 
 Estimates
 ---------

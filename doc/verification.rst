@@ -467,6 +467,22 @@ line takes the period from ``+period_ns`` and prints it as applied
 its log states the design file's period, and a tile run at 1 ns fails on its period line (``make
 GRADE=900 gatesim-selftest-tile``). Before this the grade's reset runs used the 800 MHz clock.
 
+Revision 3.0
+------------
+
+The power-recovered part runs the benches of 1.1 and of the tile unchanged, at 1.25 ns. Its
+layouts are new, so its own mutants, coverage, netlist benches, gate-level runs and flat timing are
+run again on them, with the same pass marks. Two things are added for its power goals. Sign-off's
+power check measures the goals. The project's own estimate (``tools/power_estimate.tcl``) judged
+each idea at a saved stage first; it plays the workload's port activity, dumped from the RTL bench
+by ``scripts/port_dump.sv``, through the stage's netlist. It was compared with sign-off once per
+level at a final layout (run lp-levers): the tile reads 0.7% high, the top's own logic about a
+quarter low, since its tiles are black boxes whose outputs it draws at random, but the top's
+changes followed sign-off's to within 0.1 mW.
+
+The flat check's hold on the stream inputs failed on the part's first top (-1.4 ps, run
+lp-closure-1) and passed once the part's ECO padded hold to 14 ps (run lp-closure-2).
+
 Status
 ------
 
@@ -506,6 +522,16 @@ gate-level runs on the grade's netlists    pass, shift, reset at 1.111 ns with `
                                            BIST (release-2.0)
 flat timing of the grade                   pass, +5.8 ps setup, +6.8 ps hold (release-2.0)
 floorplan comparison with 1.0              pass at both levels (release-2.0)
+bench of the power-recovered part          pass, 17 of 17 items at the top, 24 of 24 on the
+                                           netlists, tile 6 of 6 (lp-closure-2)
+coverage and mutants of the part           top 30 of 30 and 19 of 20, 98.3% lines, 94.8%
+                                           branches; tile 28 of 30, 20 of 20 (lp-closure-2)
+gate-level runs on the part's netlists     pass, shift, reset at 1.25 ns with ``DROPPED``,
+                                           BIST (lp-closure-2)
+flat timing of the part                    pass, +36.9 ps setup, +4.5 ps hold (lp-closure-2);
+                                           failed hold by 1.4 ps before (lp-closure-1)
+power of the part                          8.239 mW a tile, 136.69 mW the engine, against
+                                           8.3 and 137.0 (lp-closure-2)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
 channel use at global route                pass at placement (top-place-5)
 =========================================  ==============================================

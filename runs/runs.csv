@@ -51,3 +51,9 @@ sweep-1,2026-12-24,dtf_top_eco1 and dtf_top_900,drop-flag sweep corrected (bench
 g900-flat,2026-12-24,dtf_top_900,flat path in tile 4 read in both timers (+5.8 with tied-input model; +31.7 without),5.8,,6.8,,,,
 release-2.0,2026-12-24,dtf_tile_900,clean-clone make signoff-900 at 99a1435 (PASS; --release PASS),20.8,0.0,8.7,,0,2902.5,17073
 release-2.0,2026-12-24,dtf_top_900,clean-clone make signoff-900 at 99a1435 (PASS; --release PASS),38.3,0.0,6.8,,0,14878.0,98195
+lp-baseline,2026-12-24,dtf_tile_lp and dtf_top_lp,power of the 1.1 layouts under the part's configurations (8.9192 and 143.38 mW),,,,,,,
+lp-levers,2026-12-24,dtf_tile_lp,each lever judged by the estimate at the final layout (8.978 released to 8.297 chosen),34.8,0.0,7.0,,,2839.9,16939
+lp-levers,2026-12-24,dtf_top_lp,three top layouts by sign-off's power check (engine 136.80; 136.62 chosen; 137.76),22.8,0.0,6.2,,,,
+lp-closure-1,2026-12-24,dtf_tile_lp,whole sign-off PASS (8.239 mW),43.5,0.0,6.5,,0,2839.9,16939
+lp-closure-1,2026-12-24,dtf_top_lp,whole sign-off PASS (136.62 mW); flat hold -1.4 ps on the stream inputs,32.1,0.0,3.9,,0,14598.9,99305
+lp-closure-2,2026-12-24,dtf_top_lp,whole sign-off PASS (136.69 mW) with hold padded to 14 ps; flat +36.9 setup +4.5 hold; own checks and gate-level runs pass,28.5,0.0,11.6,,0,14811.5,101898

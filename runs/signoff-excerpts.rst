@@ -308,3 +308,96 @@ The release runs on the same build ended::
 
     SIGNOFF PASS dtf_tile_900: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS dtf_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Revision 3.0, the power-recovered part
+--------------------------------------
+
+From the whole sign-off runs of run lp-closure-2 in the working build (not a release run),
+``dtf_tile_lp`` and then ``dtf_top_lp``, cut and written as above.
+
+Tile of the part
+~~~~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  placement    4 of 4 items passed, 10 s
+    PASS  size         2 of 2 items passed, 23 s
+    PASS  design       14 of 14 items passed, 24 s
+    PASS  structure    7 of 7 items passed, 25 s
+    PASS  lvs          7 of 7 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  routing      6 of 6 items passed, 117 s
+    PASS  equiv        5 of 5 items passed, 182 s
+    PASS  crossings    6 of 6 items passed, 196 s
+    PASS  bench        6 of 6 items passed, 304 s
+    PASS  parasitics   3 of 3 items passed, 394 s
+    PASS  electrical   25 of 25 items passed, 395 s
+    PASS  corners      17 of 17 items passed, 395 s
+    PASS  slack        60 of 60 items passed, 395 s
+    PASS  coverage     3 of 3 items passed, 395 s
+    PASS  gatesim      6 of 6 items passed, 439 s
+    PASS  rtl          6 of 6 items passed, 511 s
+    PASS  power        3 of 3 items passed, 528 s
+    PASS  ir           2 of 2 items passed, 601 s
+    PASS  exceptions   3 of 3 items passed, 605 s
+    PASS  constrained  33 of 33 items passed, 605 s
+    PASS  clocks       20 of 20 items passed, 605 s
+    PASS  sdc          38 of 38 items passed, 605 s
+    PASS  drc          3 of 3 items passed, 718 s
+    PASS  mutants      2 of 2 items passed, 727 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_tile_fits_per_crossing=180 bench_cycles=9598 bench_fits_start_ns=44 bench_fits_end_ns=12042 synth_cells=15360 die_area_um2=4857.4 core_
+    SIGNOFF PASS dtf_tile_lp: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The tile did not change from run lp-closure-1, whose run this is.
+
+Top of the part
+~~~~~~~~~~~~~~~
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 58 s
+    PASS  structure    7 of 7 items passed, 78 s
+    PASS  design       14 of 14 items passed, 97 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 541 s
+    PASS  equiv        6 of 6 items passed, 544 s
+    PASS  coverage     3 of 3 items passed, 649 s
+    PASS  lvs          7 of 7 items passed, 894 s
+    PASS  crossings    12 of 12 items passed, 929 s
+    PASS  power        5 of 5 items passed, 1396 s
+    PASS  gatesim      24 of 24 items passed, 1483 s
+    PASS  rtl          7 of 7 items passed, 1542 s
+    PASS  placement    4 of 4 items passed, 2003 s
+    PASS  grid         7 of 7 items passed, 2059 s
+    PASS  ir           2 of 2 items passed, 2347 s
+    PASS  parasitics   3 of 3 items passed, 2415 s
+    PASS  electrical   25 of 25 items passed, 2416 s
+    PASS  slack        96 of 96 items passed, 2427 s
+    PASS  corners      17 of 17 items passed, 2428 s
+    PASS  macros       19 of 19 items passed, 2620 s
+    PASS  drc          3 of 3 items passed, 3613 s
+    PASS  mutants      2 of 2 items passed, 3729 s
+    PASS  exceptions   3 of 3 items passed, 5009 s
+    PASS  constrained  33 of 33 items passed, 5010 s
+    PASS  clocks       44 of 44 items passed, 5010 s
+    PASS  sdc          40 of 40 items passed, 5011 s
+    PASS  routing      6 of 6 items passed, 5420 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dtf_top_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    figures: bench_fits_per_crossing=1440 bench_cycles=5058 synth_cells=71956 die_area_um2=87488 core_area_um2=85666 cell_area_um2=14811 wire_length_um=8.

@@ -92,3 +92,18 @@ dtf_top_eco1,setup_slack_ns,0.050791
 dtf_top_eco1,synth_cells,68884
 dtf_top_eco1,timed_endpoints,140986
 dtf_top_eco1,wire_length_um,808337
+dtf_top_lp,bench_cycles,5058
+dtf_top_lp,bench_fits_per_crossing,1440
+dtf_top_lp,cell_area_um2,14811.5
+dtf_top_lp,core_area_um2,85665.9
+dtf_top_lp,die_area_um2,87487.7
+dtf_top_lp,excepted_endpoints,1664
+dtf_top_lp,exceptions,26
+dtf_top_lp,hold_slack_ns,0.011574
+dtf_top_lp,max_delays_ns,71.16
+dtf_top_lp,period_ns,1.25
+dtf_top_lp,power_mw,136.692
+dtf_top_lp,setup_slack_ns,0.028494
+dtf_top_lp,synth_cells,71956
+dtf_top_lp,timed_endpoints,141010
+dtf_top_lp,wire_length_um,808947
