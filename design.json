@@ -96,7 +96,8 @@
       "+test=resets +case=resets",
       "+test=bist_ahb",
       "+test=bist_tap +sram_fault=u_doublet_list_12:200:63:0",
-      "+test=tap_regs"
+      "+test=tap_regs",
+      "+test=dropped"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@
 # patches in eco/ turn a copy of them into 1.1, in build/eco1/src.
 
 ECO1 := build/eco1
-ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO1_PATCHES := eco/gate.patch
 ECO1_SOURCES := design.json $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 
 .PHONY: eco1-src

@@ -43,6 +43,7 @@ module dtf_core (
   output logic [15:0]    cnt_quad_drop,
   output logic [15:0]    cnt_cand_drop,
   output logic [31:0]    cnt_fits,
+  output logic [4:0]     drop_seen,
   output logic [14:0]    crossing_number,
   output logic           load_partial,
   output logic [1:0]     bank_busy,
@@ -715,6 +716,23 @@ module dtf_core (
     .drop_step        (cand_drop_step),
     .pending          (cand_pending)
   );
+
+  // Drop steps seen, for the sticky DROPPED flag of STATUS
+  // One register by each group of sources ORs every bit of the group's step amounts, so that the
+  // flag in the register block follows any step by exactly two cycles. Bit 0 takes the four hit
+  // loaders, bit 1 the strip loader, bit 2 the three doublet builders' group and list drops,
+  // bit 3 the dispatch's dropped quadruplets, bit 4 the candidate buffer's drops.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_seen <= '0;
+    end else begin
+      drop_seen[0] <= |hit_drop;
+      drop_seen[1] <= strip_drop;
+      drop_seen[2] <= |{group_drop, list_drop};
+      drop_seen[3] <= |quads_dropped;
+      drop_seen[4] <= |cand_drop_step;
+    end
+  end
 
   // counters
   for (genvar k = 0; k < 4; k++) begin : g_hit_drop

@@ -51,6 +51,7 @@ module core_regs (
   input  logic [15:0]   cnt_quad_drop,
   input  logic [15:0]   cnt_cand_drop,
   input  logic [31:0]   cnt_fits,
+  input  logic [4:0]    drop_seen,
   input  logic [14:0]   crossing_number,
   input  logic          load_partial,
   input  logic [1:0]    bank_busy,
@@ -81,6 +82,7 @@ module core_regs (
   localparam int ISO_MAX     = 'h0F;
   localparam int DEADLINE    = 'h10;
   localparam int TILE_TARGET = 'h11;
+  localparam int REVISION    = 'h12;
   localparam int HIT_DROP0   = 'h14;
   localparam int HIT_DROP1   = 'h15;
   localparam int HIT_DROP2   = 'h16;
@@ -96,6 +98,7 @@ module core_regs (
   localparam int OFFSETS     = 'h22;
 
   localparam logic [31:0] BLOCK_ID    = 32'h4454_4631;
+  localparam logic [31:0] REVISION_ID = 32'h0000_0101;
   localparam logic [5:0]  TILE_SELECT = 6'd63;
 
   logic          ahb_req_sync;
@@ -114,6 +117,9 @@ module core_regs (
   logic          write_done;
   logic [31:0]   read_word;
   logic [31:0]   status_word;
+  logic          revision_select;
+  logic          status_clear;
+  logic          dropped;
 
   logic [15:0]   phi_win01;
   logic [15:0]   phi_win12;
@@ -264,8 +270,23 @@ module core_regs (
     end
   end
 
+  // Sticky drop flag, STATUS[6]
+  // Any drop step seen sets it, also in the cycle of a clear. A write to STATUS with bit 6 set
+  // clears it; the other bits of STATUS are read-only.
+  assign status_clear = perform & write & select[STATUS] & wdata[6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped <= 1'b0;
+    end else begin
+      dropped <= (|drop_seen) | (dropped & !status_clear);
+    end
+  end
+
   // Read data
-  assign status_word = {26'd0, cand_pending, bist_status[2], bank_busy, load_partial, cfg_enable};
+  // REVISION has no select register of its own: it decodes the held address.
+  assign status_word     = {25'd0, dropped, cand_pending, bist_status[2], bank_busy, load_partial, cfg_enable};
+  assign revision_select = address == 10'(REVISION);
 
   always_comb begin
     read_word = ({32{select[ID]}}          & BLOCK_ID)
@@ -286,6 +307,7 @@ module core_regs (
               | ({32{select[ISO_MAX]}}     & {16'd0, cfg_iso_max})
               | ({32{select[DEADLINE]}}    & {22'd0, cfg_deadline})
               | ({32{select[TILE_TARGET]}} & {28'd0, tile_target})
+              | ({32{revision_select}}     & REVISION_ID)
               | ({32{select[HIT_DROP0]}}   & {16'd0, cnt_hit_drop[15:0]})
               | ({32{select[HIT_DROP1]}}   & {16'd0, cnt_hit_drop[31:16]})
               | ({32{select[HIT_DROP2]}}   & {16'd0, cnt_hit_drop[47:32]})

@@ -122,6 +122,7 @@ module dtf_top (
   logic [15:0]   cnt_quad_drop;
   logic [15:0]   cnt_cand_drop;
   logic [31:0]   cnt_fits;
+  logic [4:0]    drop_seen;
   logic [14:0]   crossing_number;
   logic          load_partial;
   logic [1:0]    bank_busy;
@@ -183,6 +184,7 @@ module dtf_top (
     .cnt_quad_drop   (cnt_quad_drop),
     .cnt_cand_drop   (cnt_cand_drop),
     .cnt_fits        (cnt_fits),
+    .drop_seen       (drop_seen),
     .crossing_number (crossing_number),
     .load_partial    (load_partial),
     .bank_busy       (bank_busy),
@@ -502,6 +504,7 @@ module dtf_top (
     .cnt_quad_drop       (cnt_quad_drop),
     .cnt_cand_drop       (cnt_cand_drop),
     .cnt_fits            (cnt_fits),
+    .drop_seen           (drop_seen),
     .crossing_number     (crossing_number),
     .load_partial        (load_partial),
     .bank_busy           (bank_busy),

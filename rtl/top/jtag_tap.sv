@@ -43,7 +43,7 @@ module jtag_tap (
   localparam logic [3:0]  SCAN_MODE   = 4'b1000;
   localparam logic [3:0]  BIST_CTRL   = 4'b1001;
   localparam logic [3:0]  BIST_STATUS = 4'b1010;
-  localparam logic [31:0] ID_VALUE    = 32'h1047_1001;
+  localparam logic [31:0] ID_VALUE    = 32'h2047_1001;
 
   state_t        state;
   state_t        next_state;
