@@ -36,16 +36,13 @@ $(GATESIM)/cells/%_SL.v: $(GATESIM_KIT)/asap7sc7p5t_%.v
 	sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 # Sources of each level
-# A grade other than the released one has the function of revision 1.1, so its top runs take the
-# RTL, bench and tests from the patched copy of the sources, and its bench runs at the grade's clock.
+# The gate-level tests come from the patched copy of them, and a grade's bench runs at its clock.
 GATESIM_JSON = $(shell test -f $(1) && python3 -c 'import json; print(" ".join($(2)))' < $(1))
-GATESIM_SOURCES := $(if $(GRADE),build/eco1/src/)
 GATESIM_TILE_RTL := $(call GATESIM_JSON,designs/dtf_tile.json,json.load(open(0))["files"])
-GATESIM_TOP_RTL := $(addprefix $(GATESIM_SOURCES),$(call GATESIM_JSON,design.json,json.load(open(0))["files"]))
-GATESIM_BENCH := $(addprefix $(GATESIM_SOURCES),\
-	$(call GATESIM_JSON,design.json,f for f in json.load(open(0))["bench"]["files"] if f.startswith("tb/")))
-GATESIM_TESTS := $(GATESIM_SOURCES)tests/gate
-GATESIM_JTAG := $(GATESIM_SOURCES)tb/jtag_master.sv
+GATESIM_TOP_RTL := $(call GATESIM_JSON,design.json,json.load(open(0))["files"])
+GATESIM_BENCH := $(call GATESIM_JSON,design.json,f for f in json.load(open(0))["bench"]["files"] if f.startswith("tb/"))
+GATESIM_TESTS := $(GATE_BENCH)/tests/gate
+GATESIM_JTAG := tb/jtag_master.sv
 GATESIM_PERIOD := $(if $(GRADE),+period_ns=$(call GATESIM_JSON,designs/dtf_top$(GRADE_SUFFIX).json,\
 	[str(json.load(open(0))["clocks"][0]["period_ns"])]))
 

@@ -14,7 +14,7 @@ ACTIVITY_TOP_FILES := $(shell python3 -c 'import json; d = json.load(open("$(ACT
 
 .PHONY: activity
 
-# The tile's bench reads its cases from the project root, the top's from the patched sources
+# Each bench reads its cases from the project root
 $(ACTIVITY_TILE_VCD): $(ACTIVITY_TILE_RTL) tests/tile/tile_unit_tb.sv $(wildcard tests/cases/tile_unit/workload/*) \
 	scripts/port_dump.sv
 	@mkdir -p $(@D)
@@ -24,12 +24,12 @@ $(ACTIVITY_TILE_VCD): $(ACTIVITY_TILE_RTL) tests/tile/tile_unit_tb.sv $(wildcard
 	grep -q '^BENCH PASS' $(@D)/tile_ports.log || { tail -20 $(@D)/tile_ports.log; exit 1; }
 	mv $@.new $@
 
-$(ACTIVITY_TOP_VCD): build/eco1/src/applied.log $(ACTIVITY_TOP_DESIGN) $(GATESIM_SRAMS) scripts/port_dump.sv
+$(ACTIVITY_TOP_VCD): $(ACTIVITY_TOP_DESIGN) $(ACTIVITY_TOP_FILES) $(wildcard tests/cases/workload/*) $(GATESIM_SRAMS) \
+	scripts/port_dump.sv
 	@mkdir -p $(@D)
-	cd build/eco1/src && poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -DPORT_SCOPE=dtf_tb.dut \
-	  $(abspath $(GATESIM_ICG) $(GATESIM_SRAMS) $(ACTIVITY_TOP_FILES) scripts/port_dump.sv) --top dtf_tb --top port_dump \
-	  +test=workload +case=workload +port_vcd=$(abspath $@.new) > $(abspath $(@D))/top_ports.log 2>&1 \
-	  || { tail -20 $(abspath $(@D))/top_ports.log; exit 1; }
+	poppy sim -nospecify --timescale 1ns/1ps --threads $(THREADS) -DPORT_SCOPE=dtf_tb.dut \
+	  $(GATESIM_ICG) $(GATESIM_SRAMS) $(ACTIVITY_TOP_FILES) scripts/port_dump.sv --top dtf_tb --top port_dump \
+	  +test=workload +case=workload +port_vcd=$@.new > $(@D)/top_ports.log 2>&1 || { tail -20 $(@D)/top_ports.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/top_ports.log || { tail -20 $(@D)/top_ports.log; exit 1; }
 	mv $@.new $@
 
