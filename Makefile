@@ -17,6 +17,22 @@ GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 export GRADE
 
 include tools/tools.mk
+
+# Gate-level benches of the current function
+# The committed gate-level benches are those of release 1.0. eco/gate.patch turns a copy of them into
+# the benches of the function that every part now has, with the DROPPED flag and IDCODE version 2.
+GATE_BENCH := build/gate_bench
+
+$(GATE_BENCH)/inputs.sha: $(sort $(wildcard tests/gate/*)) eco/gate.patch FORCE
+	$(content_stamp)
+
+$(GATE_BENCH)/applied.log: $(GATE_BENCH)/inputs.sha
+	rm -rf $(@D)/tests
+	mkdir -p $(@D)/tests
+	cp -r tests/gate $(@D)/tests/
+	patch -s -p1 -d $(@D) < eco/gate.patch > $@.new
+	mv $@.new $@
+
 include tools/gatesim.mk
 include tools/power.mk
 
@@ -35,7 +51,7 @@ TILE_SETTINGS := flow/tile/settings.tcl $(if $(GRADE),flow/tile/settings_$(GRADE
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: eco1-bench bench-900 tile-900 top-900 bench-lp tile-lp top-lp all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+.PHONY: bench-900 tile-900 top-900 bench-lp tile-lp top-lp all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
 	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
@@ -138,16 +154,11 @@ top-bench:
 	signoff run -j $(THREADS) signoff/dtf_top$(GRADE_SUFFIX).toml --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/dtf_top$(GRADE_SUFFIX).bench
 
-# Revision 1.1: its patched sources, lock, design and bench
-eco1-bench: eco1-design
-	signoff run -j $(THREADS) signoff/dtf_top_eco1.toml --only lock,design,bench --out build/signoff/dtf_top_eco1.bench
+bench: tile-bench top-bench
 
-bench: tile-bench top-bench eco1-bench
-
-# 900 MHz grade: lock, design and bench of both levels, on the patched sources, then the drop-flag
-# sweep at a third clock ratio and on a flag one cycle late. The sweep runs after the bench runs and
-# not as a stage of its own, since stages that run side by side would each remake the patched sources.
-bench-900: eco1-src
+# 900 MHz grade: lock, design and bench of both levels, then the drop-flag sweep at a third clock
+# ratio and on a flag one cycle late
+bench-900:
 	signoff run -j $(THREADS) signoff/dtf_tile_900.toml --only lock,design,bench --out build/signoff/dtf_tile_900.bench
 	signoff run -j $(THREADS) signoff/dtf_top_900.toml --only lock,design,bench --out build/signoff/dtf_top_900.bench
 	$(MAKE) --no-print-directory sweep
@@ -156,19 +167,19 @@ bench-900: eco1-src
 tile-900:
 	$(MAKE) --no-print-directory GRADE=900 tile
 
-top-900: eco1-src
+top-900:
 	$(MAKE) --no-print-directory GRADE=900 top
 
 # Power-recovered 800 MHz part: lock, design and bench of both levels, then both flows through
 # placement with their floorplan and scan checks
-bench-lp: eco1-src
+bench-lp:
 	signoff run -j $(THREADS) signoff/dtf_tile_lp.toml --only lock,design,bench --out build/signoff/dtf_tile_lp.bench
 	signoff run -j $(THREADS) signoff/dtf_top_lp.toml --only lock,design,bench --out build/signoff/dtf_top_lp.bench
 
 tile-lp:
 	$(MAKE) --no-print-directory GRADE=lp tile
 
-top-lp: eco1-src
+top-lp:
 	$(MAKE) --no-print-directory GRADE=lp top
 
 tile-early: $(TILE)/place/dtf_tile.def
@@ -199,19 +210,15 @@ ci-stages:
 # Own checks of the targets that sign-off doesn't measure, and the hand-off views
 -include scripts/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk
 -include flow/grade.mk
 include tools/sweep.mk
 
-# Whole sign-off of the 800 MHz grade from a clean checkout: both levels of release 1.0 to GDS, the
-# sign-off command at each level, then the metal-only change of revision 1.1 on the top and its
-# sign-off, and the project's own checks, gate-level runs and hand-off views on 1.1. make -k runs
-# every part that can run. The own checks, gate-level runs and hand-off of 1.0 stay as targets of
-# their own.
+# Whole sign-off of the 800 MHz grade from a clean checkout: both levels to GDS, the sign-off command
+# at each, the tile first, then the own checks, gate-level runs and hand-off views. make -k runs
+# every part that can run.
 signoff-800: tile-backend tile-signoff
 	$(MAKE) top-backend top-signoff
-	$(MAKE) eco1-signoff
-	$(MAKE) eco1-after-signoff
+	$(MAKE) after-signoff
 
 # Whole sign-off of the 900 MHz grade: both levels to GDS and the sign-off command at each, the
 # tile first, then the grade's own checks, gate-level runs and hand-off views. The released layouts,
@@ -221,7 +228,7 @@ signoff-900:
 	$(MAKE) GRADE=900 tile-backend tile-signoff || status=1; \
 	if [ $$status = 0 ]; then $(MAKE) GRADE=900 top-backend top-signoff || status=1; fi; \
 	wait $$released || status=1; \
-	if [ $$status = 0 ]; then $(MAKE) GRADE=900 grade-after-signoff || status=1; fi; \
+	if [ $$status = 0 ]; then $(MAKE) GRADE=900 after-signoff || status=1; fi; \
 	exit $$status
 
 # Whole sign-off of the power-recovered 800 MHz part, run as the 900 MHz grade's
@@ -230,7 +237,7 @@ signoff-lp:
 	$(MAKE) GRADE=lp tile-backend tile-signoff || status=1; \
 	if [ $$status = 0 ]; then $(MAKE) GRADE=lp top-backend top-signoff || status=1; fi; \
 	wait $$released || status=1; \
-	if [ $$status = 0 ]; then $(MAKE) GRADE=lp grade-after-signoff || status=1; fi; \
+	if [ $$status = 0 ]; then $(MAKE) GRADE=lp after-signoff || status=1; fi; \
 	exit $$status
 
 # Both grades side by side, once the released layouts that both read are built

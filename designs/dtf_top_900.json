@@ -1,40 +1,40 @@
 {
   "top": "dtf_top",
   "files": [
-    "build/eco1/src/rtl/common/clock_gate.sv",
-    "build/eco1/src/rtl/common/sync_2ff.sv",
-    "build/eco1/src/rtl/common/sync_2ff_async.sv",
-    "build/eco1/src/rtl/common/reset_sync.sv",
-    "build/eco1/src/rtl/common/reset_stretch.sv",
-    "build/eco1/src/rtl/tile/period_delay.sv",
-    "build/eco1/src/rtl/tile/fit_multiplier.sv",
-    "build/eco1/src/rtl/tile/tile_config.sv",
-    "build/eco1/src/rtl/tile/seed_buffers.sv",
-    "build/eco1/src/rtl/tile/fit_engine.sv",
-    "build/eco1/src/rtl/tile/dtf_tile.sv",
-    "build/eco1/src/rtl/core/bank_state.sv",
-    "build/eco1/src/rtl/core/ca_linker.sv",
-    "build/eco1/src/rtl/core/cand_out.sv",
-    "build/eco1/src/rtl/core/doublet_builder.sv",
-    "build/eco1/src/rtl/core/dtf_core.sv",
-    "build/eco1/src/rtl/core/hit_loader.sv",
-    "build/eco1/src/rtl/core/isolation.sv",
-    "build/eco1/src/rtl/core/list_follower.sv",
-    "build/eco1/src/rtl/core/phi_sweep.sv",
-    "build/eco1/src/rtl/core/sat_counter.sv",
-    "build/eco1/src/rtl/core/seed_dispatch.sv",
-    "build/eco1/src/rtl/core/seed_sender.sv",
-    "build/eco1/src/rtl/core/sram_port.sv",
-    "build/eco1/src/rtl/core/strip_check.sv",
-    "build/eco1/src/rtl/core/strip_loader.sv",
-    "build/eco1/src/rtl/top/ahb_slave.sv",
-    "build/eco1/src/rtl/top/core_regs.sv",
-    "build/eco1/src/rtl/top/dtf_top.sv",
-    "build/eco1/src/rtl/top/jtag_tap.sv",
-    "build/eco1/src/rtl/top/mbist.sv",
-    "build/eco1/src/rtl/top/sram_128x64.sv",
-    "build/eco1/src/rtl/top/sram_256x32.sv",
-    "build/eco1/src/rtl/top/sram_256x64.sv"
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/sync_2ff_async.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/reset_stretch.sv",
+    "rtl/tile/period_delay.sv",
+    "rtl/tile/fit_multiplier.sv",
+    "rtl/tile/tile_config.sv",
+    "rtl/tile/seed_buffers.sv",
+    "rtl/tile/fit_engine.sv",
+    "rtl/tile/dtf_tile.sv",
+    "rtl/core/bank_state.sv",
+    "rtl/core/ca_linker.sv",
+    "rtl/core/cand_out.sv",
+    "rtl/core/doublet_builder.sv",
+    "rtl/core/dtf_core.sv",
+    "rtl/core/hit_loader.sv",
+    "rtl/core/isolation.sv",
+    "rtl/core/list_follower.sv",
+    "rtl/core/phi_sweep.sv",
+    "rtl/core/sat_counter.sv",
+    "rtl/core/seed_dispatch.sv",
+    "rtl/core/seed_sender.sv",
+    "rtl/core/sram_port.sv",
+    "rtl/core/strip_check.sv",
+    "rtl/core/strip_loader.sv",
+    "rtl/top/ahb_slave.sv",
+    "rtl/top/core_regs.sv",
+    "rtl/top/dtf_top.sv",
+    "rtl/top/jtag_tap.sv",
+    "rtl/top/mbist.sv",
+    "rtl/top/sram_128x64.sv",
+    "rtl/top/sram_256x32.sv",
+    "rtl/top/sram_256x64.sv"
   ],
   "inc": [],
   "clocks": [
@@ -74,14 +74,14 @@
   "bench": {
     "top": "dtf_tb",
     "files": [
-      "build/eco1/src/tb/ahb_master.sv",
-      "build/eco1/src/tb/jtag_master.sv",
-      "build/eco1/src/tb/case_player.sv",
-      "build/eco1/src/tb/dtf_tb.sv"
+      "tb/ahb_master.sv",
+      "tb/jtag_master.sv",
+      "tb/case_player.sv",
+      "tb/dtf_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/src/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -101,7 +101,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "build/eco1/src/model/dtf_model.py",
+  "model": "model/dtf_model.py",
   "macros": [
     "fakeram7_128x64",
     "fakeram_256x64",

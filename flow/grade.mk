@@ -1,7 +1,7 @@
-# Speed grades other than the released one: floorplan comparison, flag register and run order
-# Included by the project Makefile after the own checks, the hand-off and revision 1.1.
+# Parts of the engine: floorplan comparison of a grade, the DROPPED flag register and run order
+# Included by the project Makefile after the own checks and the hand-off.
 
-.PHONY: floorplan-compare floorplan-compare-selftest grade-flag-selftest grade-after-signoff
+.PHONY: floorplan-compare floorplan-compare-selftest grade-flag-selftest after-signoff
 
 # Floorplan against the released layouts
 # A grade drops into the released engine's slot, so the outline, pin order and places and macro
@@ -53,17 +53,14 @@ checks-selftest: floorplan-compare-selftest
 endif
 
 # Gate-level runs
-# The bench, tests and top RTL come from the patched copy of the sources (tools/gatesim.mk), which
-# must exist before any run starts.
-ifneq ($(GRADE),)
-$(filter-out $(TOP_RTL),$(GATESIM_BENCH)): $(ECO1)/src/applied.log ;
+# The gate-level benches come from the patched copy that the project Makefile makes, which must exist
+# before any run starts.
+gatesim-tile gatesim-top gatesim-bist gatesim-selftest-tile gatesim-selftest-top: $(GATE_BENCH)/applied.log
+$(GATESIM_TESTS)/%.sv: $(GATE_BENCH)/applied.log ;
 
-gatesim-tile gatesim-top gatesim-bist gatesim-selftest-tile gatesim-selftest-top: $(ECO1)/src/applied.log
-$(GATESIM_TESTS)/tile_reset_tb.sv $(GATESIM_TESTS)/top_reset_tb.sv: $(ECO1)/src/applied.log ;
-
-# The DROPPED flag is a synthesized register here, not the spare flop of revision 1.1. The reset runs
-# name its output net, which synthesis numbers, so it is read from the netlist. A flop with QN alone
-# gives the flag's complement, which is unknown exactly when the flag is.
+# The DROPPED flag is a synthesized register. The reset runs name its output net, which synthesis
+# numbers, so it is read from the netlist. A flop with QN alone gives the flag's complement, which is
+# unknown exactly when the flag is.
 GRADE_FLAG := $(GATESIM)/dropped_flag.txt
 
 $(GRADE_FLAG): $(GATESIM_TOP_NETLIST)
@@ -90,15 +87,13 @@ GRADE_FLAG_X := $(GATESIM)/selftest/dtf_top_flag_x.v
 $(GRADE_FLAG_X): $(GATESIM_TOP_NETLIST) $(GRADE_FLAG) scripts/netlist_fault.py
 	scripts/netlist_fault.py $< $@ --x-input '$(word 1,$(file <$(GRADE_FLAG)))' D
 
-grade-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(ECO1)/src/applied.log $(GATESIM_RESET)/top_reset_tb.sv
+grade-flag-selftest: $(GATESIM_CELLS) $(GATESIM_SRAMS) $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(GATE_BENCH)/applied.log $(GATESIM_RESET)/top_reset_tb.sv
 	@$(GATESIM_RUN) fail $(GATESIM)/selftest/top_reset_flag_x/sim.log 'RESET X FAIL: DROPPED is x' \
 	  'RESET X FAIL: STATUS reads' 'dtf_top, 3 failures' $(GATESIM_TOP_CLK_LINE) -- --top top_reset_tb $(GATESIM_CELLS) $(GATESIM_SRAMS) \
 	  $(GATESIM_TILE_NETLIST) $(GRADE_FLAG_X) $(GATESIM_TOP_RESET_BENCH) +period_ns=$(GATESIM_TOP_CLK)
 
 gatesim-selftest: grade-flag-selftest
-endif
 
-# Checks, gate-level runs and hand-off of a grade, after its sign-off runs
-grade-after-signoff:
-	@test -n "$(GRADE)" || { echo "grade-after-signoff: set GRADE, for example GRADE=900"; exit 1; }
+# Checks, gate-level runs and hand-off of a part, after its sign-off runs
+after-signoff:
 	$(MAKE) --no-print-directory own-checks gatesim handoff

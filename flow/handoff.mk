@@ -4,10 +4,8 @@
 HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_TILE := $(HANDOFF)/dtf_tile
 HANDOFF_TOP := $(HANDOFF)/dtf_top
-# A revision's hand-off replaces the top's final layout and TAP RTL. A grade other than the released
-# one has the function of revision 1.1, whose TAP is in the patched copy of the sources.
 HANDOFF_TOP_FINAL := $(TOP_FINAL)
-HANDOFF_TAP_RTL := $(if $(GRADE),build/eco1/src/)rtl/top/jtag_tap.sv
+HANDOFF_TAP_RTL := rtl/top/jtag_tap.sv
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift bist jtag
@@ -103,9 +101,9 @@ $(HANDOFF_TOP)/dtf_top.chains.json: $(HANDOFF_TOP_FINAL)/dtf_top.v $(HANDOFF_TOP
 	cat $(HANDOFF_LOGS)/dtf_top.chains.log
 
 # TAP instruction table, checked against Engine interface
-# Engine interface gives each revision's IDCODE. The RTL in rtl/ is that of 1.0, and a grade other than
-# the released one takes that of 1.1.
-HANDOFF_TAP_REVISION ?= $(if $(GRADE),1.1,1.0)
+# Engine interface gives the IDCODE of release 1.0 beside the present one, which revision 1.1 brought
+# and every later revision keeps.
+HANDOFF_TAP_REVISION ?= 1.1
 
 $(HANDOFF_TOP)/dtf_top.tap.txt: $(HANDOFF_TAP_RTL) doc/interface.rst scripts/tap_table.py
 	scripts/tap_table.py --rtl $(HANDOFF_TAP_RTL) --revision $(HANDOFF_TAP_REVISION) --doc doc/interface.rst --out $@

@@ -11,13 +11,6 @@ TILE_VIEWS := build/tile$(GRADE_SUFFIX)/views
 endif
 export TILE_VIEWS
 
-# A grade other than the released one has the function of revision 1.1: the RTL with the patch of
-# 1.1 applied, in the patched copy of the sources that eco/eco.mk makes
-ifneq ($(GRADE),)
-TOP_RTL := $(addprefix build/eco1/src/,$(TOP_RTL))
-$(TOP_RTL): build/eco1/src/applied.log ;
-endif
-
 # Bump feed points: the released grade's file is committed, and another grade writes its own, which
 # the grade's checks compare with it
 TOP_BUMPS := $(if $(GRADE),$(TOP)/floorplan/dtf_top.bumps.toml,signoff/dtf_top.bumps.toml)
