@@ -289,21 +289,21 @@ Timing rules
   bitmap is complete (``strip_last`` received) and after the previous crossing of the
   same parity has released its candidate buffer and grid. It follows the linker: a seed
   is sent only after its neighbor words are written. Seeds go to the tiles in turn,
-  starting after the tile used last, among tiles with a free seed buffer.
-* ``DEADLINE`` is counted in cycles from the crossing's first accepted hit word, and
-  stands still while the crossing waits to dispatch and the dispatch whose turn it is
-  (its own or the one ahead of it) waits for a bitmap or for a candidate buffer. When it is reached, the dispatch ends after
-  the seeds already started, and the quadruplets of seeds not sent are counted in
-  ``QUAD_DROP`` once the link pass is done. The bank is released when the last started
-  seed has read its hits.
+  starting after the tile used last (tile 0 first after a core reset), among tiles with
+  a free seed buffer.
+* ``DEADLINE`` is counted in cycles from the crossing's first accepted hit word. It
+  stands still only while the dispatch whose turn it is, the crossing's own or the one
+  ahead of it, waits for a bitmap or for a candidate buffer, and it runs while the
+  crossing waits behind a dispatch that is sending. When it is reached, the dispatch
+  ends after the seeds already started, and the quadruplets of seeds not sent are
+  counted in ``QUAD_DROP`` once the link pass is done. The bank is released when the
+  last started seed has read its hits.
 * The hit tables and lists are single-port. A dispatch never shares a hit table with its
   own sweep, since it starts after the sweep. On lists 01 and 23 a builder's write has
   priority over the linker's read, and the linker takes an entry straight from the
   write when it is keeping up. On list 12 the dispatcher's read has priority over the
   builder's write, and on the neighbor lists the linker's write has priority over the
   dispatcher's read. None of this changes a result, only its time.
-* A counter clear in the same cycle as a counted event wins, and that event is not
-  counted.
 * ``hitN_ready`` is low while the layer's next bank is busy (from the first word loaded
   into it until the dispatch of that crossing has ended), while BIST runs or has been
   accepted, while ``CTRL.ENABLE`` is 0, and during a core reset. ``strip_ready`` is low
@@ -336,7 +336,9 @@ Registers
 Registers are 32-bit words on the AHB-Lite port, at byte offsets. Unlisted bits read
 zero. Unmapped offsets read zero and ignore writes. A transfer with ``ahb_hsize`` other
 than word gets an ERROR response. Counters are 16 bits, saturate, and clear on any
-write. ``FITS`` is 32 bits and wraps.
+write. A write clears a counter in the core cycle after the one in which the core
+performs it, and an event of that cycle is lost with the clear. ``FITS`` is 32 bits and
+wraps.
 
 =======  ===============  ======  =============  ===========================================
 offset   name             type    reset          content
@@ -344,7 +346,9 @@ offset   name             type    reset          content
 0x000    ``ID``           RO      0x44544631     block identifier
 0x004    ``CTRL``         RW      0              [0] ``ENABLE``: streams are taken when 1
 0x008    ``STATUS``       RO/W1C  --             [0] ENABLE, [1] crossing partly loaded
-                                                 (a bank or the strip stream in mid-crossing),
+                                                 (a bank or the strip stream in mid-crossing,
+                                                 or a crossing whose hits are complete and
+                                                 whose bitmap is not, or the reverse),
                                                  [2] bank a busy, [3] bank b busy,
                                                  [4] BIST running, [5] results or
                                                  candidates of a crossing pending,
@@ -386,8 +390,11 @@ offset   name             type    reset          content
 
 Every access waits (``ahb_hreadyout`` low) while it crosses into the core clock domain
 and back. An access that a core reset catches in flight ends with ERROR after its wait
-states. A write to ``TILE_TARGET`` or ``TILE_CFG`` while tiles are
-fitting takes effect between fits; which fit sees it first is not defined.
+states. Write ``PHI_WIN01`` to ``DEADLINE`` (0x010 to 0x040) only while ``STATUS`` bits
+1 to 5 read 0. Each stage takes a new value at once, so a crossing in flight can see the
+old value in one stage and the new one in another. A write to ``TILE_TARGET`` or
+``TILE_CFG`` while tiles are fitting takes effect between fits; which fit sees it first
+is not defined.
 
 Drop flag
 ~~~~~~~~~
@@ -452,6 +459,16 @@ strip radii of 405, 562, 762 and 1,000 mm):
 ========  ==========  ======================================
 
 Writes to other registers are ignored. After a reset no tile is selected.
+
+Two register writes at a tile's own pins give every fit one register set (that of before
+both, between them or after both) when their ``cfg_valid`` cycles are at least five
+apart. A fit reads A, B and E in its first cycle, C and D in its second and R0 to R3 in
+its sixth, and a write in cycle ``n`` changes its register from cycle ``n + 2``, so writes
+one to four cycles apart can give a fit a register of A to E from before the first and
+one of R0 to R3 from after the second. Every grade builds the tile with
+``FIT_MULTIPLIERS`` = 12. At 8 the tile reads E in its third cycle, and the spacing is
+the same. The core's writes reach
+the tiles far more than five cycles apart, since each is an AHB access of its own.
 
 TAP
 ---

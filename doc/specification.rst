@@ -109,8 +109,9 @@ Dispatch start and port priorities
 
 The dispatch of a crossing starts only when its bitmap is complete (``strip_last`` taken)
 and when the previous crossing of the same parity has released its candidate buffer and
-grid. While it waits for either, the crossing's ``DEADLINE`` count stands still. A seed
-is sent only after the linker has written its neighbor words.
+grid. While it waits for either, the crossing's ``DEADLINE`` count stands still, and so
+does that of the crossing behind it. A seed is sent only after the linker has written
+its neighbor words.
 
 The SRAMs are single-port, and where two units want one in the same cycle the order is
 fixed:
@@ -180,7 +181,9 @@ takes one seed every four. ``DEADLINE`` resets to 704, which leaves 16 cycles be
 next load for the 11 beats of a seed started just before it. While a dispatch waits for
 its bitmap or its candidate buffer the deadline stands still, and the bank can be held
 past 720 cycles. The loader then holds ``hitN_ready`` low for the next crossing,
-which is the intended back-pressure.
+which is the intended back-pressure. The crossing on the other bank keeps counting while
+the held dispatch then sends, so its own deadline can cut it, and the cut is counted in
+``QUAD_DROP``.
 
 Fitter tile
 -----------
