@@ -64,7 +64,13 @@ Load
    word a cycle, and a full layer of 128 hits takes 128 cycles. A word with the marker bit
    carries no hit, which lets an empty layer still end its crossing with ``last``. Hits
    past the 128th are counted and dropped. The strip loader fills the 1,024-bit bitmap
-   buffer of the crossing's parity from 32 words.
+   buffer of the crossing's parity from 32 words. It stores the bitmap dilated by one
+   bin, so that bit ``b`` of a strip layer is set when raw bin ``b - 1``, ``b`` or
+   ``b + 1`` is. Each word's bit 0 takes bit 31 of the previous word of its strip layer
+   when that word is written, and its bit 31 takes bit 0 of the next word when that one
+   is written. A bitmap that ends early therefore still carries its last word's bit 31
+   into bit 0 of the next word, while the words it did not send stay clear from the
+   buffer's release.
 
 Sweep and build
    Once all four layers have delivered ``last``, the sweep reads the four tables of the
@@ -103,6 +109,13 @@ Check
    eight-entry buffer until the crossing's last result, then take their grid sum and
    leave in crossing order. The result path never stalls. Excess candidates are counted
    and dropped, and an offered candidate is held until ``cand_ready`` takes it.
+
+   The candidate unit also makes the pending flag of ``STATUS[5]``. It counts the fits
+   that the dispatch has issued and the check has not yet returned, and it marks a
+   crossing from the end of its dispatch until its release. The flag is the registered
+   OR of those counts and marks, of the buffered candidates and of the offered one. The
+   end of the dispatch enters that register directly, so the flag is set in the cycle in
+   which the bank's busy bit falls, and ``STATUS`` never reads idle between them.
 
 Dispatch start and port priorities
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -340,6 +340,18 @@ module cand_out (
   assign cand_valid = cand_valid_q & rst_n;
   assign release_crossing[0] = (state == RELEASE) & ~turn;
   assign release_crossing[1] = (state == RELEASE) & turn;
-  assign pending = (count[0] != 4'd0) | (count[1] != 4'd0) | cand_valid_q;
+
+  // Pending, registered
+  // A crossing is pending while it has results out and from the end of its dispatch until
+  // its release. The end of the dispatch enters the register directly, so the flag is set
+  // in the cycle in which the bank's busy bit falls.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= (|dispatch_ended) | (|ended) | (outstanding[0] != 12'd0) | (outstanding[1] != 12'd0)
+               | (count[0] != 4'd0) | (count[1] != 4'd0) | cand_valid_q;
+    end
+  end
 
 endmodule

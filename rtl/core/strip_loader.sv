@@ -1,9 +1,11 @@
 // Loads each crossing's strip-occupancy bitmap into the buffer of its parity. A buffer
 // is free, loading, loaded (waiting for its dispatch) or in use until its crossing
 // has sent its last candidate. The buffer holds the bitmap dilated by one bin, so bit b
-// is set when raw bin b-1, b or b+1 of its strip layer is. Bits 0 to 30 of each word
-// sit behind the word's own clock gate, and bit 31 is completed by bit 0 of the next
-// word of the same strip layer. A release clears a whole buffer.
+// is set when raw bin b-1, b or b+1 of its strip layer is. Bits 1 to 30 of each word
+// sit behind the word's own clock gate. Bits 0 and 31 are enabled flops, because each
+// also takes a raw bit of the adjacent word of its strip layer. Bit 0 takes the previous
+// word's bit 31 when that word is written, so the word after the last one of a short
+// bitmap gets it too. A release clears a whole buffer.
 module strip_loader (
   input  logic          clk,
   input  logic          rst_n,
@@ -48,9 +50,9 @@ module strip_loader (
   logic                write_buffer_q;
   logic [4:0]          write_word_q;
   logic [31:0]         data_q;
-  logic                previous_top;
   logic [31:0]         dilated;
-  logic [1:0][30:0]    bus;
+  logic [1:0][29:0]    bus;
+  logic [1:0][31:0]    word_write;
   logic [1:0][31:0]    word_enable;
   logic [1:0][31:0]    word_clock;
 
@@ -109,16 +111,10 @@ module strip_loader (
     end
   end
 
-  // Dilate each word as it is written. The raw top bit of the word before, kept from
-  // its write, fills bit 0, and bit 31 still lacks the next word's bit 0.
-  always_ff @(posedge clk) begin
-    if (write_q) begin
-      previous_top <= data_q[31];
-    end
-  end
-
+  // Dilate each word as it is written. Bit 0 still lacks the previous word's bit 31,
+  // and bit 31 the next word's bit 0.
   always_comb begin
-    dilated[0] = data_q[0] | data_q[1] | (previous_top & (write_word_q[2:0] != 3'd0));
+    dilated[0] = data_q[0] | data_q[1];
     for (int j = 1; j < 31; j++) begin
       dilated[j] = data_q[j-1] | data_q[j] | data_q[j+1];
     end
@@ -130,14 +126,16 @@ module strip_loader (
     logic clear;
 
     assign clear  = !rst_n || release_bitmap[q];
-    assign bus[q] = clear ? 31'd0 : dilated[30:0];
+    assign bus[q] = clear ? 30'd0 : dilated[30:1];
 
     for (genvar w = 0; w < 32; w++) begin : g_word
       logic        write_word;
-      logic [30:0] bits;
+      logic [29:0] bits;
+      logic        bottom;
       logic        top;
 
       assign write_word        = write_q && write_buffer_q == 1'(q) && write_word_q == 5'(w);
+      assign word_write[q][w]  = write_word;
       assign word_enable[q][w] = clear || write_word;
 
       clock_gate u_gate (
@@ -151,18 +149,35 @@ module strip_loader (
         bits <= bus[q];
       end
 
+      // the first word of a strip layer has no previous word
+      if (w % 8 != 0) begin : g_previous
+        always_ff @(posedge clk) begin
+          if (clear) begin
+            bottom <= 1'b0;
+          end else if (write_word) begin
+            bottom <= bottom | dilated[0];
+          end else if (word_write[q][w-1]) begin
+            bottom <= data_q[31];
+          end
+        end
+      end else begin : g_first
+        always_ff @(posedge clk) begin
+          if (clear) begin
+            bottom <= 1'b0;
+          end else if (write_word) begin
+            bottom <= dilated[0];
+          end
+        end
+      end
+
       // the last word of a strip layer has no next word
       if (w % 8 != 7) begin : g_next
-        logic write_next;
-
-        assign write_next = write_q && write_buffer_q == 1'(q) && write_word_q == 5'(w + 1);
-
         always_ff @(posedge clk) begin
           if (clear) begin
             top <= 1'b0;
           end else if (write_word) begin
             top <= dilated[31];
-          end else if (write_next) begin
+          end else if (word_write[q][w+1]) begin
             top <= top | data_q[0];
           end
         end
@@ -176,7 +191,7 @@ module strip_loader (
         end
       end
 
-      assign bitmap[1024*q + 32*w +: 32] = {top, bits};
+      assign bitmap[1024*q + 32*w +: 32] = {top, bits, bottom};
     end
   end
 
