@@ -88,6 +88,15 @@ Link
    compare and a 3-bit state advance) completes in one cycle. Up to four inner and four
    outer hit indices go into the two neighbor lists at the middle doublet's position.
 
+   Each list is followed through an eight-entry queue that offers the group of one
+   trigger hit at a time. Inner groups that no pending middle doublet can need are
+   dropped, and outer groups fill the eight outer slots. A middle doublet whose list-12
+   write waits behind the dispatcher's read counts as pending, since its inner group may
+   already be in that queue, and this holds however long the wait lasts. The pass ends
+   once the sweep is exhausted, the builders and the linker are idle, every entry
+   written to lists 01 and 23 has been taken and no list read is outstanding. The next
+   pass can therefore start in the following cycle.
+
 Dispatch
    A seed is one state-3 middle doublet with its inner hits on layer 0 and outer hits on
    layer 3. It carries up to 16 quadruplets. It leaves on a tile's 36-bit seed bus

@@ -179,9 +179,11 @@ module ca_linker (
 
   // Entries below the bound are from sweep steps up to the oldest middle doublet not
   // yet linked. With none pending anywhere, every written group is older than the next
-  // middle doublet, so the inner groups can be dropped and the outer slots filled. The
-  // bounds are registered to keep them off the queue paths, and a bound one cycle old
-  // is never beyond the present one.
+  // middle doublet, so the inner groups can be dropped and the outer slots filled. While
+  // a middle doublet waits for its list-12 write, its inner group may already be queued,
+  // so the inner bound stays at the entries used, however long the wait. The bounds are
+  // registered to keep them off the queue paths. A bound one cycle old is never beyond
+  // the present one, but it can lie below used, which the follower takes as no room.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       inner_bound <= '0;
@@ -405,5 +407,12 @@ module ca_linker (
   assign seed_quads     = 5'(inner_total) * 5'(outer_total);
 
   assign idle = ~head_valid & ~pack_valid & inner_fifo_idle & outer_fifo_idle;
+
+  // no group is dropped while a middle doublet of its hit waits, and none past the head
+  assert property (@(posedge clk) disable iff (!rst_n)
+    inner_pop |-> !(middle_waiting && inner_key == middle_inner));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    head_valid |-> (inner_used <= head.inner_length) && (outer_used <= head.outer_length));
 
 endmodule

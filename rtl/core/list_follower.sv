@@ -53,7 +53,7 @@ module list_follower (
   listed_t             arriving;
   logic [3:0]          same;
   logic [2:0]          run;
-  logic [7:0]          allowed;
+  logic [8:0]          allowed;
   logic [2:0]          size;
   logic [2:0]          taken_size;
   logic                removing;
@@ -76,15 +76,22 @@ module list_follower (
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      taken     <= '0;
-      in_flight <= '0;
-      fill      <= '0;
-      used      <= '0;
+      taken <= '0;
+      fill  <= '0;
+      used  <= '0;
     end else begin
-      taken     <= taken + 8'(read_grant) + 8'(capture);
+      taken <= taken + 8'(read_grant) + 8'(capture);
+      fill  <= fill + 4'(push) - (removing ? 4'(taken_size) : 4'd0);
+      used  <= used + (removing ? 8'(taken_size) : 8'd0);
+    end
+  end
+
+  // reads out, kept across a start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
       in_flight <= in_flight + 2'(read_grant) - 2'(read_valid);
-      fill      <= fill + 4'(push) - (removing ? 4'(taken_size) : 4'd0);
-      used      <= used + (removing ? 8'(taken_size) : 8'd0);
     end
   end
 
@@ -113,15 +120,17 @@ module list_follower (
     if (&same) begin
       run = 3'd4;
     end
-    allowed = bound - used;
-    size    = (allowed < 8'(run)) ? allowed[2:0] : run;
+    allowed = {1'b0, bound} - {1'b0, used};
+    size    = (allowed[7:0] < 8'(run)) ? allowed[2:0] : run;
   end
 
-  // a group is complete when it is full, when another entry follows it, or at the bound
+  // A group is complete when it is full, when another entry follows it, or at the bound.
+  // A bound copied from used a cycle earlier can lie below used, and then allows nothing.
   assign lead_count  = run;
   assign lead_mask   = same & {same[2:0], 1'b1} & {same[1:0], 2'b11} & {same[0], 3'b111};
   assign group_size  = size;
-  assign group_ready = (size != 3'd0) & ((size == 3'd4) | (4'(size) < fill) | (used + 8'(size) == bound));
+  assign group_ready = ~allowed[8] & (size != 3'd0)
+                     & ((size == 3'd4) | (4'(size) < fill) | (used + 8'(size) == bound));
   assign group_key   = key_of(fifo[0].outer, fifo[0].inner, key_outer);
 
   always_comb begin
@@ -130,6 +139,10 @@ module list_follower (
     end
   end
 
-  assign idle = ~read_req & (in_flight == 2'd0);
+  // idle once every written entry is taken and no read is out, so a start loses nothing
+  assign idle = (taken == written) & (in_flight == 2'd0);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    start |-> idle);
 
 endmodule
