@@ -420,17 +420,23 @@ Crossings
 =====================================  ==========  ===========  =================================
 signal                                 from        to           scheme
 =====================================  ==========  ===========  =================================
-register request, address, write data  ``hclk``    ``clk``      request through two flops,
-                                                                payload held while it is high
-acknowledge, read data, response       ``clk``     ``hclk``     the same, in return
+register request, address, write data  ``hclk``    ``clk``      four-phase request through two
+                                                                flops, payload held while it is
+                                                                high
+acknowledge and core reset flag        ``clk``     ``hclk``     one two-bit code through two
+                                                                flops
+read data                              ``clk``     ``hclk``     held from before the acknowledge
+                                                                until the next request, through a
+                                                                core reset
 BIST start request from the TAP        ``tck``     ``clk``      request through two flops,
                                                                 acknowledge back through two
 BIST status to the TAP                 ``clk``     ``tck``      a second handshake that repeats
                                                                 without end and refreshes the
                                                                 TAP's copy, which Capture-DR
-                                                                loads
-core reset flag                        ``clk``     ``hclk``,    two flops in each domain that the
-                                                   ``tck``      core reset does not clear
+                                                                loads. The core reset leaves it
+                                                                running
+core reset flag                        ``clk``     ``tck``      two flops that the core reset
+                                                                does not clear
 ``test_mode``                          ``tck``     all          static in all modes
 =====================================  ==========  ===========  =================================
 
@@ -439,8 +445,46 @@ half a ``tck`` period, and a synchronizer in the ``tck`` domain could miss it en
 therefore set the flag with the core reset and hold it until the core, out of reset, has
 seen the TAP request low. The two flops that bring the flag into ``tck`` are cleared only
 by the TAP reset. While the TAP sees the flag, it withdraws its request. The fabric side
-uses the same scheme, and while it sees the flag the front end ends every access with
-ERROR.
+uses the same flag, held until the core has seen the AHB request low.
+
+On the fabric side the flag and the acknowledge decide each response together, so they
+cross as one code:
+
+====  ==========================================  ===================================
+code  core state                                  front end, with its request up
+====  ==========================================  ===================================
+00    idle                                        waits
+01    acknowledged, read data valid               takes the read data, drops the
+                                                  request and waits for 00
+11    core reset with the acknowledge still up    ERROR
+10    in reset, or after it until the request     ERROR
+      has been seen low
+====  ==========================================  ===================================
+
+After 01 the front end ends the access OKAY when the code returns to 00, which the core
+gives only once it has seen the request fall with no reset in between. A core reset that
+arrives while the acknowledge is up keeps the acknowledge for two more cycles, so the code
+goes from 01 through 11 to 10 and is never read as 00 on the way. The crossing constraints
+bound the skew between the two bits by one core period, below that spacing, and an assertion
+in the register block checks the hold in every simulation that resets the core under an
+acknowledge. The core reset
+does not clear the read data, and the core writes it only for a request that it has
+taken, so the data never changes while the front end may take it.
+
+For example, a read of ``REVISION`` whose acknowledge is up when the core reset arrives
+ends with ERROR after its wait states, and a write caught the same way ends with ERROR
+although the core performed it, because the reset has since cleared the register. A reset
+that reaches the core after it has seen the request fall finds the exchange closed. The
+access then ends OKAY with its data, and the reset clears a register that it wrote as it
+clears every other. The closing half of the handshake adds two synchronizer delays to each
+access, about four ``hclk`` cycles.
+
+The BIST status hand-over is left out of the core reset. Clearing its acknowledge under a
+raised request would put extra transitions into the loop, and the TAP could then copy the
+word as the reset cleared it. The TAP acts on its synchronized acknowledge only once its
+request has held its level for the two ``tck`` edges that the synchronizer takes, so a
+stray transition (from a scan shift, for example) cannot make it take a copy on an
+acknowledge older than its request.
 
 Resets
 ~~~~~~

@@ -72,13 +72,13 @@ reason = "AHB address, data and direction are held from the request until its ac
 scheme = "qualified"
 from = ["u_regs.ahb_rdata"]
 to = ["u_ahb.ahb_hrdata"]
-reason = "read data is held from the core's acknowledge until the request falls, and the fabric takes it on the synchronized acknowledge"
+reason = "read data is written a core cycle before the acknowledge rises and not again until the core takes its next request, and the core reset leaves it alone. The fabric takes it on the synchronized acknowledge and ends the access OKAY only if the acknowledge and in-reset code, read as one value, then returns to idle, or ERROR if it shows the core reset first"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.tap_status"]
 to = ["u_tap.status_copy"]
-reason = "BIST status is held from the core's acknowledge until the request falls, and the TAP takes it on the synchronized acknowledge"
+reason = "the BIST status word is loaded as the core raises its acknowledge and held until the next request, and the core reset touches neither. The TAP takes its copy on the synchronized acknowledge once its request has held for the two edges that the synchronizer takes, and only then drops the request"
 
 [[crossing]]
 scheme = "reset"

@@ -15,8 +15,10 @@ foreach clock {clk hclk tck} {
 
 # Handshakes and reset state
 # Requests, acknowledges and the core's reset state reach the other domain through two-flop
-# synchronizers. One period of the faster clock keeps the skew between the bits of a handshake
-# below what the receiver's second stage allows.
+# synchronizers. The front end reads the AHB acknowledge and the core's in-reset flag as one
+# two-bit code, and on a core reset the flag rises two core cycles before the acknowledge falls.
+# One period of the faster clock keeps the skew between the two bits below that spacing, so the
+# code is never read as idle on its way from acknowledged to in reset.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {hclk tck}] -to $first_stage(clk)
 set_false_path -hold -from [get_clocks {hclk tck}] -to $first_stage(clk)
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk tck}] -to $first_stage(hclk)
@@ -25,9 +27,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks {clk hclk}] -
 set_false_path -hold -from [get_clocks {clk hclk}] -to $first_stage(tck)
 
 # Qualified data
-# Address, direction and write data from the AHB front end, read data back to it and the BIST
-# status copy for the TAP are held stable from before a request until after its acknowledge, which
-# takes at least two cycles of the receiving clock. One period of the receiving clock bounds them.
+# Address, direction and write data from the AHB front end are held from before a request rises
+# until after it falls. Read data is written a core cycle before the acknowledge rises and not
+# again until the core takes its next request, and the core reset leaves it alone. The BIST status
+# word for the TAP is loaded as its acknowledge rises and held until the next request, and the core
+# reset touches neither. Each receiver takes the data at least two of its own cycles after the
+# synchronizer caught the acknowledge, so one period of the receiving clock bounds them.
 set ahb_held [get_cells {u_ahb.core_addr* u_ahb.core_write* u_ahb.core_wdata*}]
 set_max_delay $core_period -ignore_clock_latency -from $ahb_held -to [get_clocks clk]
 set_false_path -hold -from $ahb_held -to [get_clocks clk]

@@ -1,7 +1,8 @@
-// AHB-Lite slave on the fabric clock. Every word access becomes one request to the core
-// register block, with address, direction and write data held in registers for as long as the
-// request is up, and the data phase waits until the core acknowledges. Accesses of other sizes,
-// and any access while the core is in reset, end with the two-cycle ERROR response.
+// AHB-Lite slave on the fabric clock. Every word access becomes one four-phase request to the
+// core register block, with address, direction and write data held in registers for as long as
+// the request is up. The data phase takes the read data on the acknowledge, drops the request and
+// ends OKAY only once the acknowledge has fallen again with no core reset seen. Accesses of other
+// sizes, and any access that meets the core in reset, end with the two-cycle ERROR response.
 module ahb_slave (
   input  logic          hclk,
   input  logic          hresetn,
@@ -28,9 +29,10 @@ module ahb_slave (
   input  logic          core_in_reset
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     READY,
     WAIT,
+    RELEASE,
     ERROR_FIRST,
     ERROR_SECOND
   } state_t;
@@ -50,7 +52,10 @@ module ahb_slave (
   logic          phase_write;
 
   // Synchronizers
-  // These are never reset, so that a fabric reset cannot make them show a false value.
+  // These are never reset, so that a fabric reset cannot make them show a false value. The
+  // in-reset flag and the acknowledge are read as one code: 00 idle, 01 acknowledged, 11 reset
+  // with the acknowledge up, 10 in reset. On a core reset the flag rises two core cycles before
+  // the acknowledge falls, so the code never reads 00 between 01 and 10.
   sync_2ff #(
     .WIDTH (2)
   ) u_sync (
@@ -122,10 +127,18 @@ module ahb_slave (
       end else if (raise) begin
         core_req <= 1'b1;
       end else if (core_req && ack_sync) begin
+        state      <= RELEASE;
+        core_req   <= 1'b0;
+        ahb_hrdata <= core_rdata;
+      end
+    end else if (state == RELEASE) begin
+      // A core reset between the acknowledge and its fall has undone the access
+      if (core_reset_sync) begin
+        state     <= ERROR_FIRST;
+        ahb_hresp <= 1'b1;
+      end else if (!ack_sync) begin
         state         <= READY;
-        core_req      <= 1'b0;
         ahb_hreadyout <= 1'b1;
-        ahb_hrdata    <= core_rdata;
       end
     end else begin
       state         <= ERROR_SECOND;

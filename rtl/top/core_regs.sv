@@ -2,7 +2,8 @@
 // pipeline's configuration, reads its counters and status, and sends tile configuration writes
 // as two tile bus cycles. It also answers the TAP's BIST start and status requests. After a core
 // reset it acts on a request only once it has seen that request low, and it tells each
-// requester so through a flag that stays up until then.
+// requester so through a flag that stays up until then. Read data and the TAP's status word are
+// held across a core reset, so the other domain never samples them as they change.
 module core_regs (
   input  logic          clk,
   input  logic          rst_n,
@@ -102,6 +103,7 @@ module core_regs (
   localparam logic [5:0]  TILE_SELECT = 6'd63;
 
   logic          ahb_req_sync;
+  logic          ahb_in_reset_before;
   logic          tap_bist_req_sync;
   logic          tap_status_req_sync;
 
@@ -156,6 +158,10 @@ module core_regs (
     end
   end
 
+  always_ff @(posedge clk) begin
+    ahb_in_reset_before <= ahb_in_reset;
+  end
+
   // AHB request: capture, decode, perform, acknowledge
   assign capture = ahb_req_sync & !ahb_in_reset & !ahb_ack & !decode & !perform & !tile_second;
 
@@ -181,14 +187,26 @@ module core_regs (
       decode      <= 1'b0;
       perform     <= 1'b0;
       tile_second <= 1'b0;
-      ahb_ack     <= 1'b0;
     end else begin
       decode      <= capture;
       perform     <= decode;
       tile_second <= perform & tile_write;
-      ahb_ack     <= write_done | (ahb_ack & ahb_req_sync);
     end
   end
+
+  // Acknowledge
+  // A core reset keeps an acknowledge up for two cycles after it raises the in-reset flag. The
+  // front end then reads 01, 11 and 10 in turn, never 00, and ends the access with ERROR.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahb_ack <= ahb_ack & !ahb_in_reset_before;
+    end else begin
+      ahb_ack <= write_done | (ahb_ack & ahb_req_sync);
+    end
+  end
+
+  assert property (@(posedge clk) $rose(ahb_in_reset) && $past(ahb_ack) |-> ahb_ack);
+  assert property (@(posedge clk) $rose(ahb_in_reset) && $past(ahb_ack) |=> ahb_ack);
 
   // Writable registers
   always_ff @(posedge clk) begin
@@ -321,10 +339,9 @@ module core_regs (
               | ({32{select[BIST_STATUS]}} & bist_status);
   end
 
+  // The core reset leaves the read data alone, because the front end may be taking it
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ahb_rdata <= '0;
-    end else if (perform && !write) begin
+    if (perform && !write) begin
       ahb_rdata <= read_word;
     end
   end
@@ -341,15 +358,13 @@ module core_regs (
   end
 
   // TAP status snapshot, held from one request to the next
+  // The core reset does not touch this handshake. Clearing the acknowledge under a raised request
+  // would add transitions to the loop that the TAP keeps going, and the TAP could then take a copy
+  // on an acknowledge older than its request, or as the word is cleared.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tap_status_ack <= 1'b0;
-      tap_status     <= '0;
-    end else begin
-      tap_status_ack <= tap_status_req_sync;
-      if (tap_status_req_sync && !tap_status_ack) begin
-        tap_status <= bist_status;
-      end
+    tap_status_ack <= tap_status_req_sync;
+    if (tap_status_req_sync && !tap_status_ack) begin
+      tap_status <= bist_status;
     end
   end
 

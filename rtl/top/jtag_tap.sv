@@ -56,6 +56,8 @@ module jtag_tap (
   logic          bist_pending_next;
   logic          bist_set;
   logic [31:0]   status_copy;
+  logic [1:0]    status_req_before;
+  logic          status_settled;
 
   logic          bist_ack_sync;
   logic          status_ack_sync;
@@ -169,13 +171,23 @@ module jtag_tap (
   end
 
   // BIST status copy
+  // The synchronized acknowledge shows the core's answer from two edges back. It is acted on only
+  // once the request has held its level for those two edges, so that a stray transition of the
+  // acknowledge, from a scan shift for example, cannot leave the loop taking copies on an
+  // acknowledge older than its request.
+  assign status_settled = (status_req_before == {2{status_req}});
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      status_req  <= 1'b0;
-      status_copy <= '0;
+      status_req        <= 1'b0;
+      status_req_before <= '0;
+      status_copy       <= '0;
     end else begin
-      status_req <= !status_ack_sync;
-      if (status_req && status_ack_sync) begin
+      status_req_before <= {status_req_before[0], status_req};
+      if (status_settled) begin
+        status_req <= !status_ack_sync;
+      end
+      if (status_settled && status_req && status_ack_sync) begin
         status_copy <= status_word;
       end
     end
