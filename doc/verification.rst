@@ -95,6 +95,26 @@ tilecfg         ``TILE_CFG`` to one tile and to all tiles, with    Each tile's f
                 through: all tiles alike, each register changed    one gives that tile's changed candidates and
                 alone, and one tile's 23 registers changed at a    seven the unchanged ones.
                 time.
+in_flight       A read of ``REVISION``, a read of ``ID`` and a     An access still waiting four ``hclk`` cycles after
+                write, each with ``rst_n`` falling at 80 points    the fall ends with ERROR, and one that ends OKAY
+                312 ps apart, 0 to 25 ns after its address         before then returns its register. The written
+                phase, and low for ten ``clk`` cycles.             register holds its reset value after the reset.
+                Then TAP captures of the BIST status word with a   A capture reads the word as it was at most ten
+                core reset from 80 ns before the scan to 250 ns    ``tck`` cycles before. A write that ends OKAY in
+                after it.                                          those four cycles cannot be told at the ports
+                                                                   from one performed before the reset.
+status_pending  One crossing of one track with a blank bitmap,     Every read shows a bank bit or bit 5, and every
+                all streams from one cycle, with ``STATUS`` reads  start is refused. The crossing gives one fit and
+                or BIST starts back to back from the first word    its candidate.
+                until the candidate has left, in four passes that
+                delay the accesses by a few cycles each.
+bank_budget     The full crossing of ``tests/cases/budget`` (128   At 300 a seed is fitted. At 650, and with the idle
+                hits a layer, 90 seeds of 4x4, 128 sweep steps),   cycles, all 1,440 fits are made with ``QUAD_DROP``
+                one word a cycle on every layer from one cycle     0 and the candidates equal the model's. No hit
+                with the bitmap alongside, after a core reset      word waits for ``ready``.
+                each time: ``DEADLINE`` 300, then 650, then the
+                reset value with an idle cycle before every
+                eighth word of each layer (15 a layer).
 ==============  =================================================  ===================================================
 
 Assertions

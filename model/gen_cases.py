@@ -489,7 +489,63 @@ def tile_cfg():
     return case
 
 
-BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg]
+def budget():
+    """One full crossing for the bank budget: the workload's ten groups of 90 seeds of 4x4,
+    filled to 128 hits a layer so that every key holds as many hits on each layer as on the
+    others, and the sweep takes exactly 128 steps."""
+    case = Case("budget", 14)
+    rng = case.rng
+    lead = 1
+    leads = (lead, 0, lead, 2 * lead)
+    case.write(model.SWEEP_LEAD, lead)
+    case.write(model.SLOPE_TOL, 448)
+
+    layers = [[], [], [], []]
+
+    def pad(k, key):
+        layers[k].append((512 * (key + leads[k]) + rng.randrange(512), NOISE_Z[k] + rng.randrange(-8000, 8000)))
+
+    centres = [12 * g + 5 + rng.randrange(4) for g in range(10)]
+    good = set(rng.sample(range(10), rng.randint(3, 5)))
+    for g, centre in enumerate(centres):
+        base = 512 * centre + 60
+        slope = rng.uniform(0, 0.4)
+        z = rng.randrange(-20000, 20000)
+        tanl = rng.uniform(-8, 8)
+        first = 140 if g in good else 215
+        offsets = ([first, 235, 255, 295], [0, 70, 140], [0, 70, 140], [first, 235, 255, 295])
+        for k in range(4):
+            r = PIXEL_RADII[k] - PIXEL_RADII[0]
+            for offset in offsets[k]:
+                jitter = 0 if offset == 140 else rng.randrange(-60, 60)
+                layers[k].append((base + offset + round(slope * r), z + round(tanl * r) + jitter))
+
+        # The group's hits sit at keys centre - 2 (layer 3), centre - 1 (layers 0 and 2) and
+        # centre (layer 1). Hits far off in z fill each of the three keys to 4, 4 and 3 hits
+        # on every layer. No builder window then holds more than eight hits from the group's
+        # first hit to its last trigger, so the group keeps all of its doublets.
+        fill = ((4, 0, 3), (4, 4, 0), (4, 1, 3), (0, 4, 3))
+        for k in range(4):
+            for key, count in zip((centre - 2, centre - 1, centre), fill[k]):
+                for _ in range(count):
+                    pad(k, key)
+
+    used = {centre + d for centre in centres for d in (-2, -1, 0)}
+    free = [key for key in range(0, 126) if key not in used]
+    for key in sorted(rng.sample(free, 18)):
+        for k in range(4):
+            pad(k, key)
+    case.add(to_words(layers, rng), random_bitmap(rng, 3))
+
+    for result in case.run():
+        assert all(len(table) == 128 for table in result.tables) and len(result.steps) == 128
+        assert len(result.lists["12"]) == 90 and len(result.fits) == 1440
+        assert all(len(n) == 4 for n in result.inner_neighbors + result.outer_neighbors)
+        assert result.list_drop == 0 and result.group_drop == 0
+    return case
+
+
+BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg, budget]
 
 
 # Case files, each headed by HEADER:

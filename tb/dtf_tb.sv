@@ -2145,36 +2145,544 @@ module dtf_tb;
     dropped_resets();
   endtask
 
+  // Returns the bench and every reset to their power-on state, so that each run named in +test
+  // starts as it would alone
+  task automatic restart_bench();
+    @(negedge clk);
+    armed = 1'b0;
+    bench_streams = 1'b0;
+    bench_hit_valid = '0;
+    bench_hit_data = '0;
+    bench_hit_last = '0;
+    bench_strip_valid = 1'b0;
+    bench_strip_data = '0;
+    bench_strip_last = 1'b0;
+    bench_cand_ready = 1'b1;
+    bench_candidates.delete();
+    ready_fall_cycle = -1;
+    ready_rise_cycle = -1;
+    power_on();
+  endtask
+
+  // Run: in_flight
+  //
+  // An access meets a core reset that falls 0 to 25 ns after its address phase and stays low
+  // for ten clk cycles. The reset reaches the bus side through a synchronizer, so an access
+  // that ends less than four hclk cycles after the fall may have been answered before it and
+  // end OKAY, a read with its register. An access still waiting then must end with ERROR.
+  localparam int FLIGHT_POINTS = 80;
+  localparam int FLIGHT_STEP_PS = 312;
+  localparam realtime FLIGHT_GRACE_NS = 10.0;
+
+  realtime hclk_rise = 0.0;
+  always @(posedge hclk) hclk_rise = $realtime;
+
+  task automatic access_meets_reset(input logic [11:0] address, input logic write, input logic [31:0] value,
+                                    input int fall_ps, output int outcome, output logic [31:0] data,
+                                    output realtime after_fall);
+    realtime fall;
+    realtime ended;
+    @(negedge hclk);
+    fork
+      begin
+        u_ahb.transfer(address, write, SIZE_WORD, value, 1'b1, data, outcome);
+        ended = hclk_rise;
+      end
+      begin
+        @(posedge hclk);
+        #(fall_ps / 1000.0);
+        rst_n = 1'b0;
+        fall = $realtime;
+        #(10.0 * clk_period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    after_fall = ended - fall;
+  endtask
+
+  task automatic access_sweep(input logic [11:0] address, input logic write, input logic [31:0] expected,
+                              input string name);
+    logic [31:0] data;
+    int outcome;
+    int fall_ps;
+    realtime after;
+    bit ok;
+    int before_fall;
+    int okay_after;
+    int errors;
+    int wrong;
+    before_fall = 0;
+    okay_after = 0;
+    errors = 0;
+    wrong = 0;
+    for (int point = 0; point < FLIGHT_POINTS; point++) begin
+      fall_ps = point * FLIGHT_STEP_PS;
+      access_meets_reset(address, write, expected + 32'(write ? point : 0), fall_ps, outcome, data, after);
+      if (outcome == AHB_OKAY && after < 0.0) begin
+        before_fall++;
+        ok = write || data === expected;
+      end else if (outcome == AHB_OKAY) begin
+        okay_after++;
+        ok = (write || data === expected) && after < FLIGHT_GRACE_NS;
+      end else begin
+        errors++;
+        ok = outcome == AHB_ERROR && after >= 0.0;
+      end
+      wrong += int'(!ok);
+      if (!ok || verbose) begin
+        check(ok, $sformatf("%s, rst_n falling %0d ps after the address phase: %s with 0x%08h, %0.3f ns %s",
+                            name, fall_ps, outcome_name(outcome), data, after, "after the fall"));
+      end
+      wait_core_answers(100, "core reset in flight");
+      if (write) begin
+        reg_read(address, data);
+        if (data !== reset_value(address)) begin
+          check(1'b0, $sformatf("%s, rst_n falling %0d ps after the address phase: 0x%08h after the reset", name,
+                                fall_ps, data));
+        end
+      end
+    end
+    check(wrong == 0, $sformatf("%s, rst_n falling 0 to %0d ps after the address phase: %0d %s, %0d OKAY and %0d %s",
+                                name, fall_ps, before_fall, "ended before the fall", okay_after, errors,
+                                $sformatf("ERROR after it, %0d wrong", wrong)));
+  endtask
+
+  // A TAP capture of BIST_STATUS reads a status word at most ten tck cycles old. A refused
+  // start sets the word to 0x8, and a core reset returns it to 0. From Run-Test/Idle the
+  // capture comes at the third rising edge of tck of the scan.
+  localparam int TAP_POINTS = 16;
+  localparam realtime TAP_AGE_NS = 200.0;
+  localparam logic [31:0] BIST_REFUSED = 32'h0000_0008;
+
+  task automatic tap_status_capture(output logic [31:0] status, output realtime captured_at);
+    logic [63:0] data_out;
+    fork
+      u_jtag.shift_dr(32, 64'h0, data_out);
+      begin
+        @(negedge tck);
+        repeat (3) @(posedge tck);
+        captured_at = $realtime;
+      end
+    join
+    status = data_out[31:0];
+  endtask
+
+  task automatic tap_status_across_reset();
+    logic [3:0] captured;
+    logic [31:0] status;
+    realtime captured_at;
+    realtime fall;
+    realtime lead;
+    realtime age;
+    bit ok;
+    u_jtag.shift_ir(IR_BIST_STATUS, captured);
+    for (int point = 0; point < TAP_POINTS; point++) begin
+      bench_streams = 1'b1;
+      reg_write(REG_CTRL, 32'h1);
+      send_layer(2, 1, 1'b0);
+      reg_write(REG_BIST_CTRL, 32'h1);
+      reg_expect(REG_BIST_STATUS, BIST_REFUSED, "start refused while partly loaded");
+      #(TAP_AGE_NS);
+      tap_status_capture(status, captured_at);
+      check(status === BIST_REFUSED, $sformatf("TAP BIST_STATUS after a refused start: 0x%08h", status));
+
+      // Reset from 80 ns before the scan starts to 250 ns after
+      lead = 80.0 - 22.0 * point;
+      fork
+        begin
+          if (lead < 0.0) begin
+            #(-lead);
+          end
+          tap_status_capture(status, captured_at);
+        end
+        begin
+          if (lead > 0.0) begin
+            #(lead);
+          end
+          @(negedge clk);
+          rst_n = 1'b0;
+          fall = $realtime;
+          repeat (10) @(negedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      age = captured_at - fall;
+      if (age < 0.0) begin
+        ok = status === BIST_REFUSED;
+      end else if (age <= TAP_AGE_NS) begin
+        ok = status === BIST_REFUSED || status === 32'h0;
+      end else begin
+        ok = status === 32'h0;
+      end
+      check(ok, $sformatf("TAP capture %0.3f ns after rst_n fell reads 0x%08h", age, status));
+      wait_core_answers(100, "core reset under a TAP capture");
+      reg_expect(REG_BIST_STATUS, 32'h0, "BIST_STATUS after the core reset");
+    end
+  endtask
+
+  task automatic run_in_flight();
+    access_sweep(REG_REVISION, 1'b0, REVISION_ID, "read of REVISION");
+    access_sweep(REG_ID, 1'b0, BLOCK_ID, "read of ID");
+    access_sweep(REG_PHI_WIN01, 1'b1, 32'h0000_0120, "write of PHI_WIN01");
+    tap_status_across_reset();
+  endtask
+
+  // Run: status_pending
+  //
+  // One hit a layer gives one seed of one quadruplet, and with a blank bitmap its fit leaves as
+  // a candidate. From the first word until the candidate has left, the crossing is loaded, in
+  // flight or pending, so STATUS bits 1 to 5 must never all read 0 and a BIST start must be
+  // refused. Each pass starts its accesses a few cycles later than the one before.
+  localparam int PENDING_PASSES = 4;
+  localparam int PENDING_LIMIT = 4000;
+
+  longint first_word_cycle = -1;
+  longint candidate_cycle = -1;
+  bit track_watched = 1'b0;
+
+  task automatic send_track_word(input int layer);
+    send_hit_word(layer, hit_word(0), 1'b1);
+    end_hit_words(layer);
+  endtask
+
+  task automatic send_track_crossing();
+    fork
+      send_track_word(0);
+      send_track_word(1);
+      send_track_word(2);
+      send_track_word(3);
+      begin
+        for (int w = 0; w < 32; w++) begin
+          send_strip_word(32'h0, w == 31);
+        end
+        end_strip_words();
+      end
+    join
+  endtask
+
+  // First word taken and candidate out, in core cycles
+  task automatic watch_track_crossing();
+    int waits;
+    first_word_cycle = -1;
+    candidate_cycle = -1;
+    track_watched = 1'b0;
+    waits = 0;
+    while (candidate_cycle < 0 && waits < PENDING_LIMIT) begin
+      @(posedge clk);
+      waits++;
+      if (first_word_cycle < 0 && ((hit_valid & hit_ready) != 4'h0 || (strip_valid && strip_ready))) begin
+        first_word_cycle = cycle;
+      end
+      if (cand_valid && cand_ready) begin
+        candidate_cycle = cycle;
+      end
+    end
+    track_watched = 1'b1;
+    check(first_word_cycle >= 0 && candidate_cycle > first_word_cycle,
+          $sformatf("track crossing: candidate out %0d cycles after the first word",
+                    candidate_cycle - first_word_cycle));
+  endtask
+
+  task automatic start_track_crossing();
+    core_reset_pulse();
+    bench_streams = 1'b1;
+    bench_candidates.delete();
+    reg_write(REG_CTRL, 32'h1);
+  endtask
+
+  task automatic end_track_crossing(input string when);
+    drain(2000);
+    reg_expect(REG_FITS, 32'd1, {when, ": fits"});
+    check(bench_candidates.size() == 1, $sformatf("%s: %0d candidates", when, bench_candidates.size()));
+  endtask
+
+  task automatic status_until_candidate(input int delay);
+    logic [31:0] status;
+    logic [31:0] idle_status;
+    longint started;
+    longint idle_from;
+    longint idle_to;
+    int judged;
+    int idle;
+    judged = 0;
+    idle = 0;
+    start_track_crossing();
+    fork
+      send_track_crossing();
+      watch_track_crossing();
+      begin
+        repeat (delay) @(posedge clk);
+        while (!track_watched) begin
+          started = cycle;
+          reg_read(REG_STATUS, status);
+          if (first_word_cycle >= 0 && started >= first_word_cycle && candidate_cycle < 0) begin
+            judged++;
+            if ((status & STATUS_BUSY_BITS) == 0) begin
+              if (idle == 0) begin
+                idle_from = started - first_word_cycle;
+                idle_to = cycle - first_word_cycle;
+                idle_status = status;
+              end
+              idle++;
+            end
+          end
+        end
+      end
+    join
+    if (idle > 0) begin
+      check(1'b0, $sformatf("STATUS read from cycle %0d to %0d after the first word reads 0x%08h, candidate at %0d",
+                            idle_from, idle_to, idle_status, candidate_cycle - first_word_cycle));
+    end
+    check(idle == 0 && judged > 0,
+          $sformatf("reads delayed %0d cycles: %0d of %0d STATUS reads before the candidate %s", delay, idle, judged,
+                    "show no busy or pending bit"));
+    end_track_crossing($sformatf("STATUS reads delayed %0d cycles", delay));
+  endtask
+
+  // A start is judged before its write ends, so every write that ended before the candidate
+  // left was judged while the crossing was pending. The read after it shows the outcome.
+  task automatic bist_until_candidate(input int delay);
+    logic [31:0] status;
+    longint started;
+    longint written;
+    int judged;
+    bit accepted;
+    judged = 0;
+    accepted = 1'b0;
+    start_track_crossing();
+    fork
+      send_track_crossing();
+      watch_track_crossing();
+      begin
+        wait (first_word_cycle >= 0 || track_watched);
+        repeat (delay) @(posedge clk);
+        while (!track_watched && !accepted) begin
+          started = cycle;
+          reg_write(REG_BIST_CTRL, 32'h1);
+          written = cycle;
+          reg_read(REG_BIST_STATUS, status);
+          if (candidate_cycle < 0 || written < candidate_cycle) begin
+            judged++;
+            if (status[3:2] !== 2'b10) begin
+              accepted = 1'b1;
+              check(1'b0, $sformatf("BIST start from cycle %0d to %0d after the first word, candidate pending: %s",
+                                    started - first_word_cycle, written - first_word_cycle,
+                                    bist_fields(status)));
+            end
+          end
+        end
+      end
+    join
+    check(!accepted && judged > 0,
+          $sformatf("starts delayed %0d cycles: %0d BIST starts before the candidate left, %0d accepted", delay,
+                    judged, int'(accepted)));
+    end_track_crossing($sformatf("BIST starts delayed %0d cycles", delay));
+  endtask
+
+  task automatic run_status_pending();
+    for (int pass = 0; pass < PENDING_PASSES; pass++) begin
+      status_until_candidate(4 * pass);
+    end
+    for (int pass = 0; pass < PENDING_PASSES; pass++) begin
+      bist_until_candidate(7 * pass);
+    end
+  endtask
+
+  // Run: bank_budget
+  //
+  // The full crossing of tests/cases/budget, every layer one word a cycle from one cycle with
+  // the bitmap alongside, after a core reset each time. The DEADLINE values and the idle
+  // cycles are those of Engine specification, Bank budget.
+  localparam int BUDGET_FITS = 1440;
+  localparam int BUDGET_IDLE_EVERY = 8;
+
+  logic [31:0] budget_strip [$];
+  logic [127:0] budget_expected [$];
+
+  task automatic read_budget_case();
+    int file;
+    string line;
+    int layer;
+    int gap;
+    int last;
+    logic [63:0] word;
+    logic [127:0] candidate;
+    new_crossing();
+    budget_strip.delete();
+    budget_expected.delete();
+    file = $fopen("tests/cases/budget/stim.txt", "r");
+    check(file != 0, "tests/cases/budget/stim.txt opened");
+    while (file != 0 && $fgets(line, file) > 0) begin
+      if (line.getc(0) == "H" && $sscanf(line, "H %d %d %d %h", layer, gap, last, word) == 4) begin
+        add_hit(layer, word);
+      end else if (line.getc(0) == "S" && $sscanf(line, "S %d %d %h", gap, last, word) == 3) begin
+        budget_strip.push_back(word[31:0]);
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+    file = $fopen("tests/cases/budget/expect.txt", "r");
+    check(file != 0, "tests/cases/budget/expect.txt opened");
+    while (file != 0 && $fgets(line, file) > 0) begin
+      if (line.getc(0) == "C" && $sscanf(line, "C %h", candidate) == 1) begin
+        budget_expected.push_back(candidate);
+      end
+    end
+    if (file != 0) begin
+      $fclose(file);
+    end
+    check(crossing_length[0] == 128 && crossing_length[1] == 128 && crossing_length[2] == 128 &&
+              crossing_length[3] == 128 && budget_strip.size() == 32,
+          $sformatf("budget crossing: %0d %0d %0d %0d hit words, %0d strip words", crossing_length[0],
+                    crossing_length[1], crossing_length[2], crossing_length[3], budget_strip.size()));
+  endtask
+
+  // One word a cycle, last with the last one, and an idle cycle before every idle_every-th word
+  task automatic send_budget_layer(input int layer, input int idle_every, output int stalls);
+    int waits;
+    stalls = 0;
+    for (int i = 0; i < crossing_length[layer]; i++) begin
+      if (idle_every > 0 && i > 0 && i % idle_every == 0) begin
+        end_hit_words(layer);
+      end
+      @(negedge clk);
+      bench_hit_valid[layer] = 1'b1;
+      bench_hit_data[64*layer +: 64] = crossing_word[1024 * layer + i];
+      bench_hit_last[layer] = i == crossing_length[layer] - 1;
+      waits = 0;
+      do begin
+        @(posedge clk);
+        waits++;
+      end while (!hit_ready[layer] && waits < 20000);
+      stalls += waits - 1;
+    end
+    end_hit_words(layer);
+  endtask
+
+  task automatic budget_run(input int deadline, input int idle_every, input string when,
+                            output logic [31:0] fits, output logic [31:0] quad_drop);
+    int stalls [4];
+    logic [127:0] got [$];
+    logic [127:0] want [$];
+    bit same;
+    core_reset_pulse();
+    bench_streams = 1'b1;
+    bench_candidates.delete();
+    configure("budget");
+    if (deadline >= 0) begin
+      reg_write(REG_DEADLINE, 32'(deadline));
+    end
+    fork
+      send_budget_layer(0, idle_every, stalls[0]);
+      send_budget_layer(1, idle_every, stalls[1]);
+      send_budget_layer(2, idle_every, stalls[2]);
+      send_budget_layer(3, idle_every, stalls[3]);
+      begin
+        foreach (budget_strip[w]) begin
+          send_strip_word(budget_strip[w], w == budget_strip.size() - 1);
+        end
+        end_strip_words();
+      end
+    join
+    check(stalls[0] + stalls[1] + stalls[2] + stalls[3] == 0,
+          $sformatf("%s: hit words taken as offered (%0d %0d %0d %0d stalled cycles)", when, stalls[0], stalls[1],
+                    stalls[2], stalls[3]));
+    drain(5000);
+    reg_read(REG_FITS, fits);
+    reg_read(REG_QUAD_DROP, quad_drop);
+    check(fits + quad_drop == BUDGET_FITS,
+          $sformatf("%s: %0d fits and %0d quadruplets cut of %0d", when, fits, quad_drop, BUDGET_FITS));
+
+    // With every seed fitted, the candidates are the model's
+    if (fits == BUDGET_FITS) begin
+      foreach (bench_candidates[i]) begin
+        got.push_back({15'h0, bench_candidates[i][112:0]});
+      end
+      foreach (budget_expected[i]) begin
+        want.push_back({15'h0, budget_expected[i][112:0]});
+      end
+      got.sort();
+      want.sort();
+      same = got.size() == want.size();
+      foreach (got[i]) begin
+        same = same && got[i] == want[i];
+      end
+      check(same, $sformatf("%s: %0d candidates, the model's %0d", when, got.size(), want.size()));
+    end
+  endtask
+
+  task automatic run_bank_budget();
+    logic [31:0] fits;
+    logic [31:0] quad_drop;
+    read_budget_case();
+
+    // First seeds inside a short deadline
+    budget_run(300, 0, "DEADLINE 300", fits, quad_drop);
+    check(fits >= 32'd16, $sformatf("DEADLINE 300: %0d fits, at least one seed of 16 expected", fits));
+
+    // Every seed inside 650
+    budget_run(650, 0, "DEADLINE 650", fits, quad_drop);
+    check(fits == BUDGET_FITS && quad_drop == 0,
+          $sformatf("DEADLINE 650: %0d fits, QUAD_DROP %0d", fits, quad_drop));
+
+    // Idle cycles inside the reset deadline
+    budget_run(-1, BUDGET_IDLE_EVERY, "reset DEADLINE, 15 idle cycles a layer", fits, quad_drop);
+    check(fits == BUDGET_FITS && quad_drop == 0,
+          $sformatf("reset DEADLINE, 15 idle cycles a layer: %0d fits, QUAD_DROP %0d", fits, quad_drop));
+  endtask
+
   // Watchdog
   function automatic realtime watchdog_ns(input string name);
     case (name)
       "bist_ahb", "bist_tap", "tap_regs": return 100.0e3;
       "resets": return 200.0e3;
       "dropped": return 400.0e3;
+      "in_flight": return 100.0e3;
+      "status_pending": return 50.0e3;
+      "bank_budget": return 50.0e3;
       default: return 150.0e3;
     endcase
   endfunction
 
-  initial begin
+  // One simulation may play several runs in turn, named in +test and separated by commas
+  typedef string name_list_t [$];
+
+  function automatic name_list_t run_names(input string list);
+    name_list_t names;
     string name;
-    if (!$value$plusargs("test=%s", name)) begin
-      name = "";
+    name = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(list[i])};
+      end
     end
-    #(watchdog_ns(name));
+    names.push_back(name);
+    return names;
+  endfunction
+
+  initial begin
+    string list;
+    name_list_t names;
+    realtime limit;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "";
+    end
+    names = run_names(list);
+    limit = 0.0;
+    foreach (names[i]) begin
+      limit += watchdog_ns(names[i]);
+    end
+    #(limit);
     $display("BENCH FAIL: watchdog at %0.3f ns in %s", $realtime, test_name);
     $finish;
   end
 
   // Run selection
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "";
-    end
-    if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = "";
-    end
-    power_on();
-    $display("[%0.3f ns] run %s, case %s, clk period %0.3f ns", $realtime, test_name, case_name, clk_period_ns);
+  task automatic run_test();
     case (test_name)
       "workload": begin
         check(case_name != "", "+case given");
@@ -2197,8 +2705,34 @@ module dtf_tb;
       "bist_tap": run_bist_tap();
       "tap_regs": run_tap_regs();
       "dropped": run_dropped();
+      "in_flight": run_in_flight();
+      "status_pending": run_status_pending();
+      "bank_budget": run_bank_budget();
       default: check(1'b0, $sformatf("unknown run '%s'", test_name));
     endcase
+  endtask
+
+  initial begin
+    string list;
+    name_list_t names;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "";
+    end
+    names = run_names(list);
+    foreach (names[i]) begin
+      if (i == 0) begin
+        power_on();
+      end else begin
+        restart_bench();
+      end
+      test_name = names[i];
+      $display("[%0.3f ns] run %s, case %s, clk period %0.3f ns", $realtime, test_name, case_name, clk_period_ns);
+      run_test();
+    end
+    test_name = list;
     finish_run();
   end
 
