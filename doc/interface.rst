@@ -9,10 +9,10 @@ model can be written from it alone. Arithmetic is on two's-complement integers,
 ``>>>`` is an arithmetic shift right (rounding towards minus infinity), and
 ``clamp(x, lo, hi)`` limits ``x`` to the closed range.
 
-The document describes revision 1.1. Revision 1.0 differs in three places only: the drop
-flag in bit 6 of ``STATUS``, the ``REVISION`` register and the IDCODE version. The rows of
-those say what 1.0 reads. Firmware tells the two apart by ``REVISION``, which reads zero on 1.0,
-before it relies on the drop flag.
+The document describes revision 1.2. Revision 1.0 differs from it in the drop flag in bit 6
+of ``STATUS``, the ``REVISION`` register and the IDCODE version, and the rows of those say what
+1.0 reads. Revisions 1.0 and 1.1 also miss six rules of this document, which the project's
+README lists. Firmware tells the revisions apart by ``REVISION``.
 
 Ports of the engine
 -------------------
@@ -371,8 +371,9 @@ offset   name             type    reset          content
 0x03C    ``ISO_MAX``      RW      256            [15:0]
 0x040    ``DEADLINE``     RW      704            [9:0] dispatch deadline in cycles
 0x044    ``TILE_TARGET``  RW      8              [3] all tiles, [2:0] tile number
-0x048    ``REVISION``     RO      0x0000_0101    [15:8] major, [7:0] minor revision.
-                                                 1.0 reads zero here (unmapped)
+0x048    ``REVISION``     RO      0x0000_0102    [15:8] major, [7:0] minor revision.
+                                                 1.1 reads 0x0000_0101, 1.0 reads zero
+                                                 here (unmapped)
 0x050    ``HIT_DROP0``    RC      0              hits beyond 128 on layer 0 (0x054 to
                                                  0x05C for layers 1 to 3)
 0x060    ``STRIP_DROP``   RC      0              strip words beyond 32
@@ -390,11 +391,23 @@ offset   name             type    reset          content
 
 Every access waits (``ahb_hreadyout`` low) while it crosses into the core clock domain
 and back. An access that a core reset catches in flight ends with ERROR after its wait
-states. Write ``PHI_WIN01`` to ``DEADLINE`` (0x010 to 0x040) only while ``STATUS`` bits
+states. The reset catches an access when it reaches the core before the core has seen the
+access's request fall after acknowledging it. A reset that comes later leaves the response
+OKAY, with the right data for a read, and clears a register that the access wrote as it
+clears every other. Write ``PHI_WIN01`` to ``DEADLINE`` (0x010 to 0x040) only while ``STATUS`` bits
 1 to 5 read 0. Each stage takes a new value at once, so a crossing in flight can see the
 old value in one stage and the new one in another. A write to ``TILE_TARGET`` or
 ``TILE_CFG`` while tiles are fitting takes effect between fits; which fit sees it first
 is not defined.
+
+``STATUS[5]`` is set while fits of a crossing are in the tiles or in the check, from the end
+of its dispatch until its candidates have left, and while a candidate is buffered or offered.
+It is set no later than the cycle in which the crossing's bank bit falls, so every read of
+``STATUS`` from the cycle after a crossing's first word is taken until its last candidate has
+left shows bit 5 or a bank bit. With no other crossing pending, bit 5 reads 0 from the third
+cycle after the last candidate's transfer, or, for a crossing that sends no candidate,
+3 + 12k cycles after ``FITS`` first counts its last result, where k is the number of
+candidates it buffered.
 
 Drop flag
 ~~~~~~~~~

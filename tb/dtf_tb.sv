@@ -1664,7 +1664,7 @@ module dtf_tb;
 
   // Run: dropped
   localparam logic [11:0] REG_REVISION = 12'h048;
-  localparam logic [31:0] REVISION_ID = 32'h0000_0101;
+  localparam logic [31:0] REVISION_ID = 32'h0000_0102;
   localparam logic [31:0] STATUS_DROPPED = 32'h0000_0040;
   localparam int DROP_COUNTERS = 9;
 

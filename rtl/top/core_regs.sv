@@ -99,7 +99,7 @@ module core_regs (
   localparam int OFFSETS     = 'h22;
 
   localparam logic [31:0] BLOCK_ID    = 32'h4454_4631;
-  localparam logic [31:0] REVISION_ID = 32'h0000_0101;
+  localparam logic [31:0] REVISION_ID = 32'h0000_0102;
   localparam logic [5:0]  TILE_SELECT = 6'd63;
 
   logic          ahb_req_sync;
