@@ -1,9 +1,10 @@
 # Revision 1.1: a metal-only ECO on the routed top of release 1.0
-# Included by the project Makefile. The committed RTL, bench and model are those of 1.0; the
-# patches in eco/ turn a copy of them into 1.1, in build/eco1/src.
+# The project Makefile included this file up to commit 1b7aeb0, where the committed RTL, bench and
+# model are those of 1.0 and the patches in eco/ turn a copy of them into 1.1, in build/eco1/src.
+# It runs at that commit. The sources now hold 1.1's change, and revision 1.2 is a new layout.
 
 ECO1 := build/eco1
-ECO1_PATCHES := eco/gate.patch
+ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO1_SOURCES := design.json $(shell find rtl tb model tests -type f 2>/dev/null | sort)
 
 .PHONY: eco1-src
