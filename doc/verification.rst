@@ -41,8 +41,10 @@ watchdog. Each run ends with a single pass or fail line. The design's SRAMs run 
 the project's own models. A run injects a stuck-at bit into one of them with a plusarg
 that names the memory, address and bit, so the bench never reaches inside the design.
 
-The bench has eleven runs. Together they must stay under 40 seconds, because the
-netlist and mutant checks repeat them many times.
+The bench has twelve simulations, which sign-off takes at most. Two of them play several of the
+runs below in turn, each after a reset of the bench and of every clock domain: ``tap_regs`` with
+``bist_ahb``, and the six runs from ``chained_passes`` to ``bank_budget``. Together they must stay
+under 40 seconds, because the netlist and mutant checks repeat them many times.
 
 ==============  =================================================  ===================================================
 run             stimulus                                           checks
@@ -95,6 +97,31 @@ tilecfg         ``TILE_CFG`` to one tile and to all tiles, with    Each tile's f
                 through: all tiles alike, each register changed    one gives that tile's changed candidates and
                 alone, and one tile's 23 registers changed at a    seven the unchanged ones.
                 time.
+chained_passes  Two crossings on every stream from one cycle, one  The first pair goes in one word a cycle from one
+                word a cycle, the second right behind the first:   cycle. Both crossings end with no candidate, and
+                1, 9 and 10                                        ``STATUS`` bits 1 to 5 read 0 within 4,000 cycles.
+                doublets on lists 01, 12 and 23 and no seed, then  The streams take all six crossings within 12,000
+                a layer-1 hit alone. The pair repeats once the     cycles more, and the candidates and counters match
+                engine is idle, with two crossings of one track    the model.
+                right behind it.
+last_seed       Five copies of a crossing of 33 seeds and 185      Every crossing gives both candidates of its last
+                quadruplets, every hit stream                      seed, ``FITS`` counts 185 a crossing and
+                one word a cycle from one cycle. The bitmap        ``QUAD_DROP`` stays 0.
+                vetoes all fits but the two of the last seed, and
+                starts with the hits, 20, 40 or 60 cycles later,
+                or 500 cycles later.
+short_bitmaps   Bitmaps of fewer than 32 words                     A fit next to the set bin has its strip layer in
+                whose last word has bit 31 set, with tile          the mask, also when that bin is the last one sent,
+                registers that predict every strip layer at        and with ``STRIP_MAX`` 0 it is vetoed. Fits two
+                ``phi0 >> 8``: 23 words ending on bin 223 of       bins away, on the next layer or next to a bin of an
+                strip layer 2 with a fit at bin 224, that bitmap   earlier crossing have no hit. Candidates and
+                sent whole, bitmaps ending inside each strip       counters match the model.
+                layer with fits one bin before, one after and two
+                after the set bin, and bitmaps ending with strip
+                layers 0 and 2 with fits at bins 254 and 0. Each
+                crossing also has a fit next to the set bin of
+                the last short bitmap in its buffer. All with
+                ``STRIP_MAX`` 7, then again with 0.
 in_flight       A read of ``REVISION``, a read of ``ID`` and a     An access still waiting four ``hclk`` cycles after
                 write, each with ``rst_n`` falling at 80 points    the fall ends with ERROR, and one that ends OKAY
                 312 ps apart, 0 to 25 ns after its address         before then returns its register. The written
@@ -116,6 +143,11 @@ bank_budget     The full crossing of ``tests/cases/budget`` (128   At 300 a seed
                 reset value with an idle cycle before every
                 eighth word of each layer (15 a layer).
 ==============  =================================================  ===================================================
+
+The last six runs play in one simulation (``+test=`` with their names separated by commas). Their
+waits are bounded, so a crossing that never ends fails with the
+``STATUS`` it left rather than at the watchdog. A crossing right behind the one before needs
+nothing new in the case files, since its start offset is 0 and its words have no gap.
 
 Assertions
 ----------

@@ -545,7 +545,184 @@ def budget():
     return case
 
 
-BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg, budget]
+def stated_layer(text):
+    """Hit words from "phi/z" pairs in stream order, or a lone marker for an empty layer."""
+    pairs = [tuple(int(value) for value in item.split("/")) for item in text.split()]
+    return [model.make_hit(phi, z) for phi, z in pairs] or [model.make_hit(0, 0, marker=1)]
+
+
+def z_window(low, high):
+    return ((high & 0xFFFF) << 16) | (low & 0xFFFF)
+
+
+CHAINED_REPEAT = 6000
+
+
+def chained_passes():
+    """A crossing of 1, 9 and 10 doublets on lists 01, 12 and 23 and no seed, and right behind it
+    on every stream a crossing of one layer-1 hit, whose link pass then starts in the cycle after
+    the first one's ends. Once the engine is idle again the pair repeats, followed by two
+    crossings of one track each, every crossing right behind the one before."""
+    case = Case("chained_passes", 9)
+    for pair in (model.PHI_WIN01, model.PHI_WIN12, model.PHI_WIN23):
+        case.write(pair, 65535)
+    for pair in (model.Z_WIN01, model.Z_WIN12, model.Z_WIN23):
+        case.write(pair, z_window(-32768, 32767))
+    case.write(model.SWEEP_LEAD, 0)
+    case.write(model.SLOPE_TOL, 4095)
+    case.write(model.CHI2_MAX, 511)
+    case.write(model.STRIP_MAX, 7)
+    case.write(model.ISO_MAX, 65535)
+    case.write(model.DEADLINE, 1023)
+
+    crowded = [stated_layer("52582/112967"),
+               stated_layer("54216/12215 54578/127084 54692/103 54746/147"),
+               stated_layer("26293/30541 27002/4673 51098/25357 54961/18513 55034/18496 64130/32905"),
+               stated_layer("51122/31236 54656/36928 54708/36969")]
+    lone = [stated_layer(""), stated_layer("13/0"), stated_layer(""), stated_layer("")]
+    tracks = [[stated_layer(f"{phi + 100 * k}/{100 * k}") for k in range(4)] for phi in (20000, 41000)]
+
+    # The bench reads STATUS between the first pair and the repeat
+    for offset in (0, CHAINED_REPEAT):
+        case.add(crowded, [0xFFFFFFFF], offset=offset)
+        case.add(lone, [0], offset=offset)
+    for layers in tracks:
+        case.add(layers, [0], offset=CHAINED_REPEAT)
+
+    results = case.run()
+    for result in results[0:4:2]:
+        assert [len(result.lists[pair]) for pair in ("01", "12", "23")] == [1, 9, 10], result.number
+        assert result.seeds == [] and result.candidates == []
+    for result in results[1:4:2]:
+        assert all(len(entries) == 0 for entries in result.lists.values()) and result.candidates == []
+    assert all(len(result.fits) == 1 and len(result.candidates) == 1 for result in results[4:])
+    return case
+
+
+LAST_SEED_LAYERS = (
+    "16539/-11470 16584/-11190 24605/8796 24693/8897 24728/9038 24803/8815 31671/19695 34403/-10977 "
+    "35231/94569 35681/14978 41636/-7471 47044/-84050 57946/-14928 58620/-19774 59998/-71712 63430/119427",
+    "16703/-10884 16756/-10973 16827/-10852 25548/8732 25617/8945 25633/8834 25669/8973 25743/8754 "
+    "30637/20228 34749/15058 35024/-11623 35526/-86732 35945/101384 40858/-8000 48811/-88681 56194/-57878 "
+    "57790/-14759 59832/-57877 62059/-19584 63455/120629",
+    "17173/-10358 17226/-10482 17276/-10200 24858/14034 24894/13967 26558/8878 26572/8772 26611/8913 "
+    "26685/8690 29603/20759 33820/15142 35645/-12267 40480/8538 50655/-80541 51342/-108970 51655/-51905 "
+    "52975/-45944 57403/-20615 57631/-14587 57815/-67238 59538/-54849",
+    "17574/-9987 25921/13278 25954/13518 27432/8603 27625/8627 28566/21290 32888/15222 36268/-12911 "
+    "39642/12055 49937/32285 55721/121655 57473/-14417 57782/87984 60279/130802",
+)
+LAST_SEED_STRIP_DELAYS = (0, 20, 40, 60, 500)
+LAST_SEED_SPACING = 2000
+
+
+def last_seed():
+    """A crossing of 33 seeds whose last middle doublet is written while the dispatch already
+    reads list 12. The bitmap vetoes every fit but the two of the last seed. Every hit stream
+    sends one word a cycle from one cycle, and the bitmap starts with them or up to 60 cycles
+    later, so that the dispatch meets the link pass at several points. Its last copy is 500
+    cycles late, which puts the dispatch after the link pass."""
+    case = Case("last_seed", 10)
+    case.write(model.PHI_WIN01, 2771)
+    case.write(model.PHI_WIN12, 1430)
+    case.write(model.PHI_WIN23, 1784)
+    case.write(model.Z_WIN01, z_window(-32768, 32767))
+    case.write(model.Z_WIN12, z_window(-1882, 2685))
+    case.write(model.Z_WIN23, z_window(-801, 1035))
+    case.write(model.SWEEP_LEAD, 13)
+    case.write(model.SLOPE_TOL, 4095)
+    case.write(model.CHI2_MAX, 511)
+    case.write(model.KAPPA_MAX, 8191)
+    case.write(model.STRIP_MAX, 0)
+    case.write(model.ISO_MAX, 65535)
+    case.write(model.DEADLINE, 1023)
+
+    layers = [stated_layer(text) for text in LAST_SEED_LAYERS]
+    strip = strip_words([range(199)] * 4)
+    for n, delay in enumerate(LAST_SEED_STRIP_DELAYS):
+        case.add(layers, strip, offset=LAST_SEED_SPACING * n,
+                 strip_gap=lambda w, delay=delay: delay if w == 0 else 0)
+
+    for result in case.run():
+        assert len(result.seeds) == 33 and len(result.fits) == 185 and len(result.candidates) == 2
+        middle = result.lists["12"][32]
+        assert result.seeds[-1] == 32 and (middle.inner, middle.outer) == (16, 18)
+        assert sorted(fit.hits for fit in result.precandidates) == [(12, 16, 18, 11), (13, 16, 18, 11)]
+    return case
+
+
+# Tile registers that make every predicted bin phi0 >> 8: phi0 the mean phi, kappa a quarter of
+# phi_3 - phi_0, no kink and all four R_s zero
+FLAT_TILE = [4096] * 4 + [-4096, 0, 0, 4096] + [4096] * 4 + [-1024, 0, 0, 1024] + [0] * 3 + [0] * 4
+
+
+def bin_track(strip_bin, z_offset):
+    """One hit a layer whose fit with FLAT_TILE gives phi0 = 256 * strip_bin + 19 and kappa 0."""
+    phi = 256 * strip_bin + 18
+    return [(phi, z_offset), (phi + 4, z_offset), (phi + 2, z_offset + 1000), (phi, z_offset + 1000)]
+
+
+def short_bitmaps(name, strip_max):
+    """Bitmaps that end before word 31, with bit 31 of the last word set and fits predicting the
+    bins around it: first 23 words ending on bin 223 of strip layer 2 for a fit at bin 224, and
+    the same bitmap sent whole. Then for each strip layer, bitmaps that end inside the layer, with
+    fits at the bins before, just after and two after the set bit, and bitmaps that end with
+    the layer, with fits at its last bin and at bin 0."""
+    case = Case(name, 11)
+    for pair in (model.PHI_WIN01, model.PHI_WIN12, model.PHI_WIN23):
+        case.write(pair, 4096)
+    case.write(model.Z_WIN01, z_window(-100, 100))
+    case.write(model.Z_WIN12, z_window(-2000, 2000))
+    case.write(model.Z_WIN23, z_window(-100, 100))
+    case.write(model.SWEEP_LEAD, 0)
+    case.write(model.SLOPE_TOL, 4095)
+    case.write(model.CHI2_MAX, 511)
+    case.write(model.KAPPA_MAX, 8191)
+    case.write(model.STRIP_MAX, strip_max)
+    case.write(model.ISO_MAX, 65535)
+    case.write(model.DEADLINE, 1023)
+    case.write(model.TILE_TARGET, 8)
+    for register, value in enumerate(FLAT_TILE):
+        case.write(model.TILE_CFG + 4 * register, value & model.MASK16)
+
+    stated = [stated_layer(text) for text in ("57362/0", "57366/0", "57364/1000", "57362/1000")]
+    case.add(stated, [0] * 22 + [1 << 31])
+    case.add(stated, [0] * 22 + [1 << 31] + [0] * 9)
+
+    # Each also has a fit at the bin after the set one of the last short bitmap in its buffer,
+    # which must find that buffer cleared
+    plans = []
+    stale = [224, 224]
+    for layer, words in ((0, 1), (0, 5), (0, 8), (1, 3), (1, 7), (2, 2), (2, 8), (3, 4), (3, 6)):
+        last = 8 * layer + words - 1
+        top = 32 * words - 1
+        bins = [top - 1, top + 1, top + 2] if words < 8 else [top - 1, 0]
+        parity = len(case.crossings) % 2
+        if all(abs(stale[parity] - b) > 1 for b in bins + [top]):
+            bins.append(stale[parity])
+        if words < 8:
+            stale[parity] = top + 1
+        layers = merge(*[[[hit] for hit in bin_track(b, 20000 * (n - 1))] for n, b in enumerate(bins)])
+        case.add(to_words(layers, case.rng), [0] * last + [1 << 31])
+        plans.append((layer, top, bins))
+
+    results = case.run()
+    for result in results[:2]:
+        fit = result.fits[0]
+        assert (fit.phi0, fit.kappa, fit.z0, fit.tanl, fit.chi2) == (57363, 0, 500, 62, 0)
+        assert fit.bins == (224,) * 4 and fit.mask == 4
+        assert len(result.candidates) == (1 if strip_max else 0)
+    for result, (layer, top, bins) in zip(results[2:], plans):
+        masks = {fit.bins[0]: fit.mask for fit in result.fits}
+        assert sorted(masks) == sorted(bins), (masks, bins)
+        for b in bins:
+            assert masks[b] == (1 << layer if abs(b - top) <= 1 else 0), (layer, b, masks)
+        assert len(result.candidates) == sum(1 for b in bins if strip_max or masks[b] == 0)
+    return case
+
+
+BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg, budget,
+            chained_passes, last_seed, lambda: short_bitmaps("short_bitmaps", 7),
+            lambda: short_bitmaps("short_bitmaps_veto", 0)]
 
 
 # Case files, each headed by HEADER:

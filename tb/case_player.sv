@@ -70,6 +70,8 @@ module case_player (
   int          checked;
   logic [3:0]  hit_offered;
   logic        strip_offered;
+  bit          named;
+  int          carried_errors;
 
   // Valid falls as soon as the core reset asserts, so no word can transfer into it
   assign hit_valid = hit_offered & {4{rst_n}};
@@ -358,6 +360,39 @@ module case_player (
     end
   endfunction
 
+  // Another case after the one played, named by the bench. The next start loads it in place of
+  // +case. Mismatches found so far stay in errors, and only new ones at loading stop the case.
+  function automatic void play_next(string name);
+    word_data.delete();
+    word_gap.delete();
+    word_last.delete();
+    word_crossing.delete();
+    for (int s = 0; s < STREAMS; s++) word_count[s] = 0;
+    crossing_begin.delete();
+    crossing_offset.delete();
+    expect_min.delete();
+    expect_max.delete();
+    expect_first.delete();
+    expect_count.delete();
+    expect_pool.delete();
+    pool_used.delete();
+    ready_value.delete();
+    ready_cycles.delete();
+    crossing_count = 0;
+    pending.delete();
+    received.delete();
+    crossings_sent = 0;
+    steady_stall_cycles = 0;
+    checked = 0;
+    cand_held = 1'b0;
+    in_reset = 1'b0;
+    running = 1'b0;
+    done = 1'b0;
+    case_name = name;
+    named = 1'b1;
+    carried_errors = errors;
+  endfunction
+
   function automatic bit next_ready();
     while (ready_segment < ready_value.size() && ready_left == 0) begin
       ready_segment++;
@@ -384,6 +419,8 @@ module case_player (
     in_reset = 1'b0;
     cand_held = 1'b0;
     checked = 0;
+    named = 1'b0;
+    carried_errors = 0;
     for (int s = 0; s < STREAMS; s++) word_count[s] = 0;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if (!$value$plusargs("drain_limit=%d", drain_limit)) drain_limit = 20000;
@@ -391,7 +428,7 @@ module case_player (
 
   always @(posedge clk) begin
     if (start && !running) begin
-      if (!$value$plusargs("case=%s", case_name)) begin
+      if (!named && !$value$plusargs("case=%s", case_name)) begin
         $error("case_player: start without +case=NAME");
         errors++;
         done <= 1'b1;
@@ -405,7 +442,7 @@ module case_player (
         restart_streams(0);
         streams_empty = 1'b0;
         idle_cycles = 0;
-        running = errors == 0;
+        running = errors == carried_errors;
         if (!running) done <= 1'b1;
         $display("case_player: case %s, %0d crossings", case_name, crossing_count);
       end

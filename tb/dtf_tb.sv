@@ -2632,6 +2632,177 @@ module dtf_tb;
           $sformatf("reset DEADLINE, 15 idle cycles a layer: %0d fits, QUAD_DROP %0d", fits, quad_drop));
   endtask
 
+  // Runs of later cases: chained_passes, last_seed and short_bitmaps
+  //
+  // Each plays its cases from an idle engine, after a core reset when the player has played
+  // before. Every wait is bounded, so a crossing that never ends fails with the STATUS it left.
+  int case_errors_from = 0;
+
+  task automatic begin_case(input string name);
+    bench_streams = 1'b0;
+    if (u_player.running) begin
+      core_reset_pulse();
+    end
+    configure(name);
+    case_errors_from = player_errors;
+    u_player.play_next(name);
+    start_player();
+  endtask
+
+  task automatic wait_case_within(input string name, input int limit, output bit played);
+    logic [31:0] status;
+    int waits;
+    waits = 0;
+    while (player_done !== 1'b1 && waits < limit) begin
+      @(posedge clk);
+      waits++;
+    end
+    played = player_done === 1'b1;
+    if (played) begin
+      check(1'b1, $sformatf("case %s played in %0d cycles, %0d crossings sent", name, waits,
+                            player_crossings_sent));
+    end else begin
+      reg_read(REG_STATUS, status);
+      check(1'b0, $sformatf("case %s not played in %0d cycles: %0d of %0d crossings sent, STATUS 0x%08h",
+                            name, limit, player_crossings_sent, u_player.crossing_count, status));
+    end
+  endtask
+
+  // STATUS bits 1 to 5 must read 0 in two reads in a row, with no candidate offered
+  task automatic wait_idle_within(input int limit, input string what, output bit idle);
+    logic [31:0] status;
+    longint from;
+    int quiet;
+    from = cycle;
+    quiet = 0;
+    while (quiet < 2 && cycle - from < limit) begin
+      reg_read(REG_STATUS, status);
+      quiet = ((status & STATUS_BUSY_BITS) == 0 && !cand_valid) ? quiet + 1 : 0;
+    end
+    idle = quiet == 2;
+    if (idle) begin
+      check(1'b1, $sformatf("%s: STATUS 0x%08h, bits 1 to 5 clear after %0d cycles", what, status,
+                            cycle - from));
+    end else begin
+      check(1'b0, $sformatf("%s: STATUS 0x%08h, bits 1 to 5 still set after %0d cycles", what, status,
+                            cycle - from));
+    end
+  endtask
+
+  function automatic string counter_name(input logic [11:0] offset);
+    case (offset)
+      12'h050, 12'h054, 12'h058, 12'h05C: return $sformatf("HIT_DROP%0d", (offset - 12'h050) / 4);
+      12'h060: return "STRIP_DROP";
+      12'h064: return "GROUP_DROP";
+      12'h068: return "LIST_DROP";
+      12'h06C: return "QUAD_DROP";
+      12'h070: return "CAND_DROP";
+      12'h074: return "FITS";
+      default: return $sformatf("0x%03h", offset);
+    endcase
+  endfunction
+
+  task automatic close_case(input string name);
+    logic [31:0] value;
+    bit ok;
+    check(player_errors == case_errors_from,
+          $sformatf("case %s: player reports %0d mismatches", name, player_errors - case_errors_from));
+    read_pairs({"tests/cases/", name, "/counters.txt"}, ok);
+    for (int i = 0; i < pair_offset.size(); i++) begin
+      reg_read(pair_offset[i], value);
+      check(value === pair_value[i], $sformatf("case %s: %s reads %0d, expected %0d", name,
+                                               counter_name(pair_offset[i]), value, pair_value[i]));
+    end
+    reg_expect(REG_CROSSINGS, 32'(player_crossings_sent), {name, ": next crossing number"});
+  endtask
+
+  // First cycle and count of the transfers on each stream, hit layers 0 to 3 and strip
+  bit transfer_watch = 1'b0;
+  longint first_transfer [5];
+  longint last_transfer [5];
+  int transfers [5];
+
+  always @(posedge clk) begin
+    logic [4:0] taken;
+    taken = {strip_valid && strip_ready, hit_valid & hit_ready};
+    if (transfer_watch) begin
+      for (int s = 0; s < 5; s++) begin
+        if (taken[s]) begin
+          if (transfers[s] == 0) begin
+            first_transfer[s] = cycle;
+          end
+          last_transfer[s] = cycle;
+          transfers[s]++;
+        end
+      end
+    end
+  end
+
+  // The first pair's words must go in one a cycle on every stream from one cycle, crossing 1
+  // right behind crossing 0, for its second pass to start in the cycle after the first ends.
+  task automatic run_chained_passes();
+    bit played;
+    bit idle;
+    bit steady;
+    int waits;
+    for (int s = 0; s < 5; s++) begin
+      transfers[s] = 0;
+    end
+    transfer_watch = 1'b1;
+    begin_case("chained_passes");
+    waits = 0;
+    while (fewest_crossings() < 2 && waits < 2000) begin
+      @(posedge clk);
+      waits++;
+    end
+    transfer_watch = 1'b0;
+    steady = fewest_crossings() >= 2;
+    for (int s = 0; s < 5; s++) begin
+      steady &= first_transfer[s] == first_transfer[0];
+      steady &= last_transfer[s] - first_transfer[s] + 1 == transfers[s];
+    end
+    check(steady, $sformatf("chained_passes: first pair taken one word a cycle from cycle %0d (%0d %0d %0d %0d %0d)",
+                            first_transfer[0], transfers[0], transfers[1], transfers[2], transfers[3],
+                            transfers[4]));
+    wait_idle_within(4000, "chained_passes: crossings 0 and 1 finished", idle);
+    wait_case_within("chained_passes", 12000, played);
+    if (!played) begin
+      return;
+    end
+    wait_idle_within(4000, "chained_passes: every crossing finished", idle);
+    close_case("chained_passes");
+  endtask
+
+  task automatic run_last_seed();
+    bit played;
+    bit idle;
+    begin_case("last_seed");
+    wait_case_within("last_seed", 30000, played);
+    if (!played) begin
+      return;
+    end
+    wait_idle_within(4000, "last_seed: every crossing finished", idle);
+    close_case("last_seed");
+  endtask
+
+  task automatic play_bitmap_case(input string name);
+    bit played;
+    bit idle;
+    begin_case(name);
+    wait_case_within(name, 30000, played);
+    if (played) begin
+      wait_idle_within(4000, {name, ": every crossing finished"}, idle);
+      close_case(name);
+    end
+  endtask
+
+  // The same crossings with STRIP_MAX 7 and 0, so that each strip-hit mask is seen in the
+  // candidate word and in the veto
+  task automatic run_short_bitmaps();
+    play_bitmap_case("short_bitmaps");
+    play_bitmap_case("short_bitmaps_veto");
+  endtask
+
   // Watchdog
   function automatic realtime watchdog_ns(input string name);
     case (name)
@@ -2708,6 +2879,9 @@ module dtf_tb;
       "in_flight": run_in_flight();
       "status_pending": run_status_pending();
       "bank_budget": run_bank_budget();
+      "chained_passes": run_chained_passes();
+      "last_seed": run_last_seed();
+      "short_bitmaps": run_short_bitmaps();
       default: check(1'b0, $sformatf("unknown run '%s'", test_name));
     endcase
   endtask
