@@ -94,9 +94,9 @@
       "+test=random +case=random",
       "+test=tilecfg +case=tile_cfg",
       "+test=resets +case=resets",
-      "+test=bist_ahb",
       "+test=bist_tap +sram_fault=u_doublet_list_12:200:63:0",
-      "+test=tap_regs",
+      "+test=tap_regs,bist_ahb",
+      "+test=chained_passes,last_seed,short_bitmaps,in_flight,status_pending,bank_budget",
       "+test=dropped"
     ]
   },
