@@ -190,8 +190,10 @@ proc stitch_top_chains {chain_count stitch_hop max_hop} {
 
   # Each group of fabric flops joins the walk at the core flop nearest to it, between two lockup
   # latches. The walk is turned to end at the largest group, which then ends the last chain.
+  # Groups are cut at the stitch hop, not at the longest allowed one, because a group that spans
+  # the west side's height would leave the walk far from where it joined.
   set inserts {}
-  foreach group [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [fabric_groups $fabric $max_hop]] {
+  foreach group [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [fabric_groups $fabric $stitch_hop]] {
     set best 0
     set gap Inf
     set index 0
