@@ -79,17 +79,30 @@ Sweep and build
    against them. Matches inside the programmed phi and z windows become doublets (inner
    and outer hit index, phi slope and z slope) in the list of that layer pair.
 
+   A step gives each builder up to four doublets, and the list takes one a cycle, so each
+   builder writes through a queue. The queues of lists 01 and 12 hold eight doublets and
+   that of list 23 holds ten. A builder holds the sweep while its queue could not take
+   four more. When its write is certain to be granted in the same cycle, the entry that
+   leaves then counts as free. That holds on lists 01 and 23 whenever the linker's
+   queue has room, and on list 12 while the middle queue has room and no seed fetch is
+   pending. A 4x4 hit group gives lists 01 and 23 bursts of 12 doublets in three steps.
+   On list 01 such a burst holds the sweep for two cycles, and list 23 absorbs it.
+
 Link
    The linker runs in the same pass, about 20 hits behind the builders. It takes each
    middle (layer-1/2) doublet from the builder's output through a short queue and does
-   not read list 12. It reads lists 01 and 23 once each, in order, into register
+   not read list 12. It follows lists 01 and 23 once each, in order, into register
    windows. For every middle doublet it finds the inner and outer doublets that share its
    hits and agree in phi slope within ``SLOPE_TOL``. The state update (a 12-bit slope
    compare and a 3-bit state advance) completes in one cycle. Up to four inner and four
    outer hit indices go into the two neighbor lists at the middle doublet's position.
 
    Each list is followed through an eight-entry queue that offers the group of one
-   trigger hit at a time. Inner groups that no pending middle doublet can need are
+   trigger hit at a time. The builders of lists 01 and 23 write only while that queue
+   has room, so the linker takes every entry from the write and never falls behind.
+   The doublets it cannot take yet wait in the builder's queue, which then holds the
+   sweep. The list reads remain for a queue that has fallen behind, but they are not
+   used in normal operation. Inner groups that no pending middle doublet can need are
    dropped, and outer groups fill the eight outer slots. A middle doublet whose list-12
    write waits behind the dispatcher's read counts as pending, since its inner group may
    already be in that queue, and this holds however long the wait lasts. The pass ends
@@ -139,7 +152,9 @@ The SRAMs are single-port, and where two units want one in the same cycle the or
 fixed:
 
 * On a hit table, the sweep goes before the dispatcher.
-* On lists 01 and 23, a builder's write goes before the linker's read.
+* On lists 01 and 23, a builder's write goes before the linker's read. The write is
+  made only while the linker's queue has room.
+* On list 12, the dispatcher's seed fetch goes before the builder's write.
 * On the neighbor lists, the linker's write goes before the dispatcher's read.
 
 The loser waits a cycle. None of this changes a result, only when it appears.
@@ -187,18 +202,19 @@ counted from that word:
 step                     cycles         reason
 =======================  =============  ==================================================
 load                     0 to 128       one word a cycle on each layer
-sweep and build          128 to 256     one step a cycle
-link                     148 to 404     20 behind the sweep, and lists 01 and 23 take
-                                        128 builder writes and 128 linker reads each
-                                        through one port, so the pass takes about
-                                        128 + 128 + 20 = 276 cycles
-dispatch                 276 to 636     up to 360, starting once the sweep has released
-                                        the hit tables and the first neighbor words exist
-bank free                636            84 cycles before the next load at 720
+sweep and build          128 to 279     128 steps, held for about 20 cycles in all
+                                        by the builder queues of lists 01 and 23
+link                     148 to 304     about 20 behind the sweep, taking lists 01 and
+                                        23 from the builders' writes
+dispatch                 279 to 654     up to 360, starting once the sweep has released
+                                        the hit tables and the first neighbor words exist.
+                                        The first seed starts at 286, the last at 642
+bank free                654            66 cycles before the next load at 720
 =======================  =============  ==================================================
 
-The dispatch overlaps the second half of the link. It cannot catch up with the linker,
-which finishes a middle doublet about every 2.2 cycles (128 in 276) while the dispatch
+The figures are those of the crossing of the bench run ``bank_budget`` in simulation of
+the RTL. The dispatch overlaps the end of the link. It cannot catch up with the linker,
+which finishes a middle doublet about every 1.2 cycles (128 in 156) while the dispatch
 takes one seed every four. ``DEADLINE`` resets to 704, which leaves 16 cycles before the
 next load for the 11 beats of a seed started just before it. While a dispatch waits for
 its bitmap or its candidate buffer the deadline stands still, and the bank can be held

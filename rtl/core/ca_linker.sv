@@ -22,6 +22,8 @@ module ca_linker (
   input  logic        middle_waiting,
   input  logic [7:0]  middle_waiting_length,
   output logic        middle_room,
+  output logic        inner_room,
+  output logic        outer_room,
 
   // list 01: builder writes and linker reads
   input  logic [7:0]  inner_written,
@@ -225,6 +227,7 @@ module ca_linker (
     .used         (inner_used),
     .lead_count   (inner_lead_count),
     .lead_mask    (inner_lead_mask),
+    .room         (inner_room),
     .idle         (inner_fifo_idle)
   );
 
@@ -253,6 +256,7 @@ module ca_linker (
     .used         (outer_used),
     .lead_count   (outer_lead_count),
     .lead_mask    (outer_lead_mask),
+    .room         (outer_room),
     .idle         (outer_fifo_idle)
   );
 

@@ -1,13 +1,14 @@
 // Pairs each trigger hit with the eight most recent hits of the adjacent layer. The
 // window takes the step's own hit before the compare, the first four matches from
 // oldest to newest form the group, and the group is written to the list half of the
-// crossing through an eight-entry queue. A queue without room for four holds the
+// crossing through a queue of DEPTH entries. A queue without room for four holds the
 // sweep and all three builders, which move in lockstep. The window, the compare and
 // group registers and each queue entry sit behind clock gates instead of hold
 // multiplexers.
 module doublet_builder #(
   parameter bit TRIGGER_INNER = 1'b1,
-  parameter bit LINKED        = 1'b0
+  parameter bit LINKED        = 1'b0,
+  parameter int DEPTH         = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,6 +37,7 @@ module doublet_builder #(
 
   // list write
   input  logic        out_room,
+  input  logic        write_certain,
   output logic        write_req,
   output logic [7:0]  write_addr,
   output logic [63:0] write_data,
@@ -96,11 +98,17 @@ module doublet_builder #(
   doublet_t [3:0]       group;
 
   // queue
-  doublet_t [7:0]       queue;
-  logic [2:0]           write_pointer;
-  logic [2:0]           read_pointer;
-  logic [3:0]           queue_count;
-  logic [7:0]           count;
+  localparam int POINTER_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int SUM_WIDTH     = POINTER_WIDTH + 1;
+  localparam bit WRAPS         = DEPTH == (1 << POINTER_WIDTH);
+
+  doublet_t [DEPTH-1:0]     queue;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] write_next;
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [COUNT_WIDTH-1:0]   queue_count;
+  logic [7:0]               count;
 
   function automatic logic [11:0] clamp12(input logic signed [18:0] value);
     if (value > 19'sd2047) begin
@@ -233,8 +241,10 @@ module doublet_builder #(
   assign kept        = (list_room < 8'(group_size)) ? list_room[2:0] : group_size;
   assign count_after = count + 8'(kept);
   // A group with any match waits while the queue could not take four, so the stall
-  // does not wait for the group size and the list room.
-  assign stall = group_valid & (|group_match) & (queue_count > 4'd4);
+  // does not wait for the group size and the list room. While the write is certain
+  // to be granted, the entry that leaves in the same cycle counts as free.
+  assign stall = group_valid & (|group_match)
+               & (queue_count > (write_certain ? COUNT_WIDTH'(DEPTH - 3) : COUNT_WIDTH'(DEPTH - 4)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -247,7 +257,7 @@ module doublet_builder #(
   end
 
   // queue, four in and one out
-  assign write_req  = (queue_count != 4'd0) & out_room;
+  assign write_req  = (queue_count != '0) & out_room;
   assign write_addr = {parity, written_count[6:0]};
   assign write_data = {26'd0, queue[read_pointer].z_slope, queue[read_pointer].phi_slope,
                        queue[read_pointer].outer, queue[read_pointer].inner};
@@ -265,30 +275,45 @@ module doublet_builder #(
       written_count <= '0;
     end else begin
       if (!hold) begin
-        write_pointer <= write_pointer + kept;
+        write_pointer <= write_next;
         count         <= count_after;
       end
       if (write_grant) begin
-        read_pointer  <= read_pointer + 3'd1;
+        read_pointer  <= (!WRAPS && read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + POINTER_WIDTH'(1);
         written_count <= written_count + 8'd1;
       end
-      queue_count <= queue_count + (hold ? 4'd0 : 4'(kept)) - 4'(write_grant);
+      queue_count <= queue_count + (hold ? '0 : COUNT_WIDTH'(kept)) - COUNT_WIDTH'(write_grant);
     end
+  end
+
+  always_comb begin
+    logic [SUM_WIDTH-1:0] sum;
+    sum = {1'b0, write_pointer} + SUM_WIDTH'(kept);
+    if (!WRAPS && sum >= SUM_WIDTH'(DEPTH)) begin
+      sum = sum - SUM_WIDTH'(DEPTH);
+    end
+    write_next = sum[POINTER_WIDTH-1:0];
   end
 
   // each queue entry takes the group member that lands on it
-  logic [7:0]      entry_write;
-  logic [7:0][1:0] entry_member;
-  logic [7:0]      entry_clock;
+  logic [DEPTH-1:0]                    entry_write;
+  logic [DEPTH-1:0][POINTER_WIDTH-1:0] entry_offset;
+  logic [DEPTH-1:0][1:0]               entry_member;
+  logic [DEPTH-1:0]                    entry_clock;
 
   always_comb begin
-    for (int e = 0; e < 8; e++) begin
-      entry_member[e] = 2'(3'(e) - write_pointer);
-      entry_write[e]  = !hold && (3'(e) - write_pointer < kept);
+    for (int e = 0; e < DEPTH; e++) begin
+      if (WRAPS || POINTER_WIDTH'(e) >= write_pointer) begin
+        entry_offset[e] = POINTER_WIDTH'(e) - write_pointer;
+      end else begin
+        entry_offset[e] = POINTER_WIDTH'(e + DEPTH) - write_pointer;
+      end
+      entry_member[e] = entry_offset[e][1:0];
+      entry_write[e]  = !hold && (entry_offset[e] < POINTER_WIDTH'(kept));
     end
   end
 
-  for (genvar e = 0; e < 8; e++) begin : g_entry
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_write[e]),
@@ -307,9 +332,9 @@ module doublet_builder #(
 
   // list positions of the other pairs, carried with each middle doublet
   if (LINKED) begin : g_attach
-    logic [7:0][15:0] attached;
+    logic [DEPTH-1:0][15:0] attached;
 
-    for (genvar e = 0; e < 8; e++) begin : g_attached
+    for (genvar e = 0; e < DEPTH; e++) begin : g_attached
       logic [15:0] stored;
 
       always_ff @(posedge entry_clock[e]) begin
@@ -327,6 +352,6 @@ module doublet_builder #(
     assign doublet_attach = '0;
   end
 
-  assign idle = ~compare_valid & ~group_valid & (queue_count == 4'd0);
+  assign idle = ~compare_valid & ~group_valid & (queue_count == '0);
 
 endmodule

@@ -190,10 +190,14 @@ module dtf_core (
   // doublet builders 01, 12, 23
   localparam int WINDOW_LAYER [3]  = '{0, 2, 3};
   localparam int TRIGGER_LAYER [3] = '{1, 1, 2};
+  // List 23 takes the first bursts of a 4x4 hit group and parks them while its follower is full
+  localparam int QUEUE_DEPTH [3]   = '{8, 8, 10};
 
   logic [2:0]       stall;
   logic [2:0][7:0]  count_after;
   logic [2:0]       room;
+  logic [2:0]       certain;
+  logic             fetch_pending;
   logic [2:0]       list_write;
   logic [2:0][7:0]  list_addr;
   logic [2:0][63:0] list_data;
@@ -208,6 +212,8 @@ module dtf_core (
   logic [2:0][2:0]  list_drop;
   logic [2:0]       builder_idle;
   logic             middle_room;
+  logic             inner_room;
+  logic             outer_room;
 
   logic [7:0]       unused_count_after;
   logic [51:0]      unused_doublet;
@@ -217,12 +223,17 @@ module dtf_core (
   assign unused_attach = {doublet_attach[0], doublet_attach[2]};
   assign unused_doublet = {doublet_inner[0], doublet_inner[2], doublet_outer[0], doublet_outer[2],
                            doublet_slope[0], doublet_slope[2]};
-  assign room = {1'b1, middle_room, 1'b1};
+  assign room = {outer_room, middle_room, inner_room};
+
+  // The builder's write comes first on lists 01 and 23. On list 12 it comes after the
+  // seed fetch, so it is certain only while no fetch is pending.
+  assign certain = {outer_room, middle_room & ~fetch_pending, inner_room};
 
   for (genvar b = 0; b < 3; b++) begin : g_builder
     doublet_builder #(
       .TRIGGER_INNER (b != 0),
-      .LINKED        (b == 1)
+      .LINKED        (b == 1),
+      .DEPTH         (QUEUE_DEPTH[b])
     ) u_doublet_builder (
       .clk            (clk),
       .rst_n          (rst_n),
@@ -245,6 +256,7 @@ module dtf_core (
       .count_after    (count_after[b]),
       .attach         ({count_after[0], count_after[2]}),
       .out_room       (room[b]),
+      .write_certain  (certain[b]),
       .write_req      (list_write[b]),
       .write_addr     (list_addr[b]),
       .write_data     (list_data[b]),
@@ -296,6 +308,8 @@ module dtf_core (
     .middle_waiting   (list_write[1]),
     .middle_waiting_length (doublet_attach[1][7:0]),
     .middle_room      (middle_room),
+    .inner_room       (inner_room),
+    .outer_room       (outer_room),
     .inner_written    (written_count[0]),
     .inner_write      (list_grant[0]),
     .inner_write_data (list_data[0][25:0]),
@@ -374,6 +388,7 @@ module dtf_core (
     .flag_position    (flag_position),
     .flag_quads       (flag_quads),
     .fetch_req        (fetch_req),
+    .fetch_pending    (fetch_pending),
     .fetch_addr       (fetch_addr),
     .fetch_grant      (fetch_grant),
     .fetch_valid      (fetch_valid),

@@ -33,6 +33,7 @@ module list_follower (
   // leading entries of one key, whatever the bound
   output logic [2:0]      lead_count,
   output logic [3:0]      lead_mask,
+  output logic            room,
   output logic            idle
 );
 
@@ -139,10 +140,17 @@ module list_follower (
     end
   end
 
+  // room for the builder's next write, which is then taken directly
+  assign room = fill < 4'(DEPTH);
+
   // idle once every written entry is taken and no read is out, so a start loses nothing
   assign idle = (taken == written) & (in_flight == 2'd0);
 
   assert property (@(posedge clk) disable iff (!rst_n)
     start |-> idle);
+
+  // a builder gated by room is never left behind
+  assert property (@(posedge clk) disable iff (!rst_n)
+    write |-> capture);
 
 endmodule

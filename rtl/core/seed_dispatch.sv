@@ -32,6 +32,7 @@ module seed_dispatch (
 
   // seed fetch from the neighbor lists and the 12 list
   output logic         fetch_req,
+  output logic         fetch_pending,
   output logic [7:0]   fetch_addr,
   input  logic         fetch_grant,
   input  logic         fetch_valid,
@@ -90,7 +91,6 @@ module seed_dispatch (
   logic [127:0]           turn_flags;
   logic                   any_flag;
   logic [6:0]             first_flag;
-  logic                   fetch_pending;
   logic                   fetch_parity;
   logic [6:0]             fetch_position;
   logic                   fetch_issue;
