@@ -169,9 +169,9 @@ ID     instance                     macro                  size (um)     mW     
 2, 3   ``u_hit_table_L1a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 90 r
 4, 5   ``u_hit_table_L2a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 90 r
 6, 7   ``u_hit_table_L3a``, ``b``   ``fakeram7_128x64``    16.72 x 21.6  1.5    load 128 w, sweep 128 r, dispatch 360 r
-8      ``u_doublet_list_01``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, linker 128 r
+8      ``u_doublet_list_01``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, linker 0 to 128 r
 9      ``u_doublet_list_12``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, dispatcher 128 r
-10     ``u_doublet_list_23``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, linker 128 r
+10     ``u_doublet_list_23``        ``fakeram_256x64``     16.72 x 42.0  2.0    builder 128 w, linker 0 to 128 r
 11     ``u_neighbor_list_in``       ``fakeram7_256x32``    8.36 x 42.0   1.2    linker 128 w, dispatcher 128 r
 12     ``u_neighbor_list_out``      ``fakeram7_256x32``    8.36 x 42.0   1.2    linker 128 w, dispatcher 128 r
 =====  ===========================  =====================  ============  =====  ========================================
@@ -180,7 +180,8 @@ The dispatch figures are for 90 seeds of 4x4. A hit-table bank serves one crossi
 720 cycles and sees at most 128 + 128 + 360 = 616 accesses in that time. A list SRAM
 serves both parities, one crossing every 360 cycles, and sees at most 256 accesses in
 360 cycles. The dispatcher reads list 12 once for each middle doublet, because it needs
-the two middle hit indices for the seed header.
+the two middle hit indices for the seed header. The linker reads lists 01 and 23 only for
+entries that it did not take from the builder's write, which in normal operation is none.
 
 Each SRAM sits in a wrapper (``sram_*``) with the BIST multiplexer and the chip-enable
 gating for scan shift. The kit's fakeram views are typical-only (0.7 V, 25 C), and any
@@ -483,9 +484,8 @@ arrives while the acknowledge is up keeps the acknowledge for two more cycles, s
 goes from 01 through 11 to 10 and is never read as 00 on the way. The crossing constraints
 bound the skew between the two bits by one core period, below that spacing, and an assertion
 in the register block checks the hold in every simulation that resets the core under an
-acknowledge. The core reset
-does not clear the read data, and the core writes it only for a request that it has
-taken, so the data never changes while the front end may take it.
+acknowledge. The core reset does not clear the read data, and the core writes it only for a
+request that it has taken, so the data never changes while the front end may take it.
 
 For example, a read of ``REVISION`` whose acknowledge is up when the core reset arrives
 ends with ERROR after its wait states, and a write caught the same way ends with ERROR
