@@ -173,6 +173,15 @@ BIST hold              no hit or strip ``ready`` is high from an accepted BIST s
 reset length           the synchronized core reset is low for at least eight cycles
 ports in reset         no stream ``ready`` and no ``cand_valid`` is high during a core
                        reset
+follower idle          a list follower is idle when a link pass starts: every entry
+                       written is taken and no list read is out
+inner group kept       no inner group is dropped while a middle doublet of its hit waits
+                       for its list-12 write
+follower bound         a follower's ``used`` never passes the length of the head's inner
+                       or outer group
+follower capture       every write of lists 01 and 23 is captured by its follower
+acknowledge hold       a core reset under an AHB acknowledge keeps the acknowledge for two
+                       more cycles, so the fabric never reads the code as idle
 =====================  ==================================================================
 
 The constraints place exceptions only on crossings between clocks and on the
