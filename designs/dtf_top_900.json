@@ -96,7 +96,7 @@
       "+test=resets +case=resets",
       "+test=bist_tap +sram_fault=u_doublet_list_12:200:63:0",
       "+test=tap_regs,bist_ahb",
-      "+test=chained_passes,last_seed,short_bitmaps,in_flight,status_pending,bank_budget",
+      "+test=chained_passes,last_seed,short_bitmaps,in_flight,status_pending,bank_budget,list_limit",
       "+test=dropped"
     ]
   },

@@ -43,7 +43,7 @@ that names the memory, address and bit, so the bench never reaches inside the de
 
 The bench has twelve simulations, which sign-off takes at most. Two of them play several of the
 runs below in turn, each after a reset of the bench and of every clock domain: ``tap_regs`` with
-``bist_ahb``, and the six runs from ``chained_passes`` to ``bank_budget``. Together they must stay
+``bist_ahb``, and the seven runs from ``chained_passes`` to ``list_limit``. Together they must stay
 under 40 seconds, because the netlist and mutant checks repeat them many times.
 
 ==============  =================================================  ===================================================
@@ -142,9 +142,16 @@ bank_budget     The full crossing of ``tests/cases/budget`` (128   At 300 a seed
                 each time: ``DEADLINE`` 300, then 650, then the
                 reset value with an idle cycle before every
                 eighth word of each layer (15 a layer).
+list_limit      Two copies of a crossing of 36 straight tracks,    ``LIST_DROP`` reads 32 after both crossings (16
+                each with a second layer-1 and layer-2 hit 30      each) and ``FITS`` 64. Each crossing gives one
+                past its own in phi and 1,000 up in z: 144         candidate, that of track 0, whose own doublet
+                doublets for the 128 places of list 12 and 36 on   takes the first place of the list half. The own
+                lists 01 and 23. The own doublet of track 32 is    doublet of track 32 is dropped and gives no
+                the first one dropped, and the bitmap vetoes       candidate. Candidates and counters match the
+                every bin but those of tracks 0 and 32.            model.
 ==============  =================================================  ===================================================
 
-The last six runs play in one simulation (``+test=`` with their names separated by commas). Their
+The last seven runs play in one simulation (``+test=`` with their names separated by commas). Their
 waits are bounded, so a crossing that never ends fails with the
 ``STATUS`` it left rather than at the watchdog. A crossing right behind the one before needs
 nothing new in the case files, since its start offset is 0 and its words have no gap.

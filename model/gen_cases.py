@@ -720,9 +720,68 @@ def short_bitmaps(name, strip_max):
     return case
 
 
+LIMIT_TRACKS = 36
+LIMIT_SPACING = 1792
+
+
+def list_limit():
+    """Straight tracks 1,792 apart in phi, each with a second layer-1 and layer-2 hit 30 past
+    its own and 1,000 up in z. Every track gives list 12 four doublets, its own first, and
+    lists 01 and 23 one each, so list 12 meets 144 doublets for its 128 places and the own
+    doublet of track 32 is the first one dropped. The bitmap vetoes every bin but those of
+    tracks 0 and 32. The crossing goes in twice, once for each list half."""
+    case = Case("list_limit", 15)
+    rng = case.rng
+    for pair in (model.PHI_WIN01, model.PHI_WIN12, model.PHI_WIN23):
+        case.write(pair, 200)
+    case.write(model.Z_WIN01, z_window(-400, 400))
+    case.write(model.Z_WIN12, z_window(-2000, 2000))
+    case.write(model.Z_WIN23, z_window(-400, 400))
+    case.write(model.SWEEP_LEAD, 1)
+    case.write(model.ISO_MAX, 65535)
+    case.write(model.DEADLINE, 1023)
+
+    layers = [[], [], [], []]
+    phis = []
+    for t in range(LIMIT_TRACKS):
+        phi = LIMIT_SPACING * t + 200 + rng.randrange(100)
+        hits = track_hits(phi, 0, rng.randrange(-20000, 20000), rng.uniform(-3, 3))
+        for k in range(4):
+            layers[k].append(hits[k])
+        for k in (1, 2):
+            layers[k].append((hits[k][0] + 30, hits[k][1] + 1000))
+        phis.append(phi)
+
+    # Bins of tracks 0 and 32 and their neighbors stay clear
+    clear = {b for t in (0, 32) for b in range((phis[t] >> 8) - 3, (phis[t] >> 8) + 4)}
+    strip = strip_words([[b for b in range(256) if b not in clear]] * 4)
+    words = to_words(layers, rng)
+    case.add(words, strip)
+    case.add(words, strip)
+
+    registers = model.Registers()
+    for offset, value in case.writes:
+        registers.write(offset, value)
+    for result in case.run():
+        assert [len(result.lists[pair]) for pair in ("01", "12", "23")] == [36, 128, 36], result.number
+        assert result.list_drop == 4 * LIMIT_TRACKS - 128 and result.group_drop == 0
+        assert result.seeds == [4 * t for t in range(32)] and len(result.fits) == 32
+        assert [fit.seed for fit in result.precandidates] == [0], result.number
+        assert len(result.candidates) == 1
+
+        # Kept, the own doublet of track 32 would give a second candidate
+        quad = [result.tables[0][32], result.tables[1][64], result.tables[2][64], result.tables[3][32]]
+        coefficients, radii = registers.tile_coefficients()
+        phi = tuple(model.hit_phi(word) for word in quad)
+        fit = model.fit_quadruplet(phi, tuple(model.hit_z(word) for word in quad), coefficients, radii)
+        assert fit[0] >> 8 == phis[32] >> 8 and fit[5] <= registers.values[model.CHI2_MAX]
+        assert model.strip_mask(result.bitmap, fit[6]) == 0
+    return case
+
+
 BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg, budget,
             chained_passes, last_seed, lambda: short_bitmaps("short_bitmaps", 7),
-            lambda: short_bitmaps("short_bitmaps_veto", 0)]
+            lambda: short_bitmaps("short_bitmaps_veto", 0), list_limit]
 
 
 # Case files, each headed by HEADER:

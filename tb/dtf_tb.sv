@@ -2632,7 +2632,7 @@ module dtf_tb;
           $sformatf("reset DEADLINE, 15 idle cycles a layer: %0d fits, QUAD_DROP %0d", fits, quad_drop));
   endtask
 
-  // Runs of later cases: chained_passes, last_seed and short_bitmaps
+  // Runs of later cases: chained_passes, last_seed, short_bitmaps and list_limit
   //
   // Each plays its cases from an idle engine, after a core reset when the player has played
   // before. Every wait is bounded, so a crossing that never ends fails with the STATUS it left.
@@ -2796,6 +2796,18 @@ module dtf_tb;
     end
   endtask
 
+  task automatic run_list_limit();
+    bit played;
+    bit idle;
+    begin_case("list_limit");
+    wait_case_within("list_limit", 30000, played);
+    if (!played) begin
+      return;
+    end
+    wait_idle_within(4000, "list_limit: every crossing finished", idle);
+    close_case("list_limit");
+  endtask
+
   // The same crossings with STRIP_MAX 7 and 0, so that each strip-hit mask is seen in the
   // candidate word and in the veto
   task automatic run_short_bitmaps();
@@ -2882,6 +2894,7 @@ module dtf_tb;
       "chained_passes": run_chained_passes();
       "last_seed": run_last_seed();
       "short_bitmaps": run_short_bitmaps();
+      "list_limit": run_list_limit();
       default: check(1'b0, $sformatf("unknown run '%s'", test_name));
     endcase
   endtask
