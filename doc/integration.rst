@@ -542,6 +542,32 @@ group still hold its free cells' inputs. An unused cell of a used group
 keeps its inputs on the group's tie nets, and a later ECO can take it as before. The tile's
 spares are all left.
 
+Revision 1.2
+------------
+
+Revision 1.2 has the function of 1.1 with six faults mended (run repair-1), and is a new layout of
+the top at 800 MHz. The tile is that of 1.0, and the top's outline, pin order and places, macro
+places and bumps are those of 1.0, so 1.2 drops into the same slot. For the chip, these differ
+from 1.1 (Engine interface):
+
+* ``REVISION`` reads 0x0000_0102. IDCODE reads 0x20471001, as in 1.1.
+* An AHB access that a core reset catches ends with ERROR, never OKAY with cleared data. Each
+  access takes about four ``hclk`` cycles more than in 1.1, for the closing half of its
+  handshake.
+* ``STATUS[5]`` stays set from the end of a crossing's dispatch until its release, so the wait
+  for ``STATUS`` bits 1 to 5 before a BIST start (Memory BIST above) now holds as written, and
+  ``STATUS`` reads 0x25 rather than 0x5 while a dispatch has fits out.
+* A full crossing's dispatch starts about 35 cycles earlier, so ``DEADLINE`` cuts less.
+
+Its hand-off (``make handoff``) has its own netlists, parasitics, timing views, constraints and
+chain definitions. The chains are stitched in 1.2's placement order, 36 as in 1.0, with the top's
+four of 4,193 and 4,194 flops, and pattern generation needs the new chain definitions. The drop
+flag and its ``drop_seen`` registers are ordinary scan flops, so the unscanned flops of revision
+1.1 above do not apply. The read data register ``u_regs.ahb_rdata`` and the TAP's status copy are
+no longer cleared by a core reset, because each is written before it is used. Each tile keeps its
+14 spare groups. The top holds 64 groups, 1% of its 70,125 synthesized cells, where 1.0 held 66 for
+71,914, placed by the same rule, all unused.
+
 Revision 2.0: the 900 MHz grade
 -------------------------------
 

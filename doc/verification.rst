@@ -551,6 +551,28 @@ changes followed sign-off's to within 0.1 mW.
 The flat check's hold on the stream inputs failed on the part's first top (-1.4 ps, run
 lp-closure-1) and passed once the part's ECO padded hold to 14 ps (run lp-closure-2).
 
+Revision 1.2
+------------
+
+Revision 1.2 mends six faults of the RTL of 1.1 (run repair-1). The bench of 1.1 gains one run for
+each, written from Engine interface and the bank budget of Engine specification. Each of them fails
+on 1.1's RTL, run alone, for the fault's reason, and passes on 1.2's: ``chained_passes`` (a link
+pass that starts in the cycle after the last one ends), ``last_seed`` (the last seed written while
+the dispatch reads list 12), ``short_bitmaps`` (bit 31 of a short bitmap's last word),
+``in_flight`` (an AHB access caught by a core reset), ``status_pending`` (``STATUS`` between the
+release of the bank and the candidate) and ``bank_budget`` (the dispatch start of a full crossing).
+``list_limit`` came after the whole sign-off run of 1.2, for a mutant that it left: the list-12
+builder's room computed from 130 places instead of 128. The RTL carries five new assertions
+(Assertions above), and each was seen to fail on a fault planted in a scratch copy.
+
+The top is a new layout, so its netlist benches, gate-level runs, flat timing, mutants and coverage
+are run again on it, with the pass marks of 1.0. The mutant draw of 1.2 left three survivors.
+``list_limit`` catches the first. The second is the inner follower's ``size == 3'd4`` held at 0,
+described above under Top survivors, which changes only when the linker takes a group. The third
+holds the TAP's two-edge guard on the BIST status copy at 1. The guard matters only when a
+transition of the status acknowledge comes without a request, which the ports can bring about only
+through a scan shift, so a test that every correct engine passes cannot catch it.
+
 Status
 ------
 

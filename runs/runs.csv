@@ -57,3 +57,8 @@ lp-levers,2026-12-24,dtf_top_lp,three top layouts by sign-off's power check (eng
 lp-closure-1,2026-12-24,dtf_tile_lp,whole sign-off PASS (8.239 mW),43.5,0.0,6.5,,0,2839.9,16939
 lp-closure-1,2026-12-24,dtf_top_lp,whole sign-off PASS (136.62 mW); flat hold -1.4 ps on the stream inputs,32.1,0.0,3.9,,0,14598.9,99305
 lp-closure-2,2026-12-24,dtf_top_lp,whole sign-off PASS (136.69 mW) with hold padded to 14 ps; flat +36.9 setup +4.5 hold; own checks and gate-level runs pass,28.5,0.0,11.6,,0,14811.5,101898
+repair-1,2026-12-25,dtf_top,placement stopped: chain 3 hop 61.5 um (mends 1 to 5),,,,,,,
+repair-1,2026-12-25,dtf_top,routed with mends 1 to 5 after the stitch fix (flow's own timer),81.8,0.0,8.0,,0,,
+r12-closure,2026-12-25,dtf_tile,whole sign-off PASS (27); rebuilt byte-identical to 1.0,25.4,0.0,7.1,,0,2824.8,16333
+r12-closure,2026-12-25,dtf_top,one ECO round left -83.7 ps on its new wires; second round +5.3 ps (flow's own timer),-83.7,-139.2,7.5,,0,,
+r12-closure,2026-12-25,dtf_top,whole sign-off PASS (29); flat +7.5 setup +5.4 hold; own checks and gate-level runs pass,20.7,0.0,5.4,,0,14694.2,99267

@@ -401,3 +401,62 @@ Top of the part
     SIGNOFF PASS dtf_top_lp: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
     figures: bench_fits_per_crossing=1440 bench_cycles=5058 synth_cells=71956 die_area_um2=87488 core_area_um2=85666 cell_area_um2=14811 wire_length_um=8.
+
+Revision 1.2
+------------
+
+From the whole sign-off runs of run r12-closure in the working build at commit 123c0ff (not a
+release run). The tile's::
+
+    figures: bench_tile_fits_per_crossing=180 bench_cycles=9598 bench_fits_start_ns=44 bench_fits_end_ns=12042 synth_cells=14666 die_area_um2=4857.4 core_area_um2=4544.4 cell_area_um2=2824.8 wire_leng
+    SIGNOFF PASS dtf_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  size         2 of 2 items passed, 69 s
+    PASS  structure    7 of 7 items passed, 74 s
+    PASS  design       14 of 14 items passed, 118 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        17 of 17 items passed, 325 s
+    PASS  coverage     3 of 3 items passed, 401 s
+    PASS  equiv        6 of 6 items passed, 548 s
+    PASS  placement    4 of 4 items passed, 553 s
+    PASS  crossings    12 of 12 items passed, 722 s
+    PASS  lvs          7 of 7 items passed, 1152 s
+    PASS  grid         7 of 7 items passed, 1165 s
+    PASS  rtl          7 of 7 items passed, 1632 s
+    PASS  gatesim      24 of 24 items passed, 2513 s
+    PASS  power        5 of 5 items passed, 2977 s
+    PASS  parasitics   3 of 3 items passed, 3278 s
+    PASS  electrical   25 of 25 items passed, 3279 s
+    PASS  slack        96 of 96 items passed, 3288 s
+    PASS  corners      17 of 17 items passed, 3291 s
+    PASS  macros       19 of 19 items passed, 3354 s
+    PASS  ir           2 of 2 items passed, 3456 s
+    PASS  mutants      2 of 2 items passed, 4880 s
+    PASS  drc          3 of 3 items passed, 4880 s
+    PASS  exceptions   3 of 3 items passed, 7062 s
+    PASS  constrained  33 of 33 items passed, 7062 s
+    PASS  clocks       44 of 44 items passed, 7062 s
+    PASS  sdc          40 of 40 items passed, 7064 s
+    PASS  routing      6 of 6 items passed, 7782 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS dtf_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    figures: bench_fits_per_crossing=1440 bench_cycles=5138 synth_cells=70125 die_area_um2=87488 core_area_um2=85666 cell_area_um2=14694 wire_length_um=8.4133e+05 power_mw=143.76 period_ns=1.25 setup_
+
+The bench, coverage and mutants of commit f9ef9c7, from its CI run, with ``list_limit`` added::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 16 s
+    PASS  bench        17 of 17 items passed, 513 s
+    PASS  coverage     3 of 3 items passed, 521 s
+    PASS  mutants      2 of 2 items passed, 1184 s
+    note: survivor 18 (all): rtl/top/jtag_tap.sv:190: 'status_settled && status_req && status_ack_sync' stuck at 1, in the logic of u_tap.status_copy
+    note: survivor 97 (control): rtl/core/list_follower.sv:134: 'size == 3'd4' stuck at 0, in the logic of u_core.u_ca_linker.u_inner_follower.group_ready

@@ -47,21 +47,21 @@ dtf_tile_lp,setup_slack_ns,0.043464
 dtf_tile_lp,synth_cells,15360
 dtf_tile_lp,timed_endpoints,27484
 dtf_tile_lp,wire_length_um,65086.9
-dtf_top,bench_cycles,5058
+dtf_top,bench_cycles,5138
 dtf_top,bench_fits_per_crossing,1440
-dtf_top,cell_area_um2,14924.9
+dtf_top,cell_area_um2,14694.2
 dtf_top,core_area_um2,85665.9
 dtf_top,die_area_um2,87487.7
-dtf_top,excepted_endpoints,1664
+dtf_top,excepted_endpoints,1680
 dtf_top,exceptions,26
-dtf_top,hold_slack_ns,0.006753
+dtf_top,hold_slack_ns,0.005394
 dtf_top,max_delays_ns,71.16
 dtf_top,period_ns,1.25
-dtf_top,power_mw,143.375
-dtf_top,setup_slack_ns,0.051575
-dtf_top,synth_cells,71914
-dtf_top,timed_endpoints,140962
-dtf_top,wire_length_um,806503
+dtf_top,power_mw,143.762
+dtf_top,setup_slack_ns,0.020689
+dtf_top,synth_cells,70125
+dtf_top,timed_endpoints,141674
+dtf_top,wire_length_um,841334
 dtf_top_900,bench_cycles,5063
 dtf_top_900,bench_fits_per_crossing,1440
 dtf_top_900,cell_area_um2,14878
