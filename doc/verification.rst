@@ -622,6 +622,14 @@ flat timing of the part                    pass, +36.9 ps setup, +4.5 ps hold (l
                                            failed hold by 1.4 ps before (lp-closure-1)
 power of the part                          8.239 mW a tile, 136.69 mW the engine, against
                                            8.3 and 137.0 (lp-closure-2)
+bench of 1.2, twelve simulations          pass, 17 of 17 items; each run of the six
+                                           faults fails on 1.1's RTL (repair-1)
+bench on 1.2's netlists                    pass, 24 of 24 (r12-closure)
+coverage and mutants of 1.2                98.4% lines, 95.0% branches, 29 of 30 and 19
+                                           of 20 with ``list_limit`` (r12-closure)
+gate-level runs on 1.2's netlists          pass, shift, reset with ``DROPPED``, BIST
+                                           (r12-closure)
+flat timing of 1.2                         pass, +7.5 ps setup, +5.4 ps hold (r12-closure)
 floorplan, scan and SLVT scripts           pass at placement and on the final layout
 channel use at global route                pass at placement (top-place-5)
 =========================================  ==============================================
