@@ -591,7 +591,8 @@ four-state simulation                      pass, final netlists and RTL (release
 coverage                                   pass at both levels (release-1.0)
 mutants                                    top 29 of 30 and 16 of 20, tile 28 of 30 and 20
                                            of 20 with its own bench alone (release-1.0)
-equivalence in CI                          pass, both placed netlists (ci-2)
+equivalence in CI                          pass, both placed netlists (ci-2); 1.2's top
+                                           undecided within 1,200 s (r12-closure)
 flat timing                                pass, +29.4 ps setup, +0.8 ps hold (release-1.0)
 bench of 1.1, twelve runs                  pass, 17 of 17 items, and 24 of 24 on the
                                            netlists (release-1.1)

@@ -87,4 +87,11 @@ What failed or went unchecked
 * The 900 MHz grade's and the power-recovered part's flows ran only through placement on the
   mended sources. The power-recovered part's top starts at 54.2% of the centre, over the band
   (``signoff/pending``).
+* CI's equivalence of the placed top gave no answer: the checker ran out of its 1,200 s budget
+  with 69,568 compare points undecided, in the CI run of commit f9ef9c7 and again alone in the
+  working build, where 1.1's placed top was proved in under a minute. Sign-off's own equiv check
+  of the final top passed (6 of 6). The cause is not established.
+* The hand-off views were built and their timing check passed all 16 sessions.
+* The CI run of commit f9ef9c7 (clean clone, empty ``HOME``) passed 11 of 12 stages in 2,919 s,
+  beside this run's hand-off and own checks; ``top-equiv`` failed as above.
 * No clean-clone ``make signoff-800`` and no ``--release`` run were made.
