@@ -4,6 +4,12 @@
 # and RESET_CYCLES (default 16), the ticks for which the resets are held.
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder
 # with its inputs one folder below. Scan is compared in functional mode, without the scan outputs.
+# Where gatesyn ref's findings name an x of the RTL (a read past the end of an array of 2^n - k
+# entries, an x constant), the job takes golden_x: dont_care, as `gatesyn help ref` asks: such an x
+# may then hold any value in the netlist. Under golden_x: free the netlist has to agree whatever the
+# x holds, so the search has to show that no state from reset reaches it: at the top of revision 1.2,
+# whose reference adds a read past the end of a ten-entry queue, that gave no answer in 1,200 s, and
+# dont_care proved it in about a minute. A reference without such findings keeps golden_x: free.
 set -euo pipefail
 top=$1 netlist=$2 stages=$3 work=$4
 shift 4
@@ -28,6 +34,11 @@ for box in ${BLACKBOXES:-}; do boxes+=(--blackbox "$box"); done
 gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") "${boxes[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "${sources[@]}"
 touch "$work/in/ref.v.boxes"
+golden_x=free
+if grep -q '^x ' "$work/in/findings.txt"; then
+  golden_x=dont_care
+  echo "equiv: the reference holds x ($(grep '^x ' "$work/in/findings.txt" | cut -d' ' -f2- | paste -sd, -)), so golden_x: dont_care"
+fi
 cp -r "$stages" "$work/in/stages"
 
 # Netlist copy without the scan outputs
@@ -45,7 +56,7 @@ fi
   echo "verilog_design2_top: '$top'"
   echo "liberty_files: [$(printf "'%s', " "${libs[@]}" | sed 's/, $//')]"
   echo "mode: replace"
-  echo "golden_x: free"
+  echo "golden_x: $golden_x"
   echo "coarse_cells: true"
   echo "clock: [$(printf "'%s', " ${CLOCKS:-clk} | sed 's/, $//')]"
   if [ "$(wc -w <<< "${CLOCKS:-clk}")" -gt 1 ]; then echo "control_rule: off"; fi
