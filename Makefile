@@ -51,7 +51,7 @@ TILE_SETTINGS := flow/tile/settings.tcl $(if $(GRADE),flow/tile/settings_$(GRADE
 TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_tile.json"))["files"]))')
 TILE_PARAMS ?=
 
-.PHONY: bench-900 tile-900 top-900 bench-lp tile-lp top-lp all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
+.PHONY: proofs bench-900 tile-900 top-900 bench-lp tile-lp top-lp all ci tools-check tile tile-synth tile-floorplan tile-place tile-report tile-checks tile-equiv tile-picture tile-views \
 	bench tile-bench tile-bench-selftest top-bench early tile-early top-early ci-stages clean-tile FORCE
 
 all: tile
@@ -195,6 +195,10 @@ top-early: $(TOP_EARLY_INPUT) tile-views
 
 early: tile-early top-early
 
+# Proofs on the RTL, each with its bad-input case (proofs/run.sh)
+proofs:
+	proofs/run.sh build/proofs
+
 # Continuous integration
 tools-check:
 	@for command in $(TOOL_COMMANDS); do command -v $$command >/dev/null || { echo "$$command is not installed"; exit 1; }; done
@@ -203,7 +207,7 @@ tools-check:
 # The power-recovered part's top was synthesized for 1.1's function, and on the mended sources it
 # starts at 54.2% of the centre, over the floorplan's band, so its flow stays out of CI until the
 # part is implemented again (signoff/pending).
-CI_STAGES := bench bench-900 bench-lp tile tile-equiv tile-early top top-equiv top-early tile-900 top-900 tile-lp
+CI_STAGES := bench bench-900 bench-lp proofs tile tile-equiv tile-early top top-equiv top-early tile-900 top-900 tile-lp
 
 ci: $(CI_STAGES)
 
