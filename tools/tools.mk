@@ -12,4 +12,4 @@ SHRINK_PICTURE = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/shrink_pic
 SIMULATE = poppy sim
 
 # Commands that must be on the path
-TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad klayout signoff
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck openroad klayout sby yosys signoff
