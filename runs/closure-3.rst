@@ -1,5 +1,5 @@
 Closure from a clean clone (closure-3)
-=====================================
+======================================
 
 We ran the whole sign-off chain as one command on a clean clone of commit 4e3c761, with an
 empty build folder::

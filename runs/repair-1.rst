@@ -23,7 +23,8 @@ chained_passes (1, hang)      ``crossings 0 and 1 finished: STATUS 0x00000009, b
                               sent, STATUS 0x0000000d``
 last_seed (2, lost seed)      ``player reports 4 mismatches``, ``FITS reads 917,           pass
                               expected 925``
-short_bitmaps (3, strip bin)  ``player reports 17 mismatches``, and 8 with ``STRIP_MAX`` 0  pass
+short_bitmaps (3, strip bin)  ``player reports 17 mismatches``, and 8 with                 pass
+                              ``STRIP_MAX`` 0
 in_flight (4, reset catch)    16 reads of ``ID`` and 16 of ``REVISION`` end OKAY with 0,   pass
                               for ``rst_n`` falling 9,048 to 13,728 ps after the address
                               phase

@@ -26,7 +26,7 @@ The outline is fixed in the settings (tile 50.112 um wide, centre 263.52 um), th
 50 um checkerboard array, and M8 and M9 carry straps of 1.8 um at 5.6 um a net (Engine
 specification, Bumps). The spare cell groups came in from spares-1.
 
-The first clean-clone run of ``make signoff`` then failed two checks of the top:
+The first clean-clone run of ``make signoff`` then failed two checks of the top::
 
     fail synchroniser/u_ahb.core_req: ... stage 1 of 2 (u_regs.u_sync.stage1[0]) must feed one
          flip-flop of its own clock and nothing else, and feeds scan_lockup_4105_3, u_regs.u_sync.stage2[0]
