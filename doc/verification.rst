@@ -363,7 +363,14 @@ Equivalence and timing
 ----------------------
 
 In CI the equivalence checker proves the last netlist of the flow equal to the RTL, with
-the scan enable held at 0. The sign-off run proves the final netlists against the
+the scan enable held at 0. Where the RTL leaves a value open (an x: a read past the end of an
+array whose size is no power of two, the default of a choice that no arm takes), the top's check
+lets the netlist hold any value there, since the reference of the top names such places; the
+tile's reference names none and is compared at every value. The read of list 23's ten-entry
+doublet queue, new in 1.2, has a proof of its own in CI (``make proofs``): both queue pointers
+stay below ten from the first reset on, so the read never passes the end. The other such places
+(140 defaults of choices, 112 of them in the strip loader, and the list follower's guarded read)
+are not proved unreachable. The sign-off run proves the final netlists against the
 synthesized ones and the RTL. A flat timing run of our own reads the final netlists and
 parasitics of both levels and times the whole design in all four modes at the slow and
 fast corners. It reports the read-to-tile path from the hit-table SRAM through the seed
@@ -592,7 +599,8 @@ coverage                                   pass at both levels (release-1.0)
 mutants                                    top 29 of 30 and 16 of 20, tile 28 of 30 and 20
                                            of 20 with its own bench alone (release-1.0)
 equivalence in CI                          pass, both placed netlists (ci-2); 1.2's top
-                                           undecided within 1,200 s (r12-closure)
+                                           with open values of the RTL free (r12-ci)
+queue pointer proof                        pass, fails on a late wrap (r12-ci)
 flat timing                                pass, +29.4 ps setup, +0.8 ps hold (release-1.0)
 bench of 1.1, twelve runs                  pass, 17 of 17 items, and 24 of 24 on the
                                            netlists (release-1.1)
@@ -623,7 +631,7 @@ flat timing of the part                    pass, +36.9 ps setup, +4.5 ps hold (l
                                            failed hold by 1.4 ps before (lp-closure-1)
 power of the part                          8.239 mW a tile, 136.69 mW the engine, against
                                            8.3 and 137.0 (lp-closure-2)
-bench of 1.2, twelve simulations          pass, 17 of 17 items; each run of the six
+bench of 1.2, twelve simulations           pass, 17 of 17 items; each run of the six
                                            faults fails on 1.1's RTL (repair-1)
 bench on 1.2's netlists                    pass, 24 of 24 (r12-closure)
 coverage and mutants of 1.2                98.4% lines, 95.0% branches, 29 of 30 and 19
