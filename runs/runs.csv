@@ -62,3 +62,4 @@ repair-1,2026-12-25,dtf_top,routed with mends 1 to 5 after the stitch fix (flow'
 r12-closure,2026-12-25,dtf_tile,whole sign-off PASS (27); rebuilt byte-identical to 1.0,25.4,0.0,7.1,,0,2824.8,16333
 r12-closure,2026-12-25,dtf_top,one ECO round left -83.7 ps on its new wires; second round +5.3 ps (flow's own timer),-83.7,-139.2,7.5,,0,,
 r12-closure,2026-12-25,dtf_top,whole sign-off PASS (29); flat +7.5 setup +5.4 hold; own checks and gate-level runs pass,20.7,0.0,5.4,,0,14694.2,99267
+r12-ci,2026-12-25,dtf_top,placed netlist equal to the RTL with open values of the RTL free (56 s); clean-clone CI 12 of 12 in 1627 s,,,,,,,
