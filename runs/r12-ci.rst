@@ -19,24 +19,27 @@ read is the list follower's guarded ``fifo`` read; 1.2 adds ``queue[read_pointer
 builder (``rtl/core/doublet_builder.sv``, the write data and the doublet outputs), whose list-23
 queue now has ten entries on a four-bit pointer. The check required the netlist to agree with
 the RTL whatever such an x holds, so for each x that a port can see it had to show that no state
-reached from reset selects it. Five jobs on the same netlist:
+reached from reset selects it. Six jobs on the same netlist:
 
 ============================================================  ==========  =============
 job                                                           answer      wall time
 ============================================================  ==========  =============
 as in CI (an x of the RTL must be matched for every value)    none        1,200 s, budget
+as in CI, with a budget of 3,600 s                            none        3,600 s, budget
 as in CI, registers without reset chosen after the reset      none        1,200 s, budget
 an x of the RTL may take any value in the netlist             equivalent  56 s
 the same, the ``ahb_hresp`` output buffer made an inverter    different   390 s
 the same, netlist with one NAND gate of the core made an AND  none        1,200 s, budget
 ============================================================  ==========  =============
 
-With the registers that the fourth mend left without reset (the read data and the TAP status
-copy) free to power up as the reset leaves them, the checker still gave no answer (second row),
-so they alone do not explain it. Once an x may take any value it proves the netlist in 56 s
-(third row), so the stall lies in showing the x places unreachable; which of the new places it
-was is not established. The last two rows show that the check fails on a broken netlist, once
-with a difference on ``ahb_hresp`` after 33 frames and once with no answer, which also fails it.
+Three times the budget did not help: after 2,877 s the checker reported that it had found no
+relation between the registers of the two designs. With the registers that the fourth mend left
+without reset (the read data and the TAP status copy) free to power up as the reset leaves them,
+the checker still gave no answer (third row), so they alone do not explain it. Once an x may take
+any value it proves the netlist in 56 s (fourth row), so the stall comes from the x places; which
+of the new places it was is not established. The last two rows show that the check fails on a
+broken netlist, once with a difference on ``ahb_hresp`` after 33 frames and once with no answer,
+which also fails it.
 
 Change
 ------
@@ -78,3 +81,21 @@ Commit 27ade81 (the new reading, before the proof), cloned into an empty folder 
     top-900      pass     542 s
     tile-lp      pass      95 s
     12 passed, 0 failed
+
+Commit 6d60e3e, which adds the proof as stage ``proofs``, cloned and run the same way, passed
+every stage in 1,678 s::
+
+    bench        pass    1199 s
+    bench-900    pass     316 s
+    bench-lp     pass     285 s
+    proofs       pass      10 s
+    tile         pass      48 s
+    tile-equiv   pass      22 s
+    tile-early   pass     200 s
+    top          pass     492 s
+    top-equiv    pass      66 s
+    top-early    pass     835 s
+    tile-900     pass      48 s
+    top-900      pass     522 s
+    tile-lp      pass      73 s
+    13 passed, 0 failed
