@@ -601,6 +601,8 @@ mutants                                    top 29 of 30 and 16 of 20, tile 28 of
 equivalence in CI                          pass, both placed netlists (ci-2); 1.2's top
                                            with open values of the RTL free (r12-ci)
 queue pointer proof                        pass, fails on a late wrap (r12-ci)
+clean-clone sign-off and release of 1.2    pass, layouts equal to r12-closure's
+                                           (release-1.2)
 flat timing                                pass, +29.4 ps setup, +0.8 ps hold (release-1.0)
 bench of 1.1, twelve runs                  pass, 17 of 17 items, and 24 of 24 on the
                                            netlists (release-1.1)

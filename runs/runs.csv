@@ -63,3 +63,4 @@ r12-closure,2026-12-25,dtf_tile,whole sign-off PASS (27); rebuilt byte-identical
 r12-closure,2026-12-25,dtf_top,one ECO round left -83.7 ps on its new wires; second round +5.3 ps (flow's own timer),-83.7,-139.2,7.5,,0,,
 r12-closure,2026-12-25,dtf_top,whole sign-off PASS (29); flat +7.5 setup +5.4 hold; own checks and gate-level runs pass,20.7,0.0,5.4,,0,14694.2,99267
 r12-ci,2026-12-25,dtf_top,placed netlist equal to the RTL with open values of the RTL free (56 s); clean-clone CI 12 of 12 in 1627 s,,,,,,,
+release-1.2,2026-12-25,dtf_tile + dtf_top,clean-clone make signoff-800 of 6d60e3e: layouts equal to r12-closure; sign-off PASS (26/28 with lock not applicable); --release PASS (28/30); top scan shift passed on a second run,20.7,0.0,5.4,,0,14694.2,99267

@@ -460,3 +460,21 @@ The bench, coverage and mutants of commit f9ef9c7, from its CI run, with ``list_
     PASS  mutants      2 of 2 items passed, 1184 s
     note: survivor 18 (all): rtl/top/jtag_tap.sv:190: 'status_settled && status_req && status_ack_sync' stuck at 1, in the logic of u_tap.status_copy
     note: survivor 97 (control): rtl/core/list_follower.sv:134: 'size == 3'd4' stuck at 0, in the logic of u_core.u_ca_linker.u_inner_follower.group_ready
+
+Release 1.2
+-----------
+
+From run release-1.2: the clean clone's own sign-off runs of commit 6d60e3e, and the release runs
+on the same layouts in the working build::
+
+    SIGNOFF PASS dtf_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS dtf_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+    signoff run -j 4 signoff/dtf_tile.toml --release
+    SIGNOFF PASS dtf_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run -j 6 signoff/dtf_top.toml --release
+    PASS  mutants      2 of 2 items passed, 5353 s
+    PASS  routing      6 of 6 items passed, 8168 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
