@@ -219,6 +219,7 @@ ci-stages:
 -include flow/handoff.mk
 -include flow/grade.mk
 include tools/sweep.mk
+include tools/budget.mk
 
 # Whole sign-off of the 800 MHz grade from a clean checkout: both levels to GDS, the sign-off command
 # at each, the tile first, then the own checks, gate-level runs and hand-off views. make -k runs

@@ -545,6 +545,105 @@ def budget():
     return case
 
 
+def budget_configure(case):
+    for offset in (model.PHI_WIN01, model.PHI_WIN12, model.PHI_WIN23):
+        case.write(offset, 1024)
+    for offset in (model.Z_WIN01, model.Z_WIN12, model.Z_WIN23):
+        case.write(offset, z_window(-100, 100))
+    case.write(model.SWEEP_LEAD, 0)
+    case.write(model.SLOPE_TOL, 4095)
+    case.write(model.CHI2_MAX, 511)
+    case.write(model.KAPPA_MAX, 8191)
+    case.write(model.STRIP_MAX, 7)
+    case.write(model.ISO_MAX, 65535)
+
+
+BUDGET_FAR_Z = (-100000, 100000, -100000, 100000)
+
+
+def group_of_twelve(r, last):
+    """z of the four layers at row r of a group with three layer-1 and four layer-2 hits; the
+    last group keeps six of its twelve middle doublets."""
+    z = list(BUDGET_FAR_Z)
+    if r <= 3:
+        z[3] = 30
+    if 3 <= r <= 6:
+        z[0] = 0
+        z[2] = 60 if last and r in (5, 6) else 0
+    if 6 <= r <= 8 and not (last and r == 8):
+        z[1] = -50 if last and r == 7 else 30
+    return z
+
+
+def group_of_sixteen(r, ten):
+    """z at row r of a group with four hits on every layer and 16 middle doublets, or ten when
+    two layer-2 hits and the third layer-1 hit are moved apart in z."""
+    z = list(BUDGET_FAR_Z)
+    if r <= 3:
+        z[3] = 30
+    if ten:
+        if 3 <= r <= 6:
+            z[0] = 0
+            z[2] = 60 if r in (5, 6) else 0
+        if r in (6, 7):
+            z[1] = 30
+        if r == 8:
+            z[1] = -50
+        return z
+    if 3 <= r <= 6:
+        z[2] = 0
+    if 4 <= r <= 7:
+        z[0] = 0
+    if 7 <= r <= 10:
+        z[1] = 30
+    return z
+
+
+def budget_rows(name, seed, spacing, rows):
+    """A full crossing of 4x4 seeds in eight groups of positions spacing apart, with one hit on
+    every layer at each sweep step. rows(group, r) gives the layers' z, and positions past the
+    eighth group hold hits far out in z."""
+    case = Case(name, seed)
+    budget_configure(case)
+    layers = [[], [], [], []]
+    for position in range(128):
+        group, r = divmod(position, spacing)
+        if group < 8:
+            z = rows(group, r)
+            phi = 8192 * group + 30 * r
+        else:
+            z = list(BUDGET_FAR_Z)
+            phi = 8192 * 7 + 480 + 110 * (position - 8 * spacing)
+        for k in range(4):
+            layers[k].append((phi + k, z[k]))
+    case.add(to_words(layers, case.rng), random_bitmap(case.rng, 3))
+
+    for result in case.run():
+        assert all(len(table) == 128 for table in result.tables) and len(result.steps) == 128
+        assert len(result.lists["12"]) == 90 and len(result.fits) == 1440
+        assert all(len(n) == 4 for n in result.inner_neighbors + result.outer_neighbors)
+        assert result.list_drop == 0 and result.group_drop == 0
+    return case
+
+
+def budget_groups():
+    """Eight groups 16 positions apart: each gives list 23 sixteen doublets in four steps, and the
+    first seven give lists 01 and 12 twelve each in three steps."""
+    return budget_rows("budget_groups", 33, 16, lambda group, r: group_of_twelve(r, group == 7))
+
+
+def budget_crowded():
+    """The groups of budget_groups nine positions apart, with the rest of the crossing far in z."""
+    return budget_rows("budget_crowded", 34, 9, lambda group, r: group_of_twelve(r, group == 7))
+
+
+def budget_squares():
+    """Five groups of four hits a layer (16 seeds each) and one of ten seeds, 16 positions apart."""
+    def rows(group, r):
+        return group_of_sixteen(r, group == 5) if group < 6 else list(BUDGET_FAR_Z)
+    return budget_rows("budget_squares", 35, 16, rows)
+
+
 def stated_layer(text):
     """Hit words from "phi/z" pairs in stream order, or a lone marker for an empty layer."""
     pairs = [tuple(int(value) for value in item.split("/")) for item in text.split()]
@@ -779,7 +878,8 @@ def list_limit():
     return case
 
 
-BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg, budget,
+BUILDERS = [workload, single_quads, empty_overfull, bitmaps, cand_stall, random_case, resets, tile_cfg, budget, budget_groups,
+            budget_squares, budget_crowded,
             chained_passes, last_seed, lambda: short_bitmaps("short_bitmaps", 7),
             lambda: short_bitmaps("short_bitmaps_veto", 0), list_limit]
 

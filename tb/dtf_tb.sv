@@ -2490,28 +2490,35 @@ module dtf_tb;
 
   // Run: bank_budget
   //
-  // The full crossing of tests/cases/budget, every layer one word a cycle from one cycle with
-  // the bitmap alongside, after a core reset each time. The DEADLINE values and the idle
-  // cycles are those of Engine specification, Bank budget.
+  // Four full crossings of 90 seeds of 4x4, every layer one word a cycle from one cycle with the
+  // bitmap alongside, after a core reset each time. For each, the first seed must start below
+  // one DEADLINE and the last below another, and the reset DEADLINE must keep every seed with a
+  // number of idle cycles spread over each layer's words, or cut the stated quadruplets. The
+  // figures are those of Engine specification, Bank budget.
   localparam int BUDGET_FITS = 1440;
-  localparam int BUDGET_IDLE_EVERY = 8;
 
   logic [31:0] budget_strip [$];
   logic [127:0] budget_expected [$];
+  int budget_emitted_min;
+  int budget_emitted_max;
 
-  task automatic read_budget_case();
+  task automatic read_budget_case(input string name);
     int file;
     string line;
     int layer;
     int gap;
     int last;
+    int index;
+    int pool;
     logic [63:0] word;
     logic [127:0] candidate;
     new_crossing();
     budget_strip.delete();
     budget_expected.delete();
-    file = $fopen("tests/cases/budget/stim.txt", "r");
-    check(file != 0, "tests/cases/budget/stim.txt opened");
+    budget_emitted_min = -1;
+    budget_emitted_max = -1;
+    file = $fopen({"tests/cases/", name, "/stim.txt"}, "r");
+    check(file != 0, {"tests/cases/", name, "/stim.txt opened"});
     while (file != 0 && $fgets(line, file) > 0) begin
       if (line.getc(0) == "H" && $sscanf(line, "H %d %d %d %h", layer, gap, last, word) == 4) begin
         add_hit(layer, word);
@@ -2522,28 +2529,32 @@ module dtf_tb;
     if (file != 0) begin
       $fclose(file);
     end
-    file = $fopen("tests/cases/budget/expect.txt", "r");
-    check(file != 0, "tests/cases/budget/expect.txt opened");
+    file = $fopen({"tests/cases/", name, "/expect.txt"}, "r");
+    check(file != 0, {"tests/cases/", name, "/expect.txt opened"});
     while (file != 0 && $fgets(line, file) > 0) begin
       if (line.getc(0) == "C" && $sscanf(line, "C %h", candidate) == 1) begin
         budget_expected.push_back(candidate);
+      end else if (line.getc(0) == "E" && $sscanf(line, "E %d %d %d %d", index, pool, budget_emitted_min,
+                                                   budget_emitted_max) == 4) begin
+        check(pool > 0, $sformatf("%s: pool of %0d candidates", name, pool));
       end
     end
     if (file != 0) begin
       $fclose(file);
     end
     check(crossing_length[0] == 128 && crossing_length[1] == 128 && crossing_length[2] == 128 &&
-              crossing_length[3] == 128 && budget_strip.size() == 32,
-          $sformatf("budget crossing: %0d %0d %0d %0d hit words, %0d strip words", crossing_length[0],
-                    crossing_length[1], crossing_length[2], crossing_length[3], budget_strip.size()));
+              crossing_length[3] == 128 && budget_strip.size() == 32 && budget_emitted_min >= 0,
+          $sformatf("%s: %0d %0d %0d %0d hit words, %0d strip words, %0d to %0d candidates", name,
+                    crossing_length[0], crossing_length[1], crossing_length[2], crossing_length[3],
+                    budget_strip.size(), budget_emitted_min, budget_emitted_max));
   endtask
 
-  // One word a cycle, last with the last one, and an idle cycle before every idle_every-th word
-  task automatic send_budget_layer(input int layer, input int idle_every, output int stalls);
+  // One word a cycle, last with the last one, and idle cycles spread evenly over the words
+  task automatic send_budget_layer(input int layer, input int idle, output int stalls);
     int waits;
     stalls = 0;
     for (int i = 0; i < crossing_length[layer]; i++) begin
-      if (idle_every > 0 && i > 0 && i % idle_every == 0) begin
+      if (i > 0 && (i * idle) / (crossing_length[layer] - 1) != ((i - 1) * idle) / (crossing_length[layer] - 1)) begin
         end_hit_words(layer);
       end
       @(negedge clk);
@@ -2560,24 +2571,27 @@ module dtf_tb;
     end_hit_words(layer);
   endtask
 
-  task automatic budget_run(input int deadline, input int idle_every, input string when,
+  task automatic budget_run(input string name, input int deadline, input int idle,
                             output logic [31:0] fits, output logic [31:0] quad_drop);
     int stalls [4];
+    string when;
     logic [127:0] got [$];
     logic [127:0] want [$];
     bit same;
+    when = (deadline >= 0) ? $sformatf("%s, DEADLINE %0d", name, deadline)
+                           : $sformatf("%s, reset DEADLINE, %0d idle cycles a layer", name, idle);
     core_reset_pulse();
     bench_streams = 1'b1;
     bench_candidates.delete();
-    configure("budget");
+    configure(name);
     if (deadline >= 0) begin
       reg_write(REG_DEADLINE, 32'(deadline));
     end
     fork
-      send_budget_layer(0, idle_every, stalls[0]);
-      send_budget_layer(1, idle_every, stalls[1]);
-      send_budget_layer(2, idle_every, stalls[2]);
-      send_budget_layer(3, idle_every, stalls[3]);
+      send_budget_layer(0, idle, stalls[0]);
+      send_budget_layer(1, idle, stalls[1]);
+      send_budget_layer(2, idle, stalls[2]);
+      send_budget_layer(3, idle, stalls[3]);
       begin
         foreach (budget_strip[w]) begin
           send_strip_word(budget_strip[w], w == budget_strip.size() - 1);
@@ -2594,7 +2608,8 @@ module dtf_tb;
     check(fits + quad_drop == BUDGET_FITS,
           $sformatf("%s: %0d fits and %0d quadruplets cut of %0d", when, fits, quad_drop, BUDGET_FITS));
 
-    // With every seed fitted, the candidates are the model's
+    // With every seed fitted, the candidates are the model's, or come from its pool where the
+    // candidate buffer drops the rest
     if (fits == BUDGET_FITS) begin
       foreach (bench_candidates[i]) begin
         got.push_back({15'h0, bench_candidates[i][112:0]});
@@ -2602,34 +2617,58 @@ module dtf_tb;
       foreach (budget_expected[i]) begin
         want.push_back({15'h0, budget_expected[i][112:0]});
       end
-      got.sort();
-      want.sort();
-      same = got.size() == want.size();
-      foreach (got[i]) begin
-        same = same && got[i] == want[i];
+      if (budget_emitted_min == want.size()) begin
+        got.sort();
+        want.sort();
+        same = got.size() == want.size();
+        foreach (got[i]) begin
+          same = same && got[i] == want[i];
+        end
+        check(same, $sformatf("%s: %0d candidates, the model's %0d", when, got.size(), want.size()));
+      end else begin
+        same = got.size() >= budget_emitted_min && got.size() <= budget_emitted_max;
+        foreach (got[i]) begin
+          bit found;
+          found = 1'b0;
+          foreach (want[j]) begin
+            found = found || got[i] == want[j];
+          end
+          same = same && found;
+        end
+        check(same, $sformatf("%s: %0d candidates from the model's pool of %0d, %0d to %0d expected", when,
+                              got.size(), want.size(), budget_emitted_min, budget_emitted_max));
       end
-      check(same, $sformatf("%s: %0d candidates, the model's %0d", when, got.size(), want.size()));
     end
   endtask
 
-  task automatic run_bank_budget();
+  task automatic budget_case(input string name, input int first_deadline, input int all_deadline,
+                            input int idle, input int cut);
     logic [31:0] fits;
     logic [31:0] quad_drop;
-    read_budget_case();
+    read_budget_case(name);
 
-    // First seeds inside a short deadline
-    budget_run(300, 0, "DEADLINE 300", fits, quad_drop);
-    check(fits >= 32'd16, $sformatf("DEADLINE 300: %0d fits, at least one seed of 16 expected", fits));
+    // first seed
+    budget_run(name, first_deadline, 0, fits, quad_drop);
+    check(fits >= 32'd16, $sformatf("%s, DEADLINE %0d: %0d fits, at least one seed of 16 expected", name,
+                                    first_deadline, fits));
 
-    // Every seed inside 650
-    budget_run(650, 0, "DEADLINE 650", fits, quad_drop);
+    // every seed
+    budget_run(name, all_deadline, 0, fits, quad_drop);
     check(fits == BUDGET_FITS && quad_drop == 0,
-          $sformatf("DEADLINE 650: %0d fits, QUAD_DROP %0d", fits, quad_drop));
+          $sformatf("%s, DEADLINE %0d: %0d fits, QUAD_DROP %0d", name, all_deadline, fits, quad_drop));
 
-    // Idle cycles inside the reset deadline
-    budget_run(-1, BUDGET_IDLE_EVERY, "reset DEADLINE, 15 idle cycles a layer", fits, quad_drop);
-    check(fits == BUDGET_FITS && quad_drop == 0,
-          $sformatf("reset DEADLINE, 15 idle cycles a layer: %0d fits, QUAD_DROP %0d", fits, quad_drop));
+    // idle cycles at the reset deadline
+    budget_run(name, -1, idle, fits, quad_drop);
+    check(fits == 32'(BUDGET_FITS - cut) && quad_drop == 32'(cut),
+          $sformatf("%s, reset DEADLINE, %0d idle cycles a layer: %0d fits, QUAD_DROP %0d, %0d expected", name,
+                    idle, fits, quad_drop, cut));
+  endtask
+
+  task automatic run_bank_budget();
+    budget_case("budget", 287, 643, 61, 0);
+    budget_case("budget_groups", 307, 663, 41, 0);
+    budget_case("budget_squares", 316, 672, 32, 0);
+    budget_case("budget_crowded", 356, 712, 0, 32);
   endtask
 
   // Runs of later cases: chained_passes, last_seed, short_bitmaps and list_limit
@@ -2823,7 +2862,7 @@ module dtf_tb;
       "dropped": return 400.0e3;
       "in_flight": return 100.0e3;
       "status_pending": return 50.0e3;
-      "bank_budget": return 50.0e3;
+      "bank_budget": return 100.0e3;
       default: return 150.0e3;
     endcase
   endfunction
