@@ -85,8 +85,12 @@ Sweep and build
    four more. When its write is certain to be granted in the same cycle, the entry that
    leaves then counts as free. That holds on lists 01 and 23 whenever the linker's
    queue has room, and on list 12 while the middle queue has room and no seed fetch is
-   pending. A 4x4 hit group gives lists 01 and 23 bursts of 12 doublets in three steps.
-   On list 01 such a burst holds the sweep for two cycles, and list 23 absorbs it.
+   pending. Four layer-2 hits that each pair with four layer-3 hits give list 23 a burst
+   of 16 doublets in four steps, which holds the sweep for three cycles. Three layer-1 hits
+   that each pair with four layer-0 hits give list 01 twelve in three steps and hold it for
+   two. The linker takes the first middle doublet of such a group only once the list-23
+   entries written before it have passed its follower, one a cycle, and meanwhile the
+   middle queue can fill, so list 12's builder holds the sweep as well (Bank budget).
 
 Link
    The linker runs in the same pass, about 20 hits behind the builders. It takes each
@@ -195,34 +199,64 @@ fault-injection control for the BIST simulation.
 Bank budget
 ~~~~~~~~~~~
 
-A bank is loaded every 720 cycles. A crossing must therefore leave its bank within 720
-cycles of its first hit word. For a full crossing (128 hits a layer, 90 seeds of 4x4),
-counted from that word:
+A bank is loaded every 720 cycles, so a crossing must leave its bank within 720 cycles of its
+first hit word. Take a full crossing to be 128 hits a layer, with one hit of every layer at each
+of the sweep's 128 steps, and 90 seeds of 4x4. Counted from its first hit word, and with H the
+cycles in which the builders hold its sweep:
 
-=======================  =============  ==================================================
-step                     cycles         reason
-=======================  =============  ==================================================
-load                     0 to 128       one word a cycle on each layer
-sweep and build          128 to 279     128 steps, held for about 20 cycles in all
-                                        by the builder queues of lists 01 and 23
-link                     148 to 304     about 20 behind the sweep, taking lists 01 and
-                                        23 from the builders' writes
-dispatch                 279 to 654     up to 360, starting once the sweep has released
-                                        the hit tables and the first neighbor words exist.
-                                        The first seed starts at 286, the last at 642
-bank free                654            66 cycles before the next load at 720
-=======================  =============  ==================================================
+===============  ====================  ====================================================
+step             cycles                reason
+===============  ====================  ====================================================
+load             0 to 128              one word a cycle on each layer
+sweep and build  128 to 261 + H        five cycles of table reads ahead of the first step,
+                                       then 128 steps in 128 + H cycles
+link             about 20 behind the   taking lists 01 and 23 from the builders' writes,
+                 sweep                 and ending 3 to 25 cycles after it
+dispatch         261 + H to 636 + H    from the cycle after the last step. The first seed
+                                       starts about 6 cycles later, the others follow every
+                                       four cycles, and the last starts 356 cycles after
+                                       the first
+bank free        about 636 + H         12 cycles after the last seed starts
+===============  ====================  ====================================================
 
-The figures are those of the crossing of the bench run ``bank_budget`` in simulation of
-the RTL. The dispatch overlaps the end of the link. It cannot catch up with the linker,
-which finishes a middle doublet about every 1.2 cycles (128 in 156) while the dispatch
-takes one seed every four. ``DEADLINE`` resets to 704, which leaves 16 cycles before the
-next load for the 11 beats of a seed started just before it. While a dispatch waits for
-its bitmap or its candidate buffer the deadline stands still, and the bank can be held
-past 720 cycles. The loader then holds ``hitN_ready`` low for the next crossing,
-which is the intended back-pressure. The crossing on the other bank keeps counting while
-the held dispatch then sends, so its own deadline can cut it, and the cut is counted in
-``QUAD_DROP``.
+H depends on how closely the crossing's doublets follow one another. A list takes one doublet a
+cycle while a step can bring four, so a burst that a builder's queue cannot hold stops the sweep
+until the list has caught up, and a linker waiting for a group's list-23 entries can stop list
+12's builder too (Sweep and build). We know no bound on H that holds for every full crossing. The
+bench run ``bank_budget`` plays four, each with ``DEADLINE`` one cycle past its first and its
+last seed and at its reset value with the idle cycles below:
+
+==================  =========================================  ===  =====  =====  =====  ========
+case                groups of its seeds                        H    first  last   bank   idle
+                                                                    seed   seed   free   cycles
+==================  =========================================  ===  =====  =====  =====  ========
+``budget``          ten of three layer-1 and three layer-2     18   286    642    654    61
+                    hits, about 12 steps apart
+``budget_groups``   eight of three layer-1 and four layer-2    39   306    662    674    41
+                    hits, 16 steps apart
+``budget_squares``  five of four hits a layer (16 seeds each)  48   315    671    683    32
+                    and one of ten seeds, 16 steps apart
+``budget_crowded``  those of ``budget_groups``, 9 steps apart  88   355    711    723    none, 2
+                                                                                          seeds cut
+==================  =========================================  ===  =====  =====  =====  ========
+
+The idle cycles are the most that can be spread over each hit layer's words while the reset
+``DEADLINE`` still keeps every seed. The bank is free at the cycle given when ``DEADLINE`` lets
+every seed out.
+
+``DEADLINE`` resets to 704, which leaves 16 cycles before the next load for the 11 beats of a
+seed started just before it. It keeps every seed of a full crossing while the last starts by cycle
+703, that is while H and the idle cycles on the hit streams add up to no more than about 80.
+Past that it cuts the last seeds, counted in ``QUAD_DROP``, and the bank is still free by cycle
+715. The builders hold the sweep of ``budget_crowded`` for 88 cycles, so the reset ``DEADLINE``
+cuts 2 of its 90 seeds (32 quadruplets) with no idle cycle at all. The dispatch starts before the
+link pass ends, but it takes one seed every four cycles and cannot catch up with the linker. It
+waits for the sweep because a seed sender reads each hit from the table in the cycle of its beat.
+
+While a dispatch waits for its bitmap or its candidate buffer the deadline stands still, and the
+bank can be held past 720 cycles. The loader then holds ``hitN_ready`` low for the next crossing,
+which is the intended back-pressure. The crossing on the other bank keeps counting while the held
+dispatch then sends, so its own deadline can cut it, and the cut is counted in ``QUAD_DROP``.
 
 Fitter tile
 -----------
@@ -270,10 +304,13 @@ Over a 360-cycle dispatch that is 4 x 360 = 1,440 fits, which is 90 seeds of 4x4
 those 32 cycles. A seed of ``i`` inner and ``o`` outer hits gives at most min(i, o)
 fits a cycle, and crossings of smaller seeds fit fewer.
 
-The bank budget above keeps the tiles busy from one crossing to the next. Crossing N
-dispatches in cycles 276 to 636 of its own slot and crossing N+1, which starts 360 cycles
-later on the other bank, dispatches in 636 to 996. The dispatch of N+1 therefore starts
-as that of N ends.
+A crossing's 90 seeds of 4x4 start on the four-cycle grid, 356 cycles from the first to the
+last, so crossings 360 cycles apart keep the tiles busy as long as each crossing's first seed is
+ready when the one before has sent its last. Two full crossings of equal H just meet that.
+Crossing N sends its seeds from about 267 + H to 623 + H of its own slot, and crossing N+1, on
+the other bank, from 627 + H to 983 + H of the same count. A crossing whose sweep is held longer
+than that of the one before leaves the tiles idle for the difference, and one held for less waits
+for the one before, with its deadline running.
 
 With M = 16 the tiles could fit every 1.5 cycles, but the dispatcher and the result
 ports still stop at four fits a cycle. The extra multipliers would add cells and power

@@ -135,13 +135,17 @@ status_pending  One crossing of one track with a blank bitmap,     Every read sh
                 or BIST starts back to back from the first word    its candidate.
                 until the candidate has left, in four passes that
                 delay the accesses by a few cycles each.
-bank_budget     The full crossing of ``tests/cases/budget`` (128   At 300 a seed is fitted. At 650, and with the idle
-                hits a layer, 90 seeds of 4x4, 128 sweep steps),   cycles, all 1,440 fits are made with ``QUAD_DROP``
-                one word a cycle on every layer from one cycle     0 and the candidates equal the model's. No hit
-                with the bitmap alongside, after a core reset      word waits for ``ready``.
-                each time: ``DEADLINE`` 300, then 650, then the
-                reset value with an idle cycle before every
-                eighth word of each layer (15 a layer).
+bank_budget     The four full crossings of Engine specification,   At the first ``DEADLINE`` a seed of 16 is fitted.
+                Bank budget (``tests/cases/budget``,               At the second all 1,440 fits are made with
+                ``budget_groups``, ``budget_squares`` and          ``QUAD_DROP`` 0, and at the reset value with the
+                ``budget_crowded``: 128 hits a layer, 90 seeds of  idle cycles as well, except that
+                4x4, 128 sweep steps), one word a cycle on every   ``budget_crowded`` loses 32 quadruplets there. The
+                layer from one cycle with the bitmap alongside,    candidates are the model's, or come from its pool
+                after a core reset each time: ``DEADLINE`` one     where the candidate buffer drops the rest. No hit
+                cycle past the first seed, then one past the last  word waits for ``ready``.
+                (287 and 643, 307 and 663, 316 and 672, 356 and
+                712), then the reset value with 61, 41, 32 and 0
+                idle cycles spread evenly over each layer.
 list_limit      Two copies of a crossing of 36 straight tracks,    ``LIST_DROP`` reads 32 after both crossings (16
                 each with a second layer-1 and layer-2 hit 30      each) and ``FITS`` 64. Each crossing gives one
                 past its own in phi and 1,000 up in z: 144         candidate, that of track 0, whose own doublet
@@ -636,6 +640,8 @@ power of the part                          8.239 mW a tile, 136.69 mW the engine
 bench of 1.2, twelve simulations           pass, 17 of 17 items; each run of the six
                                            faults fails on 1.1's RTL (repair-1)
 bench on 1.2's netlists                    pass, 24 of 24 (r12-closure)
+bank budget, four full crossings           pass; fails every check with each figure one
+                                           cycle tighter and on 1.1's RTL (budget-1)
 coverage and mutants of 1.2                98.4% lines, 95.0% branches, 29 of 30 and 19
                                            of 20 with ``list_limit`` (r12-closure)
 gate-level runs on 1.2's netlists          pass, shift, reset with ``DROPPED``, BIST

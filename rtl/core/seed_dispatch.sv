@@ -2,11 +2,11 @@
 // middle doublet's neighbor words ahead into a four-seed queue. A seed starts when a
 // tile has a credit and a free bus, at least max(1, inner, outer) cycles after the
 // previous one, so every hit table serves at most one dispatch read a cycle.
-// Budget of the sustained workload (one crossing every 360 cycles, 90 seeds of 4x4):
-// the last hit word of a crossing arrives 127 cycles after its first, the sweep has
-// read the bank 133 cycles later, and the link pass ends 17 cycles after that. The 90
-// seeds then start on the four-cycle grid in 360 cycles, which is also the tiles' own
-// rate, and the bank is free 636 cycles after its first word, 84 before it reloads.
+// A crossing's dispatch starts in the cycle after its sweep has read the bank, because a
+// seed sender reads each hit in the cycle of its beat. A full crossing's 90 seeds of 4x4
+// then start on the four-cycle grid, the last 356 cycles after the first, and its bank
+// is free 12 cycles later, so about 636 cycles after its first hit word plus the cycles
+// in which the builders held the sweep.
 module seed_dispatch (
   input  logic         clk,
   input  logic         rst_n,
