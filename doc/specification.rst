@@ -248,10 +248,11 @@ every seed out.
 seed started just before it. It keeps every seed of a full crossing while the last starts by cycle
 703, that is while H and the idle cycles on the hit streams add up to no more than about 80.
 Past that it cuts the last seeds, counted in ``QUAD_DROP``, and the bank is still free by cycle
-715. The builders hold the sweep of ``budget_crowded`` for 88 cycles, so the reset ``DEADLINE``
-cuts 2 of its 90 seeds (32 quadruplets) with no idle cycle at all. The dispatch starts before the
-link pass ends, but it takes one seed every four cycles and cannot catch up with the linker. It
-waits for the sweep because a seed sender reads each hit from the table in the cycle of its beat.
+715 if the sweep has ended by then. The builders hold the sweep of ``budget_crowded`` for 88
+cycles, so the reset ``DEADLINE`` cuts 2 of its 90 seeds (32 quadruplets) with no idle cycle at
+all. The dispatch starts before the link pass ends, but it takes one seed every four cycles and
+cannot catch up with the linker. It waits for the sweep because a seed sender reads each hit from
+the table in the cycle of its beat.
 
 While a dispatch waits for its bitmap or its candidate buffer the deadline stands still, and the
 bank can be held past 720 cycles. The loader then holds ``hitN_ready`` low for the next crossing,

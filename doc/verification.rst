@@ -640,8 +640,10 @@ power of the part                          8.239 mW a tile, 136.69 mW the engine
 bench of 1.2, twelve simulations           pass, 17 of 17 items; each run of the six
                                            faults fails on 1.1's RTL (repair-1)
 bench on 1.2's netlists                    pass, 24 of 24 (r12-closure)
-bank budget, four full crossings           pass; fails every check with each figure one
-                                           cycle tighter and on 1.1's RTL (budget-1)
+bank budget, four full crossings           pass, with the bench 17 of 17, 24 of 24 on the
+                                           netlists, coverage and mutants as before; fails
+                                           every check with each figure one cycle tighter
+                                           and on 1.1's RTL (budget-1)
 coverage and mutants of 1.2                98.4% lines, 95.0% branches, 29 of 30 and 19
                                            of 20 with ``list_limit`` (r12-closure)
 gate-level runs on 1.2's netlists          pass, shift, reset with ``DROPPED``, BIST

@@ -64,3 +64,4 @@ r12-closure,2026-12-25,dtf_top,one ECO round left -83.7 ps on its new wires; sec
 r12-closure,2026-12-25,dtf_top,whole sign-off PASS (29); flat +7.5 setup +5.4 hold; own checks and gate-level runs pass,20.7,0.0,5.4,,0,14694.2,99267
 r12-ci,2026-12-25,dtf_top,placed netlist equal to the RTL with open values of the RTL free (56 s); clean-clone CI 12 of 12 in 1627 s,,,,,,,
 release-1.2,2026-12-25,dtf_tile + dtf_top,clean-clone make signoff-800 of 6d60e3e: layouts equal to r12-closure; sign-off PASS (26/28 with lock not applicable); --release PASS (28/30); top scan shift passed on a second run,20.7,0.0,5.4,,0,14694.2,99267
+budget-1,2026-12-25,dtf_top,RTL simulation: bank budget of four full crossings (builders hold the sweep 18 to 88 cycles); bench 17 of 17 and 24 of 24 on the netlists; fails every check one cycle tighter and on 1.1,,,,,,,

@@ -478,3 +478,21 @@ on the same layouts in the working build::
     PASS  routing      6 of 6 items passed, 8168 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dtf_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Bank budget, four full crossings
+--------------------------------
+
+From run budget-1: the top's bench-side checks of commit cd4be12's bench on release 1.2's
+working build, and the bench on its netlists::
+
+    signoff run -j 4 signoff/dtf_top.toml --only lock,design,bench,mutants,coverage
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 88 s
+    PASS  bench        17 of 17 items passed, 988 s
+    PASS  coverage     3 of 3 items passed, 1005 s
+    PASS  mutants      2 of 2 items passed, 1858 s
+    note: survivor 18 (all): rtl/top/jtag_tap.sv:190: 'status_settled && status_req && status_ack_sync' stuck at 1, in the logic of u_tap.status_copy
+    note: survivor 97 (control): rtl/core/list_follower.sv:134: 'size == 3'd4' stuck at 0, in the logic of u_core.u_ca_linker.u_inner_follower.group_ready
+
+    signoff run -j 4 signoff/dtf_top.toml --only gatesim
+    PASS  gatesim      24 of 24 items passed, 1712 s
