@@ -558,8 +558,8 @@ from 1.1 (Engine interface):
   for ``STATUS`` bits 1 to 5 before a BIST start (Memory BIST above) now holds as written, and
   ``STATUS`` reads 0x25 rather than 0x5 while a dispatch has fits out.
 * The builders hold a full crossing's sweep for fewer cycles, so its dispatch starts earlier and
-  ``DEADLINE`` cuts less: 21 to 32 cycles earlier in the bench's crossings whose 4x4 groups lie
-  12 to 16 steps apart, and 117 cycles earlier with the groups 9 steps apart (Engine
+  ``DEADLINE`` cuts less: 21 to 32 cycles earlier in the bench's crossings whose groups of 4x4
+  seeds lie 13 to 16 steps apart, and 117 cycles earlier with the groups 9 steps apart (Engine
   specification, Bank budget).
 
 Its hand-off (``make handoff``) has its own netlists, parasitics, timing views, constraints and

@@ -231,7 +231,7 @@ case                groups of its seeds                        H    first  last 
                                                                     seed   seed   free   cycles
 ==================  =========================================  ===  =====  =====  =====  ========
 ``budget``          ten of three layer-1 and three layer-2     18   286    642    654    61
-                    hits, about 12 steps apart
+                    hits, about 13 steps apart
 ``budget_groups``   eight of three layer-1 and four layer-2    39   306    662    674    41
                     hits, 16 steps apart
 ``budget_squares``  five of four hits a layer (16 seeds each)  48   315    671    683    32

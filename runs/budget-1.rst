@@ -57,7 +57,7 @@ step - 260).
 ======================  ==========  =================  ==================  ==================
 figure                  ``budget``  ``budget_groups``  ``budget_squares``  ``budget_crowded``
 ======================  ==========  =================  ==================  ==================
-group spacing, steps    about 12    16                 16                  9
+group spacing, steps    about 13    16                 16                  9
 H, 1.1                  53          69                 69                  205
 H, 1.2                  18          39                 48                  88
 first seed, 1.1         318         337                336                 472
